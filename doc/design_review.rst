@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it. A second reading of the plan against the
+requirements followed, and the specification was reviewed again while it was
+written. Every finding below was fixed in the plan or the specification. The
+last column names the test or run that covers it. Bench runs are named by
+their ``+test=`` value (``tb/README.rst``), the protocol models by their file
+under ``model/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A glyph tile whose bars all miss moves the bar cursor by its bar count,
+       but the message is a glyph hit and the client's cursor stays. Every
+       later bar hit names the wrong slot. A tile whose bands lose to another
+       layer drifts the same way.
+     - high
+     - Lookups are speculative. The tile's inserts stand only if its bands
+       are sent; otherwise they are invalidated and the cursors restored.
+     - ``cache_msg.m``; run ``bars`` (glyph-hit tile with missing bars, then
+       hits)
+   * - DR-2
+     - Slots handed out in grant order: a later tile's miss takes slot
+       ``c`` before an earlier tile's miss takes ``c+1``, while the client
+       stores them the other way round.
+     - high
+     - Lookups are made in message order (tile, band, column), one tile at a
+       time, and a tile's lookups start only after the previous tile's commit
+       or drop.
+     - ``lookup_pipe.m``; run ``bars`` (repeated bars across tiles and
+       engines)
+   * - DR-3
+     - A glyph entry outlives the reuse of its slot 4,000 inserts later and
+       hits on the new glyph. Index contents also survive a core reset.
+     - high
+     - The glyph slot is derived from set and way, so an entry and its slot
+       are replaced together. All indexes are cleared after a core or cache
+       reset, and the next message carries ``CACHE_RESET``.
+     - run ``glyph`` (over 4,000 inserts, then early glyphs again); runs
+       ``reset_core`` and ``axil``
+   * - DR-4
+     - 32-bit bar entries leave 17-bit tags: about 480 wrong bars a second at
+       full-screen load.
+     - high
+     - 64-bit bar entries with 47-bit (bar) and 48-bit (short bar) tags; the
+       rates are stated in the interface specification.
+     - the specification's derivation; run ``bars`` (two bars of one set)
+   * - DR-5
+     - The composite header needs every layer's length before the residual
+       data, and a 4 KB staging FIFO cannot hold a 4,400-byte residual layer.
+     - medium
+     - Two passes: analysis ends with every layer's byte count, emission then
+       reads the tile buffer.
+     - run ``palette`` (residual layer over 4 KB); ``workload`` latency
+   * - DR-6
+     - A bar pace taken from the frame rate misses the 8,192-cycle latency.
+     - high
+     - The engine and lookup rates are derived from the latency in the plan
+       (section Throughput and latency).
+     - run ``workload`` (``tile_latency_cycles``)
+   * - DR-7
+     - Gated and divided registers never see the synchronous reset, so ready
+       and valid outputs are unknown after power-up.
+     - high
+     - Every clock gate's enable includes its domain's reset, and the divider
+       runs while ``axil_aresetn`` is low.
+     - four-state simulation after reset; reset runs from a random start
+   * - DR-8
+     - A core reset that also reset the register port would lose a write
+       response in flight.
+     - high
+     - ``core_rst_n`` does not reset the register port; it stops the divided
+       clock, so the port and its master freeze and resume together.
+     - run ``reset_core`` (reset in each cycle of a write and a read)
+   * - DR-9
+     - A clock gate's delay spends most of the 60 ps skew limit, and LVT
+       repeaters give 350 to 455 ps of insertion against 380 ps.
+     - high
+     - SLVT clock buffers, a trunk on M6 and M7, gates at tree taps with the
+       ungated taps padded, the divider tapped above the leaves.
+     - the skew and insertion script on every routed run
+   * - DR-10
+     - The IR budget is neither derived nor checkable when every top strap is
+       fed.
+     - high
+     - The plan states the feed points and the drop estimate, and sign-off
+       gets exactly those points.
+     - sign-off ``ir`` at SS with the stated feed points
+   * - DR-11
+     - A combinational path from an AXI4-Lite input to an output cannot meet
+       940 ps in and 940 ps out in one 1,875 ps cycle.
+     - medium
+     - Every output of the three interfaces comes from a register.
+     - sign-off timing in ``func`` at SS
+
+Second review
+-------------
+
+These cases were found by reading the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - A cache reset in mid-traffic clears the indexes while an earlier
+       message's inserts are still to be committed, so the slice's cursor and
+       the client's part.
+     - high
+     - The pixel port closes after the tile in progress, every accepted tile
+       is sent and committed, and only then are the indexes cleared and the
+       flag set.
+     - run ``axil`` (cache reset written during a tile); ``cache_msg.m``
+   * - DR-13
+     - A glyph entry that stores its slot and lap bits keeps at most 19 tag
+       bits, about 3.7 wrong glyphs a second at full-screen load.
+     - high
+     - The glyph slot is ``4 * set + way``, so the entry is a valid bit and a
+       31-bit tag (one wrong glyph about every 18 minutes).
+     - the specification's derivation; run ``glyph``
+   * - DR-14
+     - Lap bits wrap, so an old entry in a set with no inserts looks current
+       again after enough inserts elsewhere.
+     - high
+     - Glyph entries have no lap bits (DR-13). Bar entries are judged by age
+       against the cursor, and a sweep invalidates every entry that cannot
+       hit before its stamp can wrap.
+     - run ``lap`` (both cursors lap, then old bars are sent again);
+       ``lookup_pipe.m`` (age never wraps)
+   * - DR-15
+     - A bar hit names a slot that an earlier, uncommitted tile will
+       overwrite when its message is sent.
+     - high
+     - A tile's lookups start only after the previous tile is committed or
+       dropped, and the age test uses the cursor including the current
+       tile's earlier inserts.
+     - ``lookup_pipe.m``; run ``bars``
+   * - DR-16
+     - An asynchronous core reset reaching the divider can cut an
+       ``axil_aclk`` pulse short.
+     - high
+     - The divider sees both edges of ``core_rst_n`` through a synchronizer
+       on ``core_clk``, so it stops only after a whole pulse.
+     - run ``reset_core``; sign-off timing of the divider
+   * - DR-17
+     - With both resets low at power-up the divided clock is stopped, so the
+       register port's synchronous reset never acts and ``rvalid`` may start
+       at 1.
+     - high
+     - The divider runs while ``axil_aresetn`` is low and stops only for a
+       core reset alone.
+     - run ``reset_both``; four-state simulation after reset
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Engines finish column groups out of order. If a lookup could see an
+       insert made by a later column, it would hit a slot that the client
+       fills only afterwards.
+     - high
+     - A sequencer accepts lookups strictly in message order, whichever
+       engine is ready first.
+     - ``lookup_pipe.m``; run ``bars`` (equal bars in one tile)
+   * - DR-19
+     - One result table serves emission and the next tile's lookups. Lookups
+       of tile N+1 could overwrite results of tile N still being emitted.
+     - high
+     - Tile N+1's first lookup waits for the release of tile N's results.
+     - ``lookup_pipe.m``; run ``workload``
+   * - DR-20
+     - An RLEX layer emitted at one palette look-up a cycle takes 4,096
+       cycles for a 64x64 tile and breaks the 8,192-cycle latency.
+     - medium
+     - Each pixel's palette index is stored in its unused fourth byte in the
+       tile buffer, so emission reads four indexes a cycle.
+     - run ``workload`` (64-color tiles)
+   * - DR-21
+     - The register port's write signal lasts two core cycles. If the core
+       acted in the first, a read accepted at the write edge would return the
+       new value of ``CONTROL``.
+     - low
+     - The core acts on register writes only in the core cycle that ends at
+       the ``axil_aclk`` edge.
+     - run ``axil``
+   * - DR-22
+     - A synchronous reset takes effect at the next clock edge, so a
+       handshake could still complete at that edge while the logic behind it
+       resets.
+     - medium
+     - The handshake outputs are gated by the asynchronously asserted
+       synchronizer output.
+     - runs ``reset_core``, ``reset_axil`` and ``reset_both``
