@@ -1,0 +1,51 @@
+# Himachal-CCE
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+.PHONY: help cases check-cases lint bench bench-poppy signoff-function signoff-early signoff model ci
+
+help:
+	@echo "targets: cases check-cases lint bench bench-poppy model synth floorplan place picture"
+	@echo "         check-floorplan eqcheck signoff-function signoff-early signoff ci"
+
+# Regenerate the test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Check that the committed cases equal what the model writes
+check-cases:
+	rm -rf build/cases_check
+	python3 model/gen_cases.py build/cases_check
+	diff -r -x README.rst tests/cases build/cases_check
+	python3 model/cce_model.py --selftest
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module cce_slice tb/models/*.sv $$(cat rtl/files.f)
+
+# Run the bench in Verilator and in the simulator
+bench:
+	bash tb/run.sh verilator
+
+bench-poppy:
+	bash tb/run.sh poppy
+
+# Sign-off of the function and the placed layout's constraints
+signoff-function:
+	signoff run signoff/cce_slice.toml --only lock,design,bench,mutants
+
+signoff-early: place
+	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
+
+signoff:
+	signoff run signoff/cce_slice.toml
+
+# Protocol models, outside CI
+-include model/model.mk
+
+# Synthesis, floorplan and placement
+include flow/flow.mk
+
+ci:
+	bash .ci/run

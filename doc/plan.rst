@@ -1,0 +1,265 @@
+Himachal-CCE plan
+=================
+
+Himachal-CCE is one ClearCodec tile encoder slice, ``cce_slice``, closed as a
+single flat block on ASAP7 at 1,066.5 MHz. Eight slices sit on the chip, one
+for each remote session of up to 3840x2160 at 60 Hz. A tile of up to 64x64
+BGRX pixels arrives at one pixel per cycle, is written into one of two tile
+buffers, and leaves as one ClearCodec message on a 64-bit stream to the host
+DMA. What you see at the ports and registers is specified in
+``doc/interface.rst``. This document is the rest of the specification: the
+units, the pipeline and its budgets, clocks and resets, floorplan, clock
+tree and power grid.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - ``cce_clock_reset``
+     - reset synchronizers and test bypass, divide-by-two gate, forwarded
+       clock
+     -
+   * - ``cce_axil_regs``
+     - AXI4-Lite slave and register file on ``axil_clk``
+     -
+   * - ``cce_pixel_in``
+     - stream slave, descriptor, pixel broadcast, tile writer, buffer
+       ownership, index clear and cache reset sequence
+     -
+   * - ``cce_tile_buffer``
+     - two tile buffers, per-bank arbitration among the writer and the
+       engines, emission reads
+     - 8 x ``fakeram_256x128``
+   * - ``cce_glyph_matcher``
+     - glyph signature, lookup request
+     -
+   * - ``cce_glyph_index``
+     - 1,000 used sets of 4 ways, read, compare and insert
+     - 4 x ``fakeram_256x128``
+   * - ``cce_residual_coder``
+     - residual byte count, residual runs at emission
+     -
+   * - ``cce_bar_engine`` (x ``NUM_BAR_ENGINES``)
+     - signatures of four columns of a band, one row a cycle
+     -
+   * - ``cce_bar_index``
+     - job dispatch, lookup sequencer, bar and short-bar index, result
+       table, commit, drop and sweep
+     - 4 x ``fakeram_256x128`` (2 + 2)
+   * - ``cce_subcodec_coder``
+     - palette of 64 colors, RLEX and raw byte counts and emission
+     -
+   * - ``cce_stream_packer``
+     - layer choice, descriptor and header, band emission
+       (``cce_band_emitter``), byte packing, staging FIFO, stream master
+     - 2 x ``fakeram_256x64``
+
+Memories, clock gates and synchronizers are instantiated only through their
+wrappers (``cce_sram_256x128``, ``cce_sram_256x64``, ``cce_clock_gate``,
+``cce_sync``). The glyph matcher, the residual coder, each bar engine, the
+subcodec coder and the stream packer have their own clock gate, enabled while
+they hold work and while their domain is in reset.
+
+A tile buffer row holds four horizontally adjacent pixels. Pixel ``(x, y)``
+lies in bank ``y mod 4``, row ``16 * (y div 4) + (x div 4)``, lane ``x mod
+4``. Each lane is ``{index, R, G, B}``, where the index is the pixel's
+palette index, written by the tile writer once the palette stage has seen the
+pixel. Four consecutive rows of a column lie in four different banks and can
+be read in one cycle.
+
+Tile flow
+---------
+
+A tile is encoded in two passes over its buffer.
+
+Analysis runs while the tile arrives. The glyph signature, the residual runs
+and the palette are gathered from the incoming stream. When a band's 32 rows
+are in the buffer, the bar index hands its column groups (four columns each)
+to the engines in turn, group ``k`` of the tile to engine ``k mod
+NUM_BAR_ENGINES``. An engine reads one row of its four columns per cycle and
+keeps three signature registers for each column: the bar, the short bar since
+the first pixel that differs from the background, and a copy of the latter
+taken at each differing pixel. After the last row it shifts in the length
+words and offers its four lookups in column order.
+
+The lookup sequencer takes lookups strictly in message order, whichever
+engine is ready. Each lookup is a read, compare and write on one set of the
+bar index and one of the short-bar index:
+
+======== ===============================================================
+cycle    action
+======== ===============================================================
+0        engine offers the signatures; the sequencer accepts
+1        both sets are read
+2        tags and ages of eight ways are compared; kind and victims chosen
+3        inserts written; result stored in the result table
+4        next lookup's read at the earliest
+======== ===============================================================
+
+There is no bypass, since the next read follows the write. A lookup without
+contention answers within four cycles, and an assertion in the bar index
+checks it. When the tile's last lookup is done, the bands byte count is
+final.
+
+The layer choice follows the last of the four results (glyph, residual,
+subcodec, bands). The bar index then commits or drops the tile's inserts,
+sweeps four sets of each index, and lets the next tile's lookups start once
+the emission has released the result table.
+
+Emission writes the descriptor beat and the header, then the chosen layer
+from the tile buffer and the held per-bar results, through the byte packer
+into the staging FIFO and out to the stream. While one buffer is in either
+pass, the next tile fills the other.
+
+Throughput and latency
+----------------------
+
+The requirement is a latency of 8,192 cycles from a tile's first pixel to its
+last output beat, whatever the content, with full-rate input and the sink
+ready. The largest message is an uncompressed 64x64 tile: 12,288 pixel bytes
+and 31 header bytes, 1,540 beats and one descriptor beat.
+
+The budget of a worst-case 64x64 tile, in core cycles:
+
+=========================================== ==================
+step                                        cycles
+=========================================== ==================
+arrival of 4,096 pixels                     4,096
+last band: 64 lookups at one per 3 cycles   192 after its rows
+last band: 16 column groups, 32 rows each   at most 128 x 4 / min(N, 4)
+layer choice and header                     about 10
+emission of 1,541 beats                     1,541
+staging FIFO and output register            about 5
+total                                       about 5,900
+=========================================== ==================
+
+The engines read 32 rows for a group and share four banks, so their time for
+the last band is 16 groups x 32 rows over at most four readers: 512 cycles at
+``N = 2`` and 128 cycles at ``N >= 4``. The lookups of that band (192 cycles)
+overlap those reads. The first band's lookups finish while the second band
+arrives. So the latency lies between about 5,800 and 6,200 cycles at every
+engine count from two to seven, against 8,192.
+
+The sustained rate is set by the input: one 64x64 tile every 4,096 cycles.
+A 3840x2160 frame is 2,040 tiles (about 8.4 million pixels), so a slice
+serves about 127 frames a second at any engine count, against the 60 Hz head
+and the 20 Hz floor at two engines. The bar lookups of a tile need at most
+384 cycles and the engine reads at most 2,048 at two engines, both well
+inside the 4,096-cycle tile interval.
+
+The engine count therefore sets only the size.
+
+.. list-table:: Engine count
+   :header-rows: 1
+
+   * - ``NUM_BAR_ENGINES``
+     - cells at synthesis
+     - latency, cycles
+     - frames a second (3840x2160)
+   * - 2 to 7
+     - see Size
+     - 5,800 to 6,200 (estimate)
+     - 127
+
+Clocks and resets
+-----------------
+
+============== ============================= ============ =================
+SDC clock      source                        ``func``     ``shift``
+============== ============================= ============ =================
+``core_clk``   port ``core_clk``             0.9376 ns    10 ns
+``axil_clk``   output of the divider gate    1.8752 ns    follows core_clk
+``axil_aclk``  output port, from axil_clk    1.8752 ns    follows core_clk
+============== ============================= ============ =================
+
+Every clock has 30 ps setup and 8 ps hold uncertainty with 5% OCV. The
+divider is a clock gate whose enable is a toggle register on ``core_clk``,
+so ``axil_clk`` rises with every second core edge from the same tree. Paths
+between ``core_clk`` and ``axil_clk`` are synchronous and fully timed. The
+core acts on a register write only in the core cycle that ends at the
+``axil_clk`` edge of the write.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``core_clk``. The divider takes both edges of both reset pins
+through their own synchronizers, so it starts and stops only on a clock edge
+and after a whole pulse. It stops for a core reset alone and runs whenever
+``axil_aresetn`` is low. ``axil_aresetn`` is released through a two-stage
+synchronizer on ``axil_clk``. Registers behind the synchronizers have
+synchronous resets, since the kit's scan flops have none, and the handshake
+outputs are gated by the synchronizer outputs so nothing is accepted once a
+reset pin falls. In test mode the synchronizers are bypassed from the pins
+and the divider gate is held open.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as wide as tall, sized for 62% starting
+utilization (standard cells and macros over the core). The macros stand
+upright in stacks of two, 168 um tall, with their pins on the side that faces
+the logic they serve (``R0`` puts the pins west, ``MY`` east). The zones run
+west to east in the order of the data flow.
+
+==================== =========== =========================================
+zone, west to east   width (um)  contents
+==================== =========== =========================================
+input channel        12          pixel pins, input registers, tile writer
+tile buffer A        50          two stacks facing a 16 um channel with
+                                 the bank registers
+tile buffer B        50          the same
+centre               56          bank arbiters, bar engines, residual coder
+bar indexes          50          two stacks facing the lookup pipeline
+glyph index          45          two stacks facing the glyph matcher
+output               32          subcodec coder, stream packer, staging
+                                 stack against the east edge, stream pins
+==================== =========== =========================================
+
+A zone of two stacks is 2 x 16.72 um of macros and a channel of 16 um, which
+leaves room for the bank registers and the read multiplexers of one buffer.
+The strips of about 14 um above and below the stacks hold the clock and reset
+unit, the register file and the test logic in the southwest, and
+cross-routing. Signals cross the macros on M5 to M7, use M1 to M7 only, and
+M8 and M9 carry power only.
+
+The macros cover 23,876 um2 (16 x 1,404.5 and 2 x 702.2). With the
+estimate of 82,000 cells, the standard cells add about 12,200 um2, so 62%
+gives a core of about 58,000 um2, 295 x 197 um. The outline is fixed from
+the frozen netlist's area.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. Most sinks, the engines, the
+tile buffers and the indexes, lie in the far half, and the farthest are about
+490 um of wire from the root. Repeated LVT buffers cost about 0.42 to 0.55
+ps/um at SS, which gives 350 to 455 ps against the 380 ps limit, so the
+trunk uses SLVT buffers on M6 and M7 with its own clock-wire RC, about 0.35
+ps/um (170 ps to the centroid of the sinks), and a balanced tree of three to
+four SLVT levels (about 110 ps) fans out from there. Each engine's and
+coder's clock gate sits at a tap of the tree, and the ungated taps are padded
+by the gate's delay (40 to 55 ps), since that delay alone would spend most of
+the 60 ps skew limit. The divider gate is tapped one level above the core
+leaves, and ``axil_aclk`` leaves it for its south pin. The aim is about 340 ps
+of insertion and 40 ps of skew at freeze, leaving room for the kit update's
+wire capacitance. The SRAM clock pins join the register tree.
+
+Power grid
+----------
+
+The grid has M1 rails, straps on M5 to M7 where the macros' M4 rails and the
+cell rows need them, and a mesh of M8 and M9 straps over the whole core. The
+chip grid feeds the block's M9 straps at points 30 um apart on each rail
+over the whole core, VDD and VSS offset by 15 um. Sign-off gets exactly those
+points as its sources.
+
+The macros take 138 mW (16 x 8 mW and 2 x 5 mW), about 2.4 W/mm2 over the
+block and 4 W/mm2 over a four-macro zone. A measured ASAP7 grid at 1.6 W/mm2
+with feeds 50 um apart dropped 2.7% with one point a feed. The drop grows with
+the power density and the square of the feed pitch, so a four-macro zone at
+4 W/mm2 with 30 um feeds gives about 2.7% x 2.5 x 0.36 = 2.4%, inside the 3%
+limit per rail with the logic's power spread over the same area. If the
+sign-off figure exceeds it, the four-macro zones move apart.

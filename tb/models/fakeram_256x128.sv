@@ -1,0 +1,23 @@
+// Single-port memory model, 256 words of 128 bits
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] words [256];
+
+  // Read the old word and write the new one
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= words[addr_in];
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

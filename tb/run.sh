@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Testbench runs of cce_slice
+set -u
+cd "$(dirname "$0")/.."
+
+simulator=verilator
+if [ "${1:-}" = verilator ] || [ "${1:-}" = poppy ]; then
+  simulator=$1
+  shift
+fi
+
+# Run names and their plusargs
+runs=(
+  "workload=+test=workload"
+  "backpressure=+test=backpressure +seed=1"
+  "glyph=+test=glyph"
+  "bars=+test=bars"
+  "lap=+test=lap"
+  "palette=+test=palette"
+  "axil=+test=axil +seed=2"
+  "reset_core=+test=reset_core +seed=3"
+  "reset_axil=+test=reset_axil +seed=4"
+  "reset_both=+test=reset_both +seed=5"
+)
+period="+period_ns=${PERIOD_NS:-0.9376}"
+build=build/tb/$simulator
+threads=${THREADS:-4}
+mkdir -p "$build"
+
+# Collect the sources
+files=$build/files.f
+{
+  sed 's/#.*//' "${RTL_FILES:-rtl/files.f}" | grep -v '^[[:space:]]*$'
+  ls tb/models/*.sv
+  echo tb/cce_slice_tb.sv
+} > "$files"
+
+# Build once for Verilator
+if [ "$simulator" = verilator ]; then
+  echo "building the bench in $build"
+  start=$(date +%s.%N)
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module cce_slice_tb -Mdir "$build/obj" -j "$threads" -f "$files" > "$build/build.log" 2>&1; then
+    grep -m 20 '%Error' "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+  fi
+  echo "built in $(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f') s"
+fi
+
+# Run each selected run
+failed=0
+total=0
+for entry in "${runs[@]}"; do
+  name=${entry%%=*}
+  plusargs="${entry#*=} ${PLUSARGS:-}"
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
+    continue
+  fi
+  log=$build/$name.log
+  seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    "$build/obj/Vcce_slice_tb" $plusargs "$period" > "$log" 2>&1
+  else
+    # shellcheck disable=SC2086
+    poppy sim -f "$files" --top cce_slice_tb --timescale 1ns/1ps --seed "${seed:-1}" $plusargs "$period" > "$log" 2>&1
+  fi
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+
+  # Pass only on a clean exit whose last bench line is BENCH PASS
+  last=$(grep -v '^- \|^\[.*\] *$' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m 1 'BENCH FAIL\|FIGURE' "$log")"
+done
+printf 'total %.1f s, %d failed\n' "$total" "$failed"
+[ $failed -eq 0 ]
