@@ -29,7 +29,7 @@ bench:
 	bash tb/run.sh verilator
 
 bench-poppy:
-	bash tb/run.sh poppy
+	bash tb/run.sh simulator
 
 # Sign-off of the function and the placed layout's constraints
 signoff-function:

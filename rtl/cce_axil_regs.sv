@@ -63,6 +63,9 @@ module cce_axil_regs
   logic        write_mapped;
   logic        write_perform;
   logic [9:0]  read_addr;
+  logic [31:0] scratch_before;
+  logic        busy_before;
+  logic        framing_before;
   logic        write_error;
   logic        read_error;
 
@@ -90,19 +93,28 @@ module cce_axil_regs
   assign cache_reset_write = write_perform && write_addr == ADDR_CONTROL && write_strb[0] && write_data[0];
   assign framing_clear_write = write_perform && write_addr == ADDR_STATUS && write_strb[0] && write_data[0];
 
+  // Keep the writable fields as they were before the last edge
+  // A read takes only its address at the handshake and selects its data at
+  // the next edge, so the inputs meet nothing but registers. These copies
+  // give it the values of the handshake edge, before a write performed there.
+  always_ff @(posedge axil_clk) begin
+    scratch_before <= scratch;
+    busy_before <= cache_reset_busy;
+    framing_before <= framing_error;
+  end
+
   // Select the read value
-  assign read_addr = s_axil_araddr[11:2];
   assign read_mapped = read_addr <= ADDR_SCRATCH;
 
   always_comb begin
     case (read_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONFIG: read_value = CONFIG_VALUE;
-      ADDR_CONTROL: read_value = {31'd0, cache_reset_busy};
-      ADDR_STATUS: read_value = {30'd0, slice_idle, framing_error};
+      ADDR_CONTROL: read_value = {31'd0, busy_before};
+      ADDR_STATUS: read_value = {30'd0, slice_idle, framing_before};
       ADDR_MESSAGE_COUNT: read_value = message_count;
       ADDR_GLYPH_HIT_COUNT: read_value = glyph_hit_count;
-      ADDR_SCRATCH: read_value = scratch;
+      ADDR_SCRATCH: read_value = scratch_before;
       default: read_value = 32'd0;
     endcase
   end
@@ -126,11 +138,13 @@ module cce_axil_regs
     end
   end
 
+  // Load the address and data registers on every edge of an idle channel
+  // The last load is the handshake's, and no input drives an enable.
   always_ff @(posedge axil_clk) begin
-    if (s_axil_awvalid && aw_ready) begin
+    if (aw_ready) begin
       write_addr <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && w_ready) begin
+    if (w_ready) begin
       write_data <= s_axil_wdata;
       write_strb <= s_axil_wstrb;
     end
@@ -165,9 +179,7 @@ module cce_axil_regs
     end
   end
 
-  // Read channel
-  // The data is taken at the address handshake and answered at the next
-  // edge, so a read taken at the edge of a write returns the old value.
+  // Read channel, answered at the edge after the address handshake
   always_ff @(posedge axil_clk) begin
     if (axil_reset) begin
       ar_ready <= 1'b1;
@@ -178,10 +190,10 @@ module cce_axil_regs
       read_held <= s_axil_arvalid && ar_ready;
       if (s_axil_arvalid && ar_ready) begin
         ar_ready <= 1'b0;
-        read_error <= !read_mapped;
       end
       if (read_held) begin
         r_valid <= 1'b1;
+        read_error <= !read_mapped;
       end
       if (r_valid && s_axil_rready) begin
         ar_ready <= 1'b1;
@@ -191,7 +203,10 @@ module cce_axil_regs
   end
 
   always_ff @(posedge axil_clk) begin
-    if (s_axil_arvalid && ar_ready) begin
+    if (ar_ready) begin
+      read_addr <= s_axil_araddr[11:2];
+    end
+    if (read_held) begin
       s_axil_rdata <= read_value;
     end
   end

@@ -32,9 +32,7 @@ module cce_band_emitter
 
   issue_state_t state;
 
-  // ---------------------------------------------------------------------
-  // Result prefetch
-  // ---------------------------------------------------------------------
+  // Prefetch the results
 
   logic        fetching;
   logic        fetch_band;
@@ -84,7 +82,7 @@ module cce_band_emitter
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (reset || start) begin
       fetch_band <= 1'b0;
       fetch_column <= 6'd0;
     end else if (fetch_take) begin
@@ -110,9 +108,29 @@ module cce_band_emitter
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Chunk issue
-  // ---------------------------------------------------------------------
+  // Issue the chunks
+
+  typedef enum logic [2:0] {
+    CHUNK_HEADER,
+    CHUNK_BACKGROUND,
+    CHUNK_BAR_HIT,
+    CHUNK_SHORT_HIT,
+    CHUNK_MISS,
+    CHUNK_PIXELS
+  } chunk_kind_t;
+
+  // Chunk on its way from issue to the queue, its pixels still to be read
+  typedef struct packed {
+    chunk_kind_t kind;
+    logic        band;
+    logic [14:0] slot;
+    logic [5:0]  y_on;
+    logic [5:0]  y_off;
+    logic [1:0]  pixels;
+    logic [1:0]  bank;
+    logic [1:0]  lane;
+    logic        last;
+  } chunk_t;
 
   logic        band;
   logic [5:0]  column;
@@ -122,52 +140,44 @@ module cce_band_emitter
   logic        issue;
   logic        bar_end;
   logic        last_bar;
-  logic [63:0] issue_data;
-  logic [3:0]  issue_count;
-  logic [1:0]  issue_pixels;
-  logic        issue_offset;
+  chunk_t      issue_chunk;
   logic [5:0]  issue_row;
-  logic [15:0] band_first_row;
-  logic [15:0] band_last_row;
 
-  logic        d_valid;
-  logic [63:0] d_data;
-  logic [3:0]  d_count;
-  logic        d_last;
-  logic [1:0]  d_pixels;
-  logic        d_offset;
-  logic [1:0]  d_bank;
-  logic [1:0]  d_lane;
+  logic        read_valid;
+  chunk_t      read_chunk;
+  logic        data_valid;
+  chunk_t      data_chunk;
 
-  logic [1:0]  fifo_count;
+  logic [2:0]  fifo_count;
 
-  // Issue only while the chunk is sure of a FIFO entry
-  assign can_issue = ({1'b0, fifo_count} + {2'b00, d_valid}) <= 3'd2;
+  // Issue only while the chunk is sure of a queue entry
+  // The read request leaves from a register, and its data comes back a
+  // cycle later, so up to two chunks are under way besides the queue.
+  assign can_issue = (fifo_count + {2'b00, read_valid} + {2'b00, data_valid}) <= 3'd3;
 
   assign last_bar = (column == emit_desc.width_m1) & (band == emit_desc.height_m1[5]);
-  assign band_first_row = {10'd0, band, 5'd0};
-  assign band_last_row = band ? {10'd0, emit_desc.height_m1} : {10'd0, emit_desc.height_m1[5] ? 6'd31 : emit_desc.height_m1};
 
-  // Contents of the next chunk, pixels excepted
+  // Describe the next chunk
   always_comb begin
     issue = 1'b0;
     bar_take = 1'b0;
     bar_end = 1'b0;
-    issue_data = 64'd0;
-    issue_count = 4'd0;
-    issue_pixels = 2'd0;
-    issue_offset = 1'b0;
     issue_row = pixel_row;
+    issue_chunk.kind = CHUNK_PIXELS;
+    issue_chunk.band = band;
+    issue_chunk.slot = next_slot;
+    issue_chunk.y_on = next_y_on;
+    issue_chunk.y_off = next_y_off;
+    issue_chunk.pixels = 2'd0;
+    issue_chunk.lane = column[1:0];
     case (state)
       ISSUE_HEADER: begin
         issue = can_issue;
-        issue_data = {band_last_row, band_first_row, {10'd0, emit_desc.width_m1}, 16'd0};
-        issue_count = 4'd8;
+        issue_chunk.kind = CHUNK_HEADER;
       end
       ISSUE_BACKGROUND: begin
         issue = can_issue;
-        issue_data = {40'd0, background[band]};
-        issue_count = 4'd3;
+        issue_chunk.kind = CHUNK_BACKGROUND;
       end
       ISSUE_BAR: begin
         issue = can_issue & next_valid;
@@ -175,56 +185,38 @@ module cce_band_emitter
         issue_row = next_row;
         case (next_kind)
           BAR_HIT: begin
-            issue_data = {48'd0, 1'b1, next_slot};
-            issue_count = 4'd2;
+            issue_chunk.kind = CHUNK_BAR_HIT;
             bar_end = 1'b1;
           end
           SHORT_HIT: begin
-            issue_data = {40'd0, 2'b00, next_y_on, 2'b01, next_slot[13:0]};
-            issue_count = 4'd3;
+            issue_chunk.kind = CHUNK_SHORT_HIT;
             bar_end = 1'b1;
           end
           default: begin
-            issue_data = {48'd0, 2'b00, next_y_off, 2'b00, next_y_on};
-            issue_offset = 1'b1;
+            issue_chunk.kind = CHUNK_MISS;
             if (next_length > 6'd2) begin
-              issue_pixels = 2'd2;
+              issue_chunk.pixels = 2'd2;
             end else begin
-              issue_pixels = next_length[1:0];
+              issue_chunk.pixels = next_length[1:0];
               bar_end = 1'b1;
             end
-            issue_count = 4'd2 + 4'd3 * {2'b00, issue_pixels};
           end
         endcase
       end
       ISSUE_PIXELS: begin
         issue = can_issue;
         if (pixels_left > 6'd2) begin
-          issue_pixels = 2'd2;
+          issue_chunk.pixels = 2'd2;
         end else begin
-          issue_pixels = pixels_left[1:0];
+          issue_chunk.pixels = pixels_left[1:0];
           bar_end = 1'b1;
         end
-        issue_count = 4'd3 * {2'b00, issue_pixels};
       end
       default: begin
       end
     endcase
-  end
-
-  // Read the pixel rows of the chunk, up to two in different banks
-  always_comb begin
-    rd_req = issue & (issue_pixels != 2'd0);
-    rd_banks = 4'd0;
-    if (issue_pixels != 2'd0) begin
-      rd_banks[issue_row[1:0]] = 1'b1;
-    end
-    if (issue_pixels == 2'd2) begin
-      rd_banks[issue_row[1:0] + 2'd1] = 1'b1;
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      rd_addr[bank] = {issue_row[5:2] + {3'd0, (2'(bank) < issue_row[1:0])}, column[5:2]};
-    end
+    issue_chunk.bank = issue_row[1:0];
+    issue_chunk.last = bar_end & last_bar;
   end
 
   // Walk the bands and bars
@@ -273,7 +265,7 @@ module cce_band_emitter
   end
 
   always_ff @(posedge clk) begin
-    if (issue && issue_pixels == 2'd2) begin
+    if (issue && issue_chunk.pixels == 2'd2) begin
       pixel_row <= issue_row + 6'd2;
       if (state == ISSUE_BAR) begin
         pixels_left <= next_length - 6'd2;
@@ -283,80 +275,135 @@ module cce_band_emitter
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Chunk assembly
-  // ---------------------------------------------------------------------
-
+  // Read the pixel rows of the chunk, up to two in different banks
   always_ff @(posedge clk) begin
     if (reset) begin
-      d_valid <= 1'b0;
+      rd_req <= 1'b0;
+      rd_banks <= 4'd0;
+    end else if (issue) begin
+      rd_req <= (issue_chunk.pixels != 2'd0);
+      rd_banks <= 4'd0;
+      if (issue_chunk.pixels != 2'd0) begin
+        rd_banks[issue_row[1:0]] <= 1'b1;
+      end
+      if (issue_chunk.pixels == 2'd2) begin
+        rd_banks[issue_row[1:0] + 2'd1] <= 1'b1;
+      end
     end else begin
-      d_valid <= issue;
+      rd_req <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      d_data <= issue_data;
-      d_count <= issue_count;
-      d_last <= bar_end & last_bar;
-      d_pixels <= issue_pixels;
-      d_offset <= issue_offset;
-      d_bank <= issue_row[1:0];
-      d_lane <= column[1:0];
+      for (int bank = 0; bank < 4; bank++) begin
+        rd_addr[bank] <= {issue_row[5:2] + {3'd0, (2'(bank) < issue_row[1:0])}, column[5:2]};
+      end
     end
   end
 
-  // Insert the pixels, B, G, R each, after the header bytes if any
+  // Assemble the chunks
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_chunk <= issue_chunk;
+    end
+    if (read_valid) begin
+      data_chunk <= read_chunk;
+    end
+  end
+
+  // Fill in the bytes, each pixel as B, G, R
   logic [23:0] first_pixel;
   logic [23:0] second_pixel;
   logic [47:0] pixel_bytes;
+  logic [15:0] band_first_row;
+  logic [15:0] band_last_row;
   logic [63:0] chunk_data;
+  logic [3:0]  chunk_count;
 
-  assign first_pixel = rd_data[d_bank][32 * d_lane +: 24];
-  assign second_pixel = (d_pixels == 2'd2) ? rd_data[d_bank + 2'd1][32 * d_lane +: 24] : 24'd0;
-  assign pixel_bytes = (d_pixels == 2'd0) ? 48'd0 : {second_pixel, first_pixel};
-  assign chunk_data = d_data | (d_offset ? {pixel_bytes, 16'd0} : {16'd0, pixel_bytes});
+  assign first_pixel = rd_data[data_chunk.bank][32 * data_chunk.lane +: 24];
+  assign second_pixel = (data_chunk.pixels == 2'd2) ? rd_data[data_chunk.bank + 2'd1][32 * data_chunk.lane +: 24] : 24'd0;
+  assign pixel_bytes = (data_chunk.pixels == 2'd0) ? 48'd0 : {second_pixel, first_pixel};
+  assign band_first_row = {10'd0, data_chunk.band, 5'd0};
+  assign band_last_row = data_chunk.band ? {10'd0, emit_desc.height_m1} : {10'd0, emit_desc.height_m1[5] ? 6'd31 : emit_desc.height_m1};
 
-  // ---------------------------------------------------------------------
-  // Output FIFO, three chunks
-  // ---------------------------------------------------------------------
+  always_comb begin
+    case (data_chunk.kind)
+      CHUNK_HEADER: begin
+        chunk_data = {band_last_row, band_first_row, {10'd0, emit_desc.width_m1}, 16'd0};
+        chunk_count = 4'd8;
+      end
+      CHUNK_BACKGROUND: begin
+        chunk_data = {40'd0, background[data_chunk.band]};
+        chunk_count = 4'd3;
+      end
+      CHUNK_BAR_HIT: begin
+        chunk_data = {48'd0, 1'b1, data_chunk.slot};
+        chunk_count = 4'd2;
+      end
+      CHUNK_SHORT_HIT: begin
+        chunk_data = {40'd0, 2'b00, data_chunk.y_on, 2'b01, data_chunk.slot[13:0]};
+        chunk_count = 4'd3;
+      end
+      CHUNK_MISS: begin
+        chunk_data = {pixel_bytes, 2'b00, data_chunk.y_off, 2'b00, data_chunk.y_on};
+        chunk_count = 4'd2 + 4'd3 * {2'b00, data_chunk.pixels};
+      end
+      default: begin
+        chunk_data = {16'd0, pixel_bytes};
+        chunk_count = 4'd3 * {2'b00, data_chunk.pixels};
+      end
+    endcase
+  end
 
-  logic [2:0][68:0] fifo;
+  // Queue up to four chunks for the output
+
+  logic [3:0][68:0] fifo;
   logic [1:0]       fifo_head;
   logic [1:0]       fifo_tail;
   logic             fifo_pop;
 
-  assign out_valid = (fifo_count != 2'd0);
+  assign out_valid = (fifo_count != 3'd0);
   assign {out_last, out_count, out_data} = fifo[fifo_head];
   assign fifo_pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_count <= 2'd0;
+      fifo_count <= 3'd0;
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
     end else begin
-      fifo_count <= fifo_count + {1'b0, d_valid} - {1'b0, fifo_pop};
-      if (d_valid) begin
-        fifo_tail <= (fifo_tail == 2'd2) ? 2'd0 : fifo_tail + 2'd1;
+      fifo_count <= fifo_count + {2'b00, data_valid} - {2'b00, fifo_pop};
+      if (data_valid) begin
+        fifo_tail <= fifo_tail + 2'd1;
       end
       if (fifo_pop) begin
-        fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
+        fifo_head <= fifo_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_valid) begin
-      fifo[fifo_tail] <= {d_last, d_count, chunk_data};
+    if (data_valid) begin
+      fifo[fifo_tail] <= {data_chunk.last, chunk_count, chunk_data};
     end
   end
 
-  // The FIFO never overflows
-  assert property (@(posedge clk) disable iff (reset) d_valid |-> fifo_count != 2'd3 || fifo_pop);
+  // Check that the queue never overflows
+  assert property (@(posedge clk) disable iff (reset) data_valid |-> fifo_count != 3'd4 || fifo_pop);
 
-  // A new layer starts only when the last one has left
-  assert property (@(posedge clk) disable iff (reset) start |-> state == ISSUE_IDLE && !d_valid && !out_valid);
+  // Check that a layer starts only after the last one has left
+  assert property (@(posedge clk) disable iff (reset) start |-> state == ISSUE_IDLE && !read_valid && !data_valid && !out_valid);
 
 endmodule

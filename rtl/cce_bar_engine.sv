@@ -113,7 +113,7 @@ module cce_bar_engine
   logic          lookup_take;
   logic          full_phase;
 
-  // Clock gate
+  // Gate the engine clock
   // The gate opens for a job offer or a lookup grant, both ungated inputs,
   // and stays shut while a finished job waits for its turn at the index.
   cce_clock_gate u_clock_gate (
@@ -123,7 +123,7 @@ module cce_bar_engine
     .gated_clk   (gated_clk)
   );
 
-  // Handshakes
+  // Drive the handshakes
   assign job_ready = (state == IDLE);
   assign job_take = job_valid & job_ready;
   assign rd_req = (state == FULL_PASS || state == SHORT_PASS) & (requests_left != 6'd0);
@@ -131,16 +131,16 @@ module cce_bar_engine
   assign lookup_valid = (state == OFFER);
   assign lookup_take = lookup_valid & lookup_ready;
 
-  // Row address in the tile buffer
+  // Address the row in the tile buffer
   assign rd_buffer = buffer;
   assign rd_bank = request_row[1:0];
   assign rd_addr = {request_row[5:2], group};
 
-  // Last row of a pass
+  // Detect the last row of a pass
   assign row_next = row_index + 6'd1;
   assign pass_end = pixel_valid & (row_next == (state == FULL_PASS ? rows : any_off));
 
-  // Lookup of the offered column
+  // Offer the lookup of the current column
   always_comb begin
     lookup.full_sig = full[offer_column];
     lookup.short_sig = short_sig[offer_column];
@@ -148,7 +148,7 @@ module cce_bar_engine
     lookup.y_off = y_off[offer_column];
   end
 
-  // One signature network per column
+  // Build one signature network per column
   // The full pass feeds the column's pixels and then its height into the
   // full signature. The short pass reads the rows again and feeds each
   // column's short bar and then its length into the short signature.
@@ -174,7 +174,7 @@ module cce_bar_engine
     assign signature_next[column] = absorb(state_in, word);
   end
 
-  // Control
+  // Step through the job
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       state <= IDLE;
@@ -214,7 +214,7 @@ module cce_bar_engine
     end
   end
 
-  // Job fields
+  // Hold the job
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
       buffer <= job.buffer;
@@ -226,7 +226,7 @@ module cce_bar_engine
     end
   end
 
-  // Row counters of both passes
+  // Count the rows of both passes
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
       request_row <= job.first_row;
@@ -265,7 +265,7 @@ module cce_bar_engine
     end
   end
 
-  // Extent of the rows that differ from the background
+  // Track the rows where any valid column differs
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
       any_started <= 1'b0;
@@ -280,7 +280,7 @@ module cce_bar_engine
     end
   end
 
-  // Signatures and extent per column
+  // Update the signatures and extent of each column
   always_ff @(posedge gated_clk) begin
     for (int column = 0; column < 4; column++) begin
       if (job_take) begin
@@ -304,10 +304,10 @@ module cce_bar_engine
     end
   end
 
-  // Returned rows belong to a pass in progress
+  // Check that returned rows belong to a pass
   assert property (@(posedge clk) disable iff (reset) pixel_valid |-> state == FULL_PASS || state == SHORT_PASS);
 
-  // A job reads 1 to 32 rows of 1 to 4 columns
+  // Check the size of each job
   assert property (@(posedge clk) disable iff (reset)
     job_take |-> job.rows >= 6'd1 && job.rows <= 6'd32 && job.columns >= 3'd1 && job.columns <= 3'd4);
 

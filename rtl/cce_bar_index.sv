@@ -38,7 +38,7 @@ module cce_bar_index
   localparam int ENGINE_BITS = $clog2(N);
   localparam logic [ENGINE_BITS-1:0] LAST_ENGINE = ENGINE_BITS'(N - 1);
 
-  // Lowest set bit of four
+  // Find the lowest set bit of four
   function automatic logic [1:0] lowest_way(input logic [3:0] ways);
     logic [1:0] way;
     way[0] = ways[1] & ~ways[0] | ways[3] & ~ways[2] & ~ways[1] & ~ways[0];
@@ -46,7 +46,7 @@ module cce_bar_index
     return way;
   endfunction
 
-  // Lowest set bit of sixteen
+  // Find the lowest set bit of sixteen
   function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
     logic [3:0] quarter_any;
     logic [1:0] quarter;
@@ -59,7 +59,7 @@ module cce_bar_index
     return {quarter, lowest_way(quarter_bits)};
   endfunction
 
-  // Row of two ways with new valid bits or one way replaced
+  // Rewrite a row of two ways with new valid bits or one new entry
   function automatic logic [127:0] rewrite_row(
     input logic [127:0] row,
     input logic [1:0]   keep,
@@ -77,9 +77,7 @@ module cce_bar_index
     return result;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Tiles in order
-  // ---------------------------------------------------------------------
+  // Follow the tiles in order
 
   logic       tile_first;
   logic [1:0] dispatch_tiles;
@@ -123,9 +121,7 @@ module cce_bar_index
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Job dispatch
-  // ---------------------------------------------------------------------
+  // Dispatch the jobs
 
   logic [5:0]             dispatch_width_m1;
   logic [5:0]             dispatch_height_m1;
@@ -202,9 +198,7 @@ module cce_bar_index
 
   assign job = {N{job_data}};
 
-  // ---------------------------------------------------------------------
-  // Lookup order and the set pipeline
-  // ---------------------------------------------------------------------
+  // Take the lookups in message order
 
   typedef enum logic [2:0] {
     POST_IDLE,
@@ -229,6 +223,7 @@ module cce_bar_index
   logic                   last_column;
   logic                   last_lookup_band;
   bar_lookup_t            offered;
+  logic                   offered_valid;
 
   logic [1:0]             op_phase;
   logic                   op_lookup;
@@ -249,13 +244,26 @@ module cce_bar_index
   assign lookup_width_m1 = buffer_desc[lookup_buffer].width_m1;
   assign lookup_two_bands = buffer_desc[lookup_buffer].height_m1[5];
   assign lookup_open = (lookup_tiles != 2'd0) & (post_state == POST_IDLE) & ~results_busy & (op_phase == 2'd0) & ~clearing;
-  assign offered = lookup[lookup_engine];
-  assign lookup_take = lookup_open & lookup_valid[lookup_engine];
+  assign lookup_take = lookup_open & offered_valid;
   assign last_column = (lookup_column == lookup_width_m1);
   assign last_lookup_band = (lookup_band == lookup_two_bands);
   assign lookup_tile_done = lookup_take & last_column & last_lookup_band;
 
-  // Only the engine holding the next bar in message order is served
+  // Select the engine that holds the next bar
+  // The loop gives a defined value for engine numbers past the last one,
+  // which the counter never reaches, so simulation and netlist agree.
+  always_comb begin
+    offered = '0;
+    offered_valid = 1'b0;
+    for (int engine = 0; engine < N; engine++) begin
+      if (lookup_engine == ENGINE_BITS'(engine)) begin
+        offered = lookup[engine];
+        offered_valid = lookup_valid[engine];
+      end
+    end
+  end
+
+  // Serve only that engine
   for (genvar engine = 0; engine < N; engine++) begin : g_ready
     assign lookup_ready[engine] = lookup_open & (lookup_engine == ENGINE_BITS'(engine));
   end
@@ -279,7 +287,7 @@ module cce_bar_index
     end
   end
 
-  // Phase of the operation on one set: read, capture, compare, write
+  // Sequence each set operation: read, capture, compare, write
   always_ff @(posedge clk) begin
     if (reset) begin
       op_phase <= 2'd0;
@@ -293,8 +301,11 @@ module cce_bar_index
   end
 
   // Hold the request while its set is read and rewritten
+  // The registers follow the offered lookup whenever lookups are open, since
+  // no operation is in flight then, which keeps the handshake off their
+  // enables.
   always_ff @(posedge clk) begin
-    if (lookup_take) begin
+    if (lookup_open) begin
       op_bar_set <= offered.full_sig[7:0];
       op_short_set <= offered.short_sig[7:0];
       op_bar_tag <= offered.full_sig[54:8];
@@ -311,14 +322,12 @@ module cce_bar_index
     end
   end
 
-  // Bytes of a short-bar miss: its header word and three per pixel
+  // Count the bytes of a short-bar miss
   always_ff @(posedge clk) begin
     op_miss_bytes <= 7'd2 + 7'd3 * {1'b0, op_y_off - op_y_on};
   end
 
-  // ---------------------------------------------------------------------
-  // Index memories
-  // ---------------------------------------------------------------------
+  // Place the index memories
 
   logic [1:0]            bar_enable;
   logic [1:0]            bar_write;
@@ -364,16 +373,10 @@ module cce_bar_index
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Compare
-  // ---------------------------------------------------------------------
-
   logic [15:0] bar_cursor;
   logic [14:0] short_cursor;
   logic [15:0] bar_committed;
   logic [14:0] short_committed;
-  logic [1:0]  bar_replace;
-  logic [1:0]  short_replace;
   logic [3:0]  bar_match;
   logic [3:0]  bar_free;
   logic [3:0]  short_match;
@@ -391,8 +394,8 @@ module cce_bar_index
       logic        short_live;
       bar_entry = bar_row[way / 2][64 * (way % 2) +: 64];
       short_entry = short_row[way / 2][64 * (way % 2) +: 64];
-      bar_live = bar_entry[63] & ~1'((bar_cursor + ~bar_entry[62:47]) >> 15);
-      short_live = short_entry[63] & ~1'((short_cursor + ~short_entry[62:48]) >> 14);
+      bar_live = bar_entry[63] & ~1'(16'(bar_cursor + ~bar_entry[62:47]) >> 15);
+      short_live = short_entry[63] & ~1'(15'(short_cursor + ~short_entry[62:48]) >> 14);
       bar_match[way] <= bar_live & (bar_entry[46:0] == op_bar_tag);
       bar_free[way] <= ~bar_live;
       short_match[way] <= short_live & (short_entry[47:0] == op_short_tag);
@@ -400,9 +403,7 @@ module cce_bar_index
     end
   end
 
-  // ---------------------------------------------------------------------
   // Decide and write
-  // ---------------------------------------------------------------------
 
   logic        decision;
   logic        bar_hit;
@@ -425,10 +426,8 @@ module cce_bar_index
   logic [19:0] info;
   logic [14:0] bar_slot;
   logic [13:0] short_slot;
-  logic        clean_write;
 
   assign decision = (op_phase == 2'd3) & op_lookup;
-  assign clean_write = (op_phase == 2'd3) & ~op_lookup;
   assign bar_hit = |bar_match;
   assign short_hit = |short_match;
   assign bar_hit_way = lowest_way(bar_match);
@@ -438,11 +437,11 @@ module cce_bar_index
   assign bar_way = (|bar_free) ? lowest_way(bar_free) : bar_counter;
   assign short_way = (|short_free) ? lowest_way(short_free) : short_counter;
 
-  // New entries, or zero rows while the index is cleared
+  // Form the new entries, zero while clearing
   assign bar_new_entry = clearing ? 64'd0 : {1'b1, bar_cursor, op_bar_tag};
   assign short_new_entry = clearing ? 64'd0 : {1'b1, short_cursor, op_short_tag};
 
-  // Ways rewritten: the insert, the stale valid bits of a clean, or all
+  // Choose the ways to rewrite
   assign bar_replace_ways = clearing ? 4'b1111 : {4{bar_insert}} & (4'b0001 << bar_way);
   assign short_replace_ways = clearing ? 4'b1111 : {4{short_insert}} & (4'b0001 << short_way);
   assign bar_keep = op_lookup ? 4'b1111 : ~bar_free;
@@ -451,17 +450,17 @@ module cce_bar_index
   for (genvar bank = 0; bank < 2; bank++) begin : g_rewrite
     assign bar_wdata[bank] = rewrite_row(bar_row[bank], bar_keep[2 * bank +: 2], bar_replace_ways[2 * bank +: 2], bar_new_entry);
     assign short_wdata[bank] = rewrite_row(short_row[bank], short_keep[2 * bank +: 2], short_replace_ways[2 * bank +: 2], short_new_entry);
-    assign bar_replace[bank] = |bar_replace_ways[2 * bank +: 2];
-    assign short_replace[bank] = |short_replace_ways[2 * bank +: 2];
   end
 
-  // Memory ports
-  // A read is issued for every taken request, a write for each bank that an
-  // insert, a clean or the clear changes. The read address follows the
-  // offered lookup whenever lookups are open, to keep it off the handshake.
+  // Drive the memory ports
+  // Every operation rewrites all four banks in its write phase, the banks
+  // that it does not change with the rows it read, so that the decision
+  // reaches only the write data and not the enables. The read address
+  // follows the offered lookup whenever lookups are open, to keep it off
+  // the handshake.
   always_comb begin
-    bar_write = bar_replace | {2{clean_write}};
-    short_write = short_replace | {2{clean_write}};
+    bar_write = {2{op_phase == 2'd3 || clearing}};
+    short_write = {2{op_phase == 2'd3 || clearing}};
     bar_enable = bar_write | {2{lookup_take | clean_take}};
     short_enable = short_write | {2{lookup_take | clean_take}};
     if (clearing) begin
@@ -479,7 +478,7 @@ module cce_bar_index
     end
   end
 
-  // Slot and kind of the bar
+  // Decide the kind and slot of the bar
   always_comb begin
     bar_slot = bar_row[bar_hit_way[1]][64 * bar_hit_way[0] + 47 +: 15];
     short_slot = short_row[short_hit_way[1]][64 * short_hit_way[0] + 48 +: 14];
@@ -495,7 +494,7 @@ module cce_bar_index
     end
   end
 
-  // Cursors and replacement counters
+  // Move the cursors and replacement counters
   // A drop returns the cursors to the last committed values, a commit makes
   // the current values committed. The replacement counters are never rolled
   // back.
@@ -532,9 +531,7 @@ module cce_bar_index
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Results and byte count
-  // ---------------------------------------------------------------------
+  // Store the results and count the bytes
 
   logic        result_valid;
   logic [1:0]  result_kind;
@@ -610,7 +607,7 @@ module cce_bar_index
     end
   end
 
-  // The table belongs to the emitted tile until the packer releases it
+  // Hold the table until the packer releases it
   always_ff @(posedge clk) begin
     if (reset) begin
       results_busy <= 1'b0;
@@ -621,9 +618,7 @@ module cce_bar_index
     end
   end
 
-  // ---------------------------------------------------------------------
   // Drop, sweep and clear
-  // ---------------------------------------------------------------------
 
   logic [255:0] touched;
   logic [15:0]  touched_groups;
@@ -649,7 +644,7 @@ module cce_bar_index
     end
   end
 
-  // Find the lowest touched set in two registered steps
+  // Find the lowest touched set in three registered steps
   // A scrub operation takes four cycles, so the search has settled on the
   // updated bitmap by the time the next operation can start.
   always_ff @(posedge clk) begin
@@ -734,10 +729,6 @@ module cce_bar_index
 
   assign bars_idle = (dispatch_tiles == 2'd0) & (lookup_tiles == 2'd0) & ~job_pending & (post_state == POST_IDLE) & (op_phase == 2'd0) & ~results_busy & ~clearing;
 
-  // ---------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------
-
   // A lookup that finds the index free is decided in its fourth cycle
   for (genvar engine = 0; engine < N; engine++) begin : g_answer_check
     assert property (@(posedge clk) disable iff (reset)
@@ -746,6 +737,9 @@ module cce_bar_index
 
   // At most two tiles are known at once
   assert property (@(posedge clk) disable iff (reset) tile_first |-> dispatch_tiles != 2'd2 && lookup_tiles != 2'd2);
+
+  // A new tile's buffer counts no rows yet, so no band is dispatched on the old count
+  assert property (@(posedge clk) disable iff (reset) tile_first |-> rows_written[pix_beat.buffer] == 7'd0);
 
   // The packer decides and releases only a tile that is waiting for it
   assert property (@(posedge clk) disable iff (reset) decide_valid |-> post_state == POST_DECIDE);

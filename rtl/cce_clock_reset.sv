@@ -18,6 +18,8 @@ module cce_clock_reset (
   logic core_pin_sync;
   logic axil_pin_sync;
   logic divider_hold;
+  logic core_pin_last;
+  logic core_pin_rise;
   logic divider_toggle;
   logic axil_release;
 
@@ -63,9 +65,18 @@ module cce_clock_reset (
   // master get clock edges in their reset even when both resets are low.
   assign divider_hold = !core_pin_sync && axil_pin_sync;
 
-  // Toggle on alternate core cycles
+  // Find the release of the core reset
   always_ff @(posedge core_clk) begin
-    if (divider_hold) begin
+    core_pin_last <= core_pin_sync;
+  end
+
+  assign core_pin_rise = core_pin_sync && !core_pin_last;
+
+  // Toggle on alternate core cycles
+  // The toggle is also cleared for one cycle at the core reset's release, so
+  // that it has a known phase even after both resets were low from power-up.
+  always_ff @(posedge core_clk) begin
+    if (divider_hold || core_pin_rise) begin
       divider_toggle <= 1'b0;
     end else begin
       divider_toggle <= !divider_toggle;

@@ -20,8 +20,9 @@ module cce_glyph_index
   logic [3:0][127:0] bank_rdata;
   logic              read_q;
   logic              compare_q;
-  logic              write_q;
-  logic [9:0]        set_q;
+  logic [3:0]        read_bank_q;
+  logic [3:0]        write_bank_q;
+  logic [7:0]        row_addr_q;
   logic [30:0]       tag_q;
   logic [127:0]      row_q;
   logic [1:0]        way_q;
@@ -38,18 +39,18 @@ module cce_glyph_index
   logic [127:0]      new_row;
 
   // Read the set, compare its ways, then write the entry on a miss
+  // The bank of the set is kept one-hot, so that the memory controls and the
+  // read data select come straight from registers.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       read_hit;
-    logic       write_hit;
     logic       enable;
     logic       write;
     logic [7:0] addr;
 
     assign read_hit = lookup_valid && lookup_set[9:8] == 2'(bank);
-    assign write_hit = write_q && set_q[9:8] == 2'(bank);
-    assign enable = clearing_q || read_hit || write_hit;
-    assign write = clearing_q || write_hit;
-    assign addr = clearing_q ? clear_addr_q : write_q ? set_q[7:0] : lookup_set[7:0];
+    assign enable = clearing_q || read_hit || write_bank_q[bank];
+    assign write = clearing_q || write_bank_q[bank];
+    assign addr = clearing_q ? clear_addr_q : write_bank_q[bank] ? row_addr_q : lookup_set[7:0];
 
     cce_sram_256x128 u_sram (
       .clk   (clk),
@@ -63,11 +64,19 @@ module cce_glyph_index
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      set_q <= lookup_set;
+      row_addr_q <= lookup_set[7:0];
       tag_q <= lookup_tag;
+      for (int bank = 0; bank < 4; bank++) begin
+        read_bank_q[bank] <= lookup_set[9:8] == 2'(bank);
+      end
     end
     if (read_q) begin
-      row_q <= bank_rdata[set_q[9:8]];
+      row_q <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (read_bank_q[bank]) begin
+          row_q <= bank_rdata[bank];
+        end
+      end
     end
     if (compare_q) begin
       way_q <= insert_way;
@@ -96,7 +105,7 @@ module cce_glyph_index
     if (reset) begin
       read_q <= 1'b0;
       compare_q <= 1'b0;
-      write_q <= 1'b0;
+      write_bank_q <= 4'd0;
       answer_valid <= 1'b0;
       counter_q <= 2'd0;
       clearing_q <= 1'b0;
@@ -105,7 +114,7 @@ module cce_glyph_index
     end else begin
       read_q <= lookup_valid;
       compare_q <= read_q;
-      write_q <= compare_q && !hit;
+      write_bank_q <= compare_q && !hit ? read_bank_q : 4'd0;
       answer_valid <= compare_q;
       if (clear_start) begin
         counter_q <= 2'd0;
@@ -132,8 +141,8 @@ module cce_glyph_index
     end
   end
 
-  // One lookup at a time, never during a clear
-  assert property (@(posedge clk) disable iff (reset) lookup_valid |-> !(read_q || compare_q || write_q || clearing_q));
-  assert property (@(posedge clk) disable iff (reset) lookup_valid |-> lookup_set < 10'd1000);
+  // Check one lookup at a time, none during a clear
+  assert property (@(posedge clk) disable iff (reset) !lookup_valid || !(read_q || compare_q || write_bank_q != 4'd0 || clearing_q));
+  assert property (@(posedge clk) disable iff (reset) !lookup_valid || lookup_set < 10'd1000);
 
 endmodule

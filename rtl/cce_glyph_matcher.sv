@@ -82,7 +82,7 @@ module cce_glyph_matcher
   logic        outstanding_q;
   logic        issue;
 
-  // Clock gate
+  // Gate the clock while idle
   assign clock_enable = reset
                      || pix_valid
                      || final_q
@@ -166,10 +166,9 @@ module cce_glyph_matcher
     end
   end
 
-  // The next tile ends only after this one is looked up, and no mid-tile
-  // pixel follows a last one.
-  assert property (@(posedge clk) disable iff (reset) final_q |-> !(glyph_valid_q && !issue));
-  assert property (@(posedge clk) disable iff (reset) final_q && pix_valid |-> pix_beat.first);
-  assert property (@(posedge clk) disable iff (reset) answer_valid |-> outstanding_q);
+  // Check the order of tiles and answers
+  assert property (@(posedge clk) disable iff (reset) !final_q || !glyph_valid_q || issue);
+  assert property (@(posedge clk) disable iff (reset) !(final_q && pix_valid) || pix_beat.first);
+  assert property (@(posedge clk) disable iff (reset) !answer_valid || outstanding_q);
 
 endmodule

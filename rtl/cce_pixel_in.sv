@@ -91,14 +91,15 @@ module cce_pixel_in
 
   assign port_desc = tile_desc_t'(s_axis_pix_tuser);
 
-  // Position of the next pixel, from the last accepted beat
+  // Find the position of the next pixel
   assign row_end = pix_beat.col == pix_beat.desc.width_m1;
   assign next_col = row_end ? 6'd0 : pix_beat.col + 6'd1;
   assign next_row = row_end ? pix_beat.row + 6'd1 : pix_beat.row;
   assign single_pixel = port_desc.width_m1 == 6'd0 && port_desc.height_m1 == 6'd0;
 
-  // Tell ahead whether the pixel after the accepted one ends the tile
-  // This keeps the position arithmetic off the path into the ready register.
+  // Look ahead for the last pixel
+  // Register whether the pixel after the accepted one ends the tile, to keep
+  // the position arithmetic off the path into the ready register.
   always_comb begin
     if (first_now) begin
       if (port_desc.width_m1 == 6'd0) begin
@@ -120,7 +121,7 @@ module cce_pixel_in
   assign take = accept && first_now;
   assign in_tile_next = accept ? !last_now : in_tile_q;
 
-  // Own the buffers alternately, free them when their emission is done
+  // Take the buffers in turn, free them after emission
   assign next_buffer_next = next_buffer_q ^ take;
   always_comb begin
     busy_next = busy_q;
@@ -156,7 +157,8 @@ module cce_pixel_in
     endcase
   end
 
-  // A request during a clear is served by that clear, since nothing is looked up meanwhile
+  // Let a clear in progress serve a request that arrives during it, since
+  // nothing is looked up meanwhile.
   assign pending_next = reset_request || (pending_q && !(state_q == PORT_WAIT && clears_done));
 
   // Open the port for a first pixel only when its buffer is free
@@ -195,7 +197,7 @@ module cce_pixel_in
       end
       pix_valid <= accept;
 
-      // The set of an error wins over its clear
+      // Let a new error win over a clear
       if (pix_valid && tlast_q != pix_beat.last) begin
         framing_error <= 1'b1;
       end else if (framing_clear_write && axil_phase) begin
@@ -291,9 +293,9 @@ module cce_pixel_in
     end
   end
 
-  // Ownership rules
-  assert property (@(posedge clk) disable iff (reset) take |-> !busy_q[next_buffer_q]);
-  assert property (@(posedge clk) disable iff (reset) emission_done |-> busy_q[emission_buffer]);
-  assert property (@(posedge clk) disable iff (reset) wr_valid |-> busy_q[wr_buffer]);
+  // Check buffer ownership
+  assert property (@(posedge clk) disable iff (reset) !take || !busy_q[next_buffer_q]);
+  assert property (@(posedge clk) disable iff (reset) !emission_done || busy_q[emission_buffer]);
+  assert property (@(posedge clk) disable iff (reset) !wr_valid || busy_q[wr_buffer]);
 
 endmodule

@@ -25,12 +25,13 @@ module cce_residual_coder
   input  logic             out_ready
 );
 
-  // A group of four pixels read from the buffer, with the run boundaries that
-  // close a run: bit k closes the run that ends before lane k, and bit lanes
-  // closes the last run of the tile.
+  // Four pixels read from the buffer. Bit k of closes ends the run that stops
+  // before lane k, bit lanes ends the last run of the tile, and count holds
+  // the number of closes not yet taken.
   typedef struct packed {
     logic [3:0][23:0] color;
     logic [4:0]       closes;
+    logic [2:0]       count;
     logic [2:0]       lanes;
     logic             last;
   } group_t;
@@ -116,7 +117,7 @@ module cce_residual_coder
   logic [27:0][7:0] gb_merged;
   logic [4:0]  gb_fill_next;
 
-  // Clock gate
+  // Gate the clock while idle
   assign clock_enable = reset
                      || pix_valid
                      || beat_valid_q
@@ -219,6 +220,10 @@ module cce_residual_coder
     if (inflight_last_q) begin
       landed.closes[inflight_lanes_q] = 1'b1;
     end
+    landed.count = '0;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      landed.count = landed.count + 3'(landed.closes[bit_index]);
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -249,8 +254,8 @@ module cce_residual_coder
       end
     end
     limit = acc_long_q != 5'd0 ? 3'd2 : 3'd3;
-    single = closure_count <= limit;
-    taken = single ? closure_count : limit;
+    single = work_q.count <= limit;
+    taken = single ? work_q.count : limit;
     last_position = position[taken[1:0] - 2'd1];
     taken_mask = '0;
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
@@ -300,12 +305,12 @@ module cce_residual_coder
   end
 
   assign q_free = !q_valid_q || gb_accept;
-  assign step_write = work_valid_q && remaining != 5'd0 && q_free;
-  assign pop = work_valid_q && (remaining == 5'd0 || (q_free && single));
+  assign step_write = work_valid_q && work_q.count != 3'd0 && q_free;
+  assign pop = work_valid_q && (work_q.count == 3'd0 || (q_free && single));
 
   // Track the open run across steps and groups
   always_comb begin
-    if (remaining == 5'd0) begin
+    if (work_q.count == 3'd0) begin
       acc_next = acc_q + 13'(work_q.lanes);
     end else begin
       acc_next = 13'(work_q.lanes - last_position);
@@ -349,6 +354,7 @@ module cce_residual_coder
       work_q <= landed;
     end else if (step_write && !single) begin
       work_q.closes <= remaining & ~taken_mask;
+      work_q.count <= work_q.count - taken;
     end
   end
 
@@ -387,8 +393,8 @@ module cce_residual_coder
   assign out_data = gb_data_q[7:0];
   assign take_out = out_valid && out_ready;
 
-  // Merge at the registered fill, then drop the chunk taken, so that the
-  // ready of the packer only selects the last shift. A bundle is taken while
+  // Merge at the registered fill and drop the chunk taken last, so that the
+  // ready of the packer selects only the final shift. A bundle is taken while
   // 16 bytes or fewer are held, whether or not a chunk leaves, and 28 bytes
   // keep eight a cycle flowing at that threshold.
   always_comb begin
@@ -419,8 +425,8 @@ module cce_residual_coder
     end
   end
 
-  // The credits keep the landing group from finding both registers full
-  assert property (@(posedge clk) disable iff (reset) inflight_q |-> !(hold_valid_q && !work_from_hold));
-  assert property (@(posedge clk) disable iff (reset) start |-> !emitting_q);
+  // Check that a landing group finds a free register
+  assert property (@(posedge clk) disable iff (reset) !inflight_q || !hold_valid_q || work_from_hold);
+  assert property (@(posedge clk) disable iff (reset) !start || !emitting_q);
 
 endmodule

@@ -112,6 +112,10 @@ module cce_stream_packer
   logic [16:0] decide_subcodec;
   logic        residual_smallest;
   logic        bars_smallest;
+  logic        compare_valid;
+  logic        compare_residual;
+  logic        compare_bars;
+  logic        compare_hit;
   logic [1:0]  decide_layer;
   logic        decide_release;
   logic        decide_glyph_hit;
@@ -181,7 +185,7 @@ module cce_stream_packer
   logic             skid_write;
   logic             skid_read;
   logic             skid_direct;
-  logic [1:0]       held_words;
+  logic [1:0]       output_words;
   logic             out_valid;
   logic             out_take;
   logic             out_load;
@@ -204,6 +208,7 @@ module cce_stream_packer
                      || bars_done
                      || cache_cleared
                      || decide_ready
+                     || compare_valid
                      || tile_decided[emit_ptr]
                      || emit_state != EMIT_IDLE
                      || held_valid
@@ -266,7 +271,7 @@ module cce_stream_packer
         bars_ready[bars_ptr] <= 1'b1;
         bars_ptr <= !bars_ptr;
       end
-      if (decide_ready) begin
+      if (compare_valid) begin
         tile_decided[decide_ptr] <= 1'b1;
         decide_ptr <= !decide_ptr;
       end
@@ -293,30 +298,48 @@ module cce_stream_packer
     if (bars_done) begin
       tile_bars_bytes[bars_ptr] <= bars_bytes;
     end
-    if (decide_ready) begin
+    if (compare_valid) begin
       tile_layer[decide_ptr] <= decide_layer;
     end
   end
 
-  // Choose the layer once every count of the tile is in
+  // Compare the counts once every count of the tile is in
   assign decide_ready = tile_known[decide_ptr]
                      && glyph_ready[decide_ptr]
                      && residual_ready[decide_ptr]
                      && subcodec_ready[decide_ptr]
                      && bars_ready[decide_ptr]
-                     && !tile_decided[decide_ptr];
+                     && !tile_decided[decide_ptr]
+                     && !compare_valid;
   assign decide_residual = tile_residual_bytes[decide_ptr];
   assign decide_bars = tile_bars_bytes[decide_ptr];
   assign decide_subcodec = tile_subcodec_bytes[decide_ptr];
   assign residual_smallest = decide_residual <= decide_bars && decide_residual <= decide_subcodec;
   assign bars_smallest = decide_bars <= decide_subcodec;
 
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= decide_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (decide_ready) begin
+      compare_residual <= residual_smallest;
+      compare_bars <= bars_smallest;
+      compare_hit <= tile_hit[decide_ptr];
+    end
+  end
+
+  // Choose the layer a cycle later
   always_comb begin
-    if (tile_hit[decide_ptr]) begin
+    if (compare_hit) begin
       decide_layer = LAYER_NONE;
-    end else if (residual_smallest) begin
+    end else if (compare_residual) begin
       decide_layer = LAYER_RESIDUAL;
-    end else if (bars_smallest) begin
+    end else if (compare_bars) begin
       decide_layer = LAYER_BANDS;
     end else begin
       decide_layer = LAYER_SUBCODEC;
@@ -324,9 +347,10 @@ module cce_stream_packer
   end
 
   // Release the results at once when the bands are not sent
-  assign decide_release = decide_ready && decide_layer != LAYER_BANDS;
+  assign decide_release = compare_valid && decide_layer != LAYER_BANDS;
 
   // Count glyph hits a cycle after the decision, to keep the adder off the decision path
+  // Both counters are split in halves, each with its own short carry chain.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       decide_valid <= 1'b0;
@@ -335,12 +359,13 @@ module cce_stream_packer
       results_release <= 1'b0;
       glyph_hit_count <= 32'd0;
     end else begin
-      decide_valid <= decide_ready;
-      decide_commit <= decide_ready && decide_layer == LAYER_BANDS;
-      decide_glyph_hit <= decide_ready && tile_hit[decide_ptr];
+      decide_valid <= compare_valid;
+      decide_commit <= compare_valid && decide_layer == LAYER_BANDS;
+      decide_glyph_hit <= compare_valid && compare_hit;
       results_release <= decide_release || band_results_done;
       if (decide_glyph_hit) begin
-        glyph_hit_count <= glyph_hit_count + 32'd1;
+        glyph_hit_count[15:0] <= glyph_hit_count[15:0] + 16'd1;
+        glyph_hit_count[31:16] <= glyph_hit_count[31:16] + 16'(&glyph_hit_count[15:0]);
       end
     end
   end
@@ -517,13 +542,14 @@ module cce_stream_packer
     end
   end
 
+  // Keep the descriptor in a register, since it fans out to every emitter
   always_ff @(posedge gated_clk) begin
     if (emit_begin) begin
       message_bytes <= begin_message_bytes;
+      emit_desc <= buffer_desc[tile_buffer[emit_ptr]];
     end
   end
 
-  assign emit_desc = buffer_desc[emit_buffer];
   assign emission_buffer = emit_buffer;
   assign subcodec_start_rlex = tile_rlex[emit_ptr];
   assign subcodec_start_colors = tile_colors[emit_ptr];
@@ -584,8 +610,8 @@ module cce_stream_packer
   // after which the two pointers alternate out of phase.
   assign fifo_empty = write_ptr == read_ptr;
   assign fifo_full = write_ptr[9] != read_ptr[9] && write_ptr[8:0] == read_ptr[8:0];
-  assign held_words = 2'(out_valid) + skid_count + 2'(read_pending);
-  assign fifo_read = !fifo_empty && held_words != 2'd3 && !(pack_write && write_ptr[0] == read_ptr[0]);
+  assign output_words = 2'(out_valid) + skid_count + 2'(read_pending);
+  assign fifo_read = !fifo_empty && output_words != 2'd3 && !(pack_write && write_ptr[0] == read_ptr[0]);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_fifo_bank
     logic bank_write;
@@ -668,6 +694,7 @@ module cce_stream_packer
     end
   end
 
+  // Load the output register and count each message a cycle after its last beat
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
@@ -687,7 +714,8 @@ module cce_stream_packer
       end
       message_sent <= out_valid && m_axis_enc_tready && m_axis_enc_tlast;
       if (message_sent) begin
-        message_count <= message_count + 32'd1;
+        message_count[15:0] <= message_count[15:0] + 16'd1;
+        message_count[31:16] <= message_count[31:16] + 16'(&message_count[15:0]);
       end
     end
   end

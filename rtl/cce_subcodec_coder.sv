@@ -35,9 +35,9 @@ module cce_subcodec_coder
 
   localparam int PALETTE_SIZE = 64;
 
-  // A group of four pixels read from the buffer. Bit k of closes ends the run
-  // that stops before lane k, bit lanes ends the last run of the tile, and
-  // first_use marks a lane whose index is not on an earlier lane of the group.
+  // Four pixels read from the buffer. Bit k of closes ends the run that stops
+  // before lane k, bit lanes ends the last run of the tile, and first_use marks
+  // a lane whose index is on no earlier lane of the group.
   typedef struct packed {
     logic [3:0][23:0] color;
     logic [3:0][5:0]  index;
@@ -78,8 +78,8 @@ module cce_subcodec_coder
   logic [5:0]        prev_beat_index_q;
   logic              run_start;
   logic [12:0]       run_q;
-  logic [13:0]       rlex_q;
-  logic [13:0]       raw_q;
+  logic [13:0]       rlex_bytes_q;
+  logic [13:0]       raw_bytes_q;
   logic [13:0]       rlex_add;
   logic              final_q;
   logic              final_buffer_q;
@@ -89,7 +89,7 @@ module cce_subcodec_coder
   // Reads
   emit_state_t       state_q;
   logic              emitting_q;
-  logic              rlex_q_mode;
+  logic              rlex_mode_q;
   logic [6:0]        palette_count_q;
   logic [6:0]        next_color_q;
   logic [13:0]       data_bytes;
@@ -152,7 +152,7 @@ module cce_subcodec_coder
   logic [27:0][7:0]  gb_merged;
   logic [4:0]        gb_fill_next;
 
-  // Clock gate
+  // Gate the clock while idle
   assign clock_enable = reset
                      || pix_valid
                      || beat_valid_q
@@ -250,20 +250,20 @@ module cce_subcodec_coder
         palette_q[base_colors[5:0]] <= beat_q.color;
       end
       run_q <= run_start ? 13'd1 : run_q + 13'd1;
-      rlex_q <= (beat_q.first ? 14'd14 : rlex_q) + rlex_add;
-      raw_q <= (beat_q.first ? 14'd13 : raw_q) + 14'd3;
+      rlex_bytes_q <= (beat_q.first ? 14'd14 : rlex_bytes_q) + rlex_add;
+      raw_bytes_q <= (beat_q.first ? 14'd13 : raw_bytes_q) + 14'd3;
     end
   end
 
   // Choose RLEX when it fits the palette and is no longer than raw
-  assign rlex_ok = colors_q <= 7'(PALETTE_SIZE) && rlex_q <= raw_q;
+  assign rlex_ok = colors_q <= 7'(PALETTE_SIZE) && rlex_bytes_q <= raw_bytes_q;
 
   always_ff @(posedge gated_clk) begin
     if (final_q) begin
       count_rlex <= rlex_ok;
       count_colors <= colors_q;
-      count_bytes <= 17'(rlex_ok ? rlex_q : raw_q);
-      stored_bytes_q[final_buffer_q] <= rlex_ok ? rlex_q : raw_q;
+      count_bytes <= 17'(rlex_ok ? rlex_bytes_q : raw_bytes_q);
+      stored_bytes_q[final_buffer_q] <= rlex_ok ? rlex_bytes_q : raw_bytes_q;
     end
   end
 
@@ -396,9 +396,9 @@ module cce_subcodec_coder
         bundle_write = 1'b1;
       end
       EMIT_CODEC: begin
-        bundle[0] = rlex_q_mode ? 8'd2 : 8'd0;
+        bundle[0] = rlex_mode_q ? 8'd2 : 8'd0;
         bundle[1] = 8'(palette_count_q);
-        bundle_count = rlex_q_mode ? 4'd2 : 4'd1;
+        bundle_count = rlex_mode_q ? 4'd2 : 4'd1;
         bundle_write = 1'b1;
       end
       EMIT_PALETTE: begin
@@ -508,7 +508,7 @@ module cce_subcodec_coder
         end
         EMIT_CODEC: begin
           if (q_free) begin
-            state_q <= rlex_q_mode ? EMIT_PALETTE : EMIT_RAW;
+            state_q <= rlex_mode_q ? EMIT_PALETTE : EMIT_RAW;
           end
         end
         EMIT_PALETTE: begin
@@ -532,7 +532,7 @@ module cce_subcodec_coder
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      rlex_q_mode <= start_rlex;
+      rlex_mode_q <= start_rlex;
       palette_count_q <= start_colors;
       next_color_q <= 7'd0;
     end else if (state_q == EMIT_PALETTE && pop) begin
@@ -571,8 +571,8 @@ module cce_subcodec_coder
   assign out_data = gb_data_q[7:0];
   assign take_out = out_valid && out_ready;
 
-  // Merge at the registered fill, then drop the chunk taken, so that the
-  // ready of the packer only selects the last shift. A bundle is taken while
+  // Merge at the registered fill and drop the chunk taken last, so that the
+  // ready of the packer selects only the final shift. A bundle is taken while
   // 16 bytes or fewer are held, whether or not a chunk leaves, and 28 bytes
   // keep eight a cycle flowing at that threshold.
   always_comb begin
@@ -604,9 +604,9 @@ module cce_subcodec_coder
   end
 
 
-  // The credits keep the landing group from finding both registers full
-  assert property (@(posedge clk) disable iff (reset) land |-> !(hold_valid_q && !work_from_hold));
-  assert property (@(posedge clk) disable iff (reset) start |-> state_q == EMIT_IDLE);
-  assert property (@(posedge clk) disable iff (reset) start && start_rlex |-> start_colors <= 7'(PALETTE_SIZE));
+  // Check that a landing group finds a free register
+  assert property (@(posedge clk) disable iff (reset) !land || !hold_valid_q || work_from_hold);
+  assert property (@(posedge clk) disable iff (reset) !start || state_q == EMIT_IDLE);
+  assert property (@(posedge clk) disable iff (reset) !(start && start_rlex) || start_colors <= 7'(PALETTE_SIZE));
 
 endmodule

@@ -57,7 +57,7 @@ module cce_tile_buffer
         end
       end
 
-      // Round robin among the readers, after the writer and the emission
+      // Grant the readers round robin after the writer and emission
       assign upper = request & above_q;
       assign pick = upper != '0 ? upper & (~upper + N'(1)) : request & (~request + N'(1));
       assign grant = write_hit || emission_hit ? '0 : pick;
@@ -90,7 +90,7 @@ module cce_tile_buffer
         .rdata (bank_rdata[buffer][bank])
       );
 
-      // The emission reads the buffer that is not being written
+      // Check that the emission never meets the writer
       assert property (@(posedge clk) disable iff (reset) !(write_hit && emission_hit));
     end
   end

@@ -27,6 +27,7 @@ module cce_slice_tb;
   // Reset lengths and limits in core cycles
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 16;
+  // The power-on reset falls half a cycle before the first edge, so 17 edges give at least 16 whole cycles
   localparam int POWER_ON_RESET_CYCLES = 17;
   localparam int INDEX_CLEAR_CYCLES = 256;
   localparam int AXIL_EDGES_IN_RESET = 8;
@@ -374,14 +375,14 @@ module cce_slice_tb;
   int progress_step = 1;
 
   // Tiles and messages since the last core reset
-  int ep_started = 0;
-  int ep_received = 0;
-  int ep_messages = 0;
-  int ep_glyph_hits = 0;
-  int ep_start_cycle [TILE_DEPTH];
-  int ep_receive_cycle [TILE_DEPTH];
-  int ep_done_cycle [TILE_DEPTH];
-  bit ep_glyph_hit [TILE_DEPTH];
+  int tiles_started = 0;
+  int tiles_received = 0;
+  int messages_done = 0;
+  int glyph_hits_done = 0;
+  int tile_start_cycle [TILE_DEPTH];
+  int tile_receive_cycle [TILE_DEPTH];
+  int message_done_cycle [TILE_DEPTH];
+  bit message_glyph_hit [TILE_DEPTH];
 
   int latency_max = -1;
   int latency_max_tile = -1;
@@ -404,11 +405,11 @@ module cce_slice_tb;
   int axil_edges_at_axil_assert = 0;
 
   // Previous edge
-  bit prev_enc_stalled = 1'b0;
-  logic [63:0] prev_enc_tdata;
-  logic [7:0] prev_enc_tkeep;
-  logic prev_enc_tlast;
-  bit prev_core_high = 1'b0;
+  bit previous_enc_stalled = 1'b0;
+  logic [63:0] previous_enc_tdata;
+  logic [7:0] previous_enc_tkeep;
+  logic previous_enc_tlast;
+  bit previous_core_high = 1'b0;
   int axil_edges_one_ago = 0;
   int axil_edges_two_ago = 0;
 
@@ -470,14 +471,14 @@ module cce_slice_tb;
       bench_fail($sformatf("cycle %0d: s_axis_pix_tready rose %0d cycles after the core reset, before the index clear",
                            cycle, cycle - core_release_cycle));
     end
-    if (prev_enc_stalled && prev_core_high) begin
+    if (previous_enc_stalled && previous_core_high) begin
       if (m_axis_enc_tvalid !== 1'b1) begin
         bench_fail($sformatf("cycle %0d: m_axis_enc_tvalid fell without a handshake", cycle));
       end
-      if (m_axis_enc_tdata !== prev_enc_tdata || m_axis_enc_tkeep !== prev_enc_tkeep
-          || m_axis_enc_tlast !== prev_enc_tlast) begin
+      if (m_axis_enc_tdata !== previous_enc_tdata || m_axis_enc_tkeep !== previous_enc_tkeep
+          || m_axis_enc_tlast !== previous_enc_tlast) begin
         bench_fail($sformatf("cycle %0d: beat changed while stalled, %h %h %b became %h %h %b", cycle,
-                             prev_enc_tdata, prev_enc_tkeep, prev_enc_tlast, m_axis_enc_tdata, m_axis_enc_tkeep,
+                             previous_enc_tdata, previous_enc_tkeep, previous_enc_tlast, m_axis_enc_tdata, m_axis_enc_tkeep,
                              m_axis_enc_tlast));
       end
     end
@@ -492,13 +493,13 @@ module cce_slice_tb;
     first = tile_first_pixel(pix_case, pix_tile);
     count = tile_pixels(pix_case, pix_tile);
     if (pix_line == first) begin
-      ep_start_cycle[ep_started] = cycle;
-      ep_started++;
+      tile_start_cycle[tiles_started] = cycle;
+      tiles_started++;
       pix_in_tile = 1'b1;
     end
     if (pix_line == first + count - 1) begin
-      ep_receive_cycle[ep_received] = cycle;
-      ep_received++;
+      tile_receive_cycle[tiles_received] = cycle;
+      tiles_received++;
       pix_in_tile = 1'b0;
       pix_tile++;
       total_tiles_sent++;
@@ -531,21 +532,21 @@ module cce_slice_tb;
                            expected[71:64], expected[72], m_axis_enc_tdata, m_axis_enc_tkeep, m_axis_enc_tlast));
     end
     if (out_line == first_beat + beats - 1) begin
-      if (ep_messages >= ep_received) begin
+      if (messages_done >= tiles_received) begin
         bench_fail($sformatf("cycle %0d: %s message %0d ended before its tile was received", cycle,
                              case_names[out_case], out_tile));
       end
-      latency = cycle - ep_start_cycle[ep_messages];
+      latency = cycle - tile_start_cycle[messages_done];
       if (latency > latency_max) begin
         latency_max = latency;
         latency_max_tile = out_tile;
       end
-      ep_done_cycle[ep_messages] = cycle;
-      ep_glyph_hit[ep_messages] = tile_glyph_hit[case_tile_base[out_case] + out_tile];
-      if (ep_glyph_hit[ep_messages]) begin
-        ep_glyph_hits++;
+      message_done_cycle[messages_done] = cycle;
+      message_glyph_hit[messages_done] = tile_glyph_hit[case_tile_base[out_case] + out_tile];
+      if (message_glyph_hit[messages_done]) begin
+        glyph_hits_done++;
       end
-      ep_messages++;
+      messages_done++;
       out_tile++;
       total_messages++;
       if (out_tile % progress_step == 0 || out_tile == case_tiles[out_case]) begin
@@ -575,10 +576,10 @@ module cce_slice_tb;
     out_case = -1;
     pix_in_tile = 1'b0;
     pix_gap_left = 0;
-    ep_started = 0;
-    ep_received = 0;
-    ep_messages = 0;
-    ep_glyph_hits = 0;
+    tiles_started = 0;
+    tiles_received = 0;
+    messages_done = 0;
+    glyph_hits_done = 0;
     progress_count++;
   endtask
 
@@ -718,11 +719,11 @@ module cce_slice_tb;
     drive_sink();
 
     // Keep this edge
-    prev_enc_stalled = m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready !== 1'b1;
-    prev_enc_tdata = m_axis_enc_tdata;
-    prev_enc_tkeep = m_axis_enc_tkeep;
-    prev_enc_tlast = m_axis_enc_tlast;
-    prev_core_high = core_rst_n === 1'b1;
+    previous_enc_stalled = m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready !== 1'b1;
+    previous_enc_tdata = m_axis_enc_tdata;
+    previous_enc_tkeep = m_axis_enc_tkeep;
+    previous_enc_tlast = m_axis_enc_tlast;
+    previous_core_high = core_rst_n === 1'b1;
     axil_edges_two_ago = axil_edges_one_ago;
     axil_edges_one_ago = axil_edges;
 
@@ -742,19 +743,19 @@ module cce_slice_tb;
   end
 
   // Register port monitor
-  bit mon_aw_held = 1'b0;
-  bit mon_w_held = 1'b0;
-  bit mon_ar_held = 1'b0;
-  int mon_write_age = 0;
-  int mon_read_age = 0;
-  bit mon_aw_ready_seen = 1'b0;
-  bit mon_w_ready_seen = 1'b0;
-  bit mon_ar_ready_seen = 1'b0;
-  bit mon_b_stalled = 1'b0;
-  bit mon_r_stalled = 1'b0;
-  logic [1:0] mon_bresp;
-  logic [31:0] mon_rdata;
-  logic [1:0] mon_rresp;
+  bit monitor_aw_held = 1'b0;
+  bit monitor_w_held = 1'b0;
+  bit monitor_ar_held = 1'b0;
+  int monitor_write_age = 0;
+  int monitor_read_age = 0;
+  bit monitor_aw_ready_seen = 1'b0;
+  bit monitor_w_ready_seen = 1'b0;
+  bit monitor_ar_ready_seen = 1'b0;
+  bit monitor_b_stalled = 1'b0;
+  bit monitor_r_stalled = 1'b0;
+  logic [1:0] monitor_bresp;
+  logic [31:0] monitor_rdata;
+  logic [1:0] monitor_rresp;
 
   always @(posedge axil_aclk) begin : axil_monitor
     if (axil_aclk !== 1'b1) begin
@@ -769,16 +770,16 @@ module cce_slice_tb;
                              axil_edges, {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
                                           s_axil_rvalid}));
       end
-      mon_aw_held = 1'b0;
-      mon_w_held = 1'b0;
-      mon_ar_held = 1'b0;
-      mon_write_age = 0;
-      mon_read_age = 0;
-      mon_aw_ready_seen = 1'b0;
-      mon_w_ready_seen = 1'b0;
-      mon_ar_ready_seen = 1'b0;
-      mon_b_stalled = 1'b0;
-      mon_r_stalled = 1'b0;
+      monitor_aw_held = 1'b0;
+      monitor_w_held = 1'b0;
+      monitor_ar_held = 1'b0;
+      monitor_write_age = 0;
+      monitor_read_age = 0;
+      monitor_aw_ready_seen = 1'b0;
+      monitor_w_ready_seen = 1'b0;
+      monitor_ar_ready_seen = 1'b0;
+      monitor_b_stalled = 1'b0;
+      monitor_r_stalled = 1'b0;
     end else begin
       axil_edges <= axil_edges + 1;
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
@@ -786,73 +787,73 @@ module cce_slice_tb;
       end
 
       // Check that each response rises at the edge after its request is held
-      if (s_axil_bvalid !== (mon_write_age >= 2)) begin
+      if (s_axil_bvalid !== (monitor_write_age >= 2)) begin
         bench_fail($sformatf("axil edge %0d: bvalid is %b, address held %b, data held %b, both for %0d edges", axil_edges,
-                             s_axil_bvalid, mon_aw_held, mon_w_held, mon_write_age));
+                             s_axil_bvalid, monitor_aw_held, monitor_w_held, monitor_write_age));
       end
-      if (s_axil_rvalid !== (mon_read_age >= 2)) begin
+      if (s_axil_rvalid !== (monitor_read_age >= 2)) begin
         bench_fail($sformatf("axil edge %0d: rvalid is %b, read address held for %0d edges", axil_edges, s_axil_rvalid,
-                             mon_read_age));
+                             monitor_read_age));
       end
-      if (mon_b_stalled && s_axil_bresp !== mon_bresp) begin
+      if (monitor_b_stalled && s_axil_bresp !== monitor_bresp) begin
         bench_fail($sformatf("axil edge %0d: bresp changed while stalled", axil_edges));
       end
-      if (mon_r_stalled && (s_axil_rdata !== mon_rdata || s_axil_rresp !== mon_rresp)) begin
+      if (monitor_r_stalled && (s_axil_rdata !== monitor_rdata || s_axil_rresp !== monitor_rresp)) begin
         bench_fail($sformatf("axil edge %0d: rdata or rresp changed while stalled", axil_edges));
       end
 
       // Check the ready signals
-      if (mon_aw_held && s_axil_awready) begin
+      if (monitor_aw_held && s_axil_awready) begin
         bench_fail($sformatf("axil edge %0d: awready while a write address is held", axil_edges));
       end
-      if (mon_w_held && s_axil_wready) begin
+      if (monitor_w_held && s_axil_wready) begin
         bench_fail($sformatf("axil edge %0d: wready while write data is held", axil_edges));
       end
-      if (mon_ar_held && s_axil_arready) begin
+      if (monitor_ar_held && s_axil_arready) begin
         bench_fail($sformatf("axil edge %0d: arready while a read is held", axil_edges));
       end
-      if (!mon_aw_held && mon_aw_ready_seen && !s_axil_awready) begin
+      if (!monitor_aw_held && monitor_aw_ready_seen && !s_axil_awready) begin
         bench_fail($sformatf("axil edge %0d: awready low on an idle channel", axil_edges));
       end
-      if (!mon_w_held && mon_w_ready_seen && !s_axil_wready) begin
+      if (!monitor_w_held && monitor_w_ready_seen && !s_axil_wready) begin
         bench_fail($sformatf("axil edge %0d: wready low on an idle channel", axil_edges));
       end
-      if (!mon_ar_held && mon_ar_ready_seen && !s_axil_arready) begin
+      if (!monitor_ar_held && monitor_ar_ready_seen && !s_axil_arready) begin
         bench_fail($sformatf("axil edge %0d: arready low on an idle channel", axil_edges));
       end
-      mon_aw_ready_seen = mon_aw_ready_seen || s_axil_awready;
-      mon_w_ready_seen = mon_w_ready_seen || s_axil_wready;
-      mon_ar_ready_seen = mon_ar_ready_seen || s_axil_arready;
+      monitor_aw_ready_seen = monitor_aw_ready_seen || s_axil_awready;
+      monitor_w_ready_seen = monitor_w_ready_seen || s_axil_wready;
+      monitor_ar_ready_seen = monitor_ar_ready_seen || s_axil_arready;
 
       // Follow the transfers
       if (s_axil_bvalid && s_axil_bready) begin
-        mon_aw_held = 1'b0;
-        mon_w_held = 1'b0;
+        monitor_aw_held = 1'b0;
+        monitor_w_held = 1'b0;
         axil_handshakes++;
       end
       if (s_axil_rvalid && s_axil_rready) begin
-        mon_ar_held = 1'b0;
+        monitor_ar_held = 1'b0;
         axil_handshakes++;
       end
       if (s_axil_awvalid && s_axil_awready) begin
-        mon_aw_held = 1'b1;
+        monitor_aw_held = 1'b1;
         axil_handshakes++;
       end
       if (s_axil_wvalid && s_axil_wready) begin
-        mon_w_held = 1'b1;
+        monitor_w_held = 1'b1;
         axil_handshakes++;
       end
       if (s_axil_arvalid && s_axil_arready) begin
-        mon_ar_held = 1'b1;
+        monitor_ar_held = 1'b1;
         axil_handshakes++;
       end
-      mon_write_age = mon_aw_held && mon_w_held ? mon_write_age + 1 : 0;
-      mon_read_age = mon_ar_held ? mon_read_age + 1 : 0;
-      mon_b_stalled = s_axil_bvalid && !s_axil_bready;
-      mon_bresp = s_axil_bresp;
-      mon_r_stalled = s_axil_rvalid && !s_axil_rready;
-      mon_rdata = s_axil_rdata;
-      mon_rresp = s_axil_rresp;
+      monitor_write_age = monitor_aw_held && monitor_w_held ? monitor_write_age + 1 : 0;
+      monitor_read_age = monitor_ar_held ? monitor_read_age + 1 : 0;
+      monitor_b_stalled = s_axil_bvalid && !s_axil_bready;
+      monitor_bresp = s_axil_bresp;
+      monitor_r_stalled = s_axil_rvalid && !s_axil_rready;
+      monitor_rdata = s_axil_rdata;
+      monitor_rresp = s_axil_rresp;
     end
   end
 
@@ -1088,8 +1089,8 @@ module cce_slice_tb;
   function automatic int messages_done_by(input int at_cycle, input bit glyph_only);
     int count;
     count = 0;
-    for (int i = 0; i < ep_messages; i++) begin
-      if (ep_done_cycle[i] <= at_cycle && (!glyph_only || ep_glyph_hit[i])) begin
+    for (int i = 0; i < messages_done; i++) begin
+      if (message_done_cycle[i] <= at_cycle && (!glyph_only || message_glyph_hit[i])) begin
         count++;
       end
     end
@@ -1099,8 +1100,8 @@ module cce_slice_tb;
   function automatic int tiles_received_by(input int at_cycle);
     int count;
     count = 0;
-    for (int i = 0; i < ep_received; i++) begin
-      if (ep_receive_cycle[i] <= at_cycle) begin
+    for (int i = 0; i < tiles_received; i++) begin
+      if (tile_receive_cycle[i] <= at_cycle) begin
         count++;
       end
     end
@@ -1419,7 +1420,7 @@ module cce_slice_tb;
     busy_reads = 0;
     for (int i = 0; i < 8 && out_tile < case_tiles[first_case]; i++) begin
       @(negedge core_clk);
-      while (ep_received <= ep_messages && out_tile < case_tiles[first_case]) begin
+      while (tiles_received <= messages_done && out_tile < case_tiles[first_case]) begin
         @(negedge core_clk);
       end
       check_status_in_traffic(busy);
@@ -1452,7 +1453,7 @@ module cce_slice_tb;
     wait_resets_released();
     check_read(REG_SCRATCH, scratch_model, RESP_OKAY, "SCRATCH after the core reset");
     @(negedge core_clk);
-    while (ep_started < 6) begin
+    while (tiles_started < 6) begin
       @(negedge core_clk);
     end
 
@@ -1481,12 +1482,12 @@ module cce_slice_tb;
     $display("cycle %0d: CONTROL.CACHE_RESET reads 0 after %0d polls", cycle, polls);
     wait_case_done(second_case);
     expect_idle_stream(300);
-    if (ep_start_cycle[6] < ep_done_cycle[5] + INDEX_CLEAR_CYCLES || ep_start_cycle[6] < bvalid_cycle + INDEX_CLEAR_CYCLES) begin
+    if (tile_start_cycle[6] < message_done_cycle[5] + INDEX_CLEAR_CYCLES || tile_start_cycle[6] < bvalid_cycle + INDEX_CLEAR_CYCLES) begin
       bench_fail($sformatf("tile 6 accepted at cycle %0d, message 5 sent at %0d, bvalid at %0d: no room for the clear",
-                           ep_start_cycle[6], ep_done_cycle[5], bvalid_cycle));
+                           tile_start_cycle[6], message_done_cycle[5], bvalid_cycle));
     end
-    $display("tile 6 accepted %0d cycles after message 5 and %0d after bvalid", ep_start_cycle[6] - ep_done_cycle[5],
-             ep_start_cycle[6] - bvalid_cycle);
+    $display("tile 6 accepted %0d cycles after message 5 and %0d after bvalid", tile_start_cycle[6] - message_done_cycle[5],
+             tile_start_cycle[6] - bvalid_cycle);
 
     // Final state
     check_read(REG_STATUS, STATUS_IDLE, RESP_OKAY, "STATUS");
@@ -1525,7 +1526,7 @@ module cce_slice_tb;
       end
       first_pixel = tile_first_pixel(pix_case, pix_tile);
       first_beat = out_tile < case_tiles[out_case] ? tile_first_beat(out_case, out_tile) : 0;
-      if (ep_messages >= messages_before && pix_in_tile && pix_line + 3 < first_pixel + tile_pixels(pix_case, pix_tile)
+      if (messages_done >= messages_before && pix_in_tile && pix_line + 3 < first_pixel + tile_pixels(pix_case, pix_tile)
           && out_tile < case_tiles[out_case] && out_line > first_beat
           && out_line + 3 < first_beat + tile_beats(out_case, out_tile)) begin
         break;
@@ -1553,7 +1554,6 @@ module cce_slice_tb;
     scratch_model = expected_scratch;
     wait_case_done(second_case);
     expect_idle_stream(300);
-    report_latency();
     check_read(REG_MESSAGE_COUNT, case_tiles[second_case], RESP_OKAY, "MESSAGE_COUNT");
     check_read(REG_GLYPH_HIT_COUNT, case_glyph_hits[second_case], RESP_OKAY, "GLYPH_HIT_COUNT");
 
@@ -1589,7 +1589,6 @@ module cce_slice_tb;
     check_read(REG_ID, ID_VALUE, RESP_OKAY, "ID");
     wait_case_done(index);
     expect_idle_stream(300);
-    report_latency();
     check_read(REG_MESSAGE_COUNT, case_tiles[index], RESP_OKAY, "MESSAGE_COUNT");
     check_read(REG_GLYPH_HIT_COUNT, case_glyph_hits[index], RESP_OKAY, "GLYPH_HIT_COUNT");
     check_read(REG_STATUS, case_framing_error[index] ? STATUS_IDLE | STATUS_FRAMING_ERROR : STATUS_IDLE, RESP_OKAY,

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 simulator=verilator
-if [ "${1:-}" = verilator ] || [ "${1:-}" = poppy ]; then
+if [ "${1:-}" = verilator ] || [ "${1:-}" = simulator ]; then
   simulator=$1
   shift
 fi
@@ -22,6 +22,15 @@ runs=(
   "reset_axil=+test=reset_axil +seed=4"
   "reset_both=+test=reset_both +seed=5"
 )
+
+# Check the names given
+for name in "$@"; do
+  if ! printf '%s\n' "${runs[@]}" | grep -q "^$name="; then
+    echo "no run named $name"
+    exit 1
+  fi
+done
+
 period="+period_ns=${PERIOD_NS:-0.9376}"
 build=build/tb/$simulator
 threads=${THREADS:-4}
@@ -35,22 +44,29 @@ files=$build/files.f
   echo tb/cce_slice_tb.sv
 } > "$files"
 
+# Find the simulator's command, which takes FILE_LIST TOP SEED PLUSARG...
+simulate=${SIMULATE:-tools/simulate.sh}
+if [ "$simulator" = simulator ] && [ ! -x "$simulate" ]; then
+  echo "no simulator command at $simulate"
+  exit 1
+fi
+
 # Build once for Verilator
 if [ "$simulator" = verilator ]; then
   echo "building the bench in $build"
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       --top-module cce_slice_tb -Mdir "$build/obj" -j "$threads" -f "$files" > "$build/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/build.log"
     echo "build failed, see $build/build.log"
     exit 1
   fi
-  echo "built in $(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f') s"
+  echo "built in $(( ($(date +%s%N) - start) / 1000000000 )) s"
 fi
 
 # Run each selected run
 failed=0
-total=0
+total_ms=0
 for entry in "${runs[@]}"; do
   name=${entry%%=*}
   plusargs="${entry#*=} ${PLUSARGS:-}"
@@ -59,17 +75,17 @@ for entry in "${runs[@]}"; do
   fi
   log=$build/$name.log
   seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
     "$build/obj/Vcce_slice_tb" $plusargs "$period" > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    poppy sim -f "$files" --top cce_slice_tb --timescale 1ns/1ps --seed "${seed:-1}" $plusargs "$period" > "$log" 2>&1
+    "$simulate" "$files" cce_slice_tb "${seed:-1}" $plusargs "$period" > "$log" 2>&1
   fi
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
+  elapsed_ms=$(( ($(date +%s%N) - start) / 1000000 ))
+  total_ms=$((total_ms + elapsed_ms))
 
   # Pass only on a clean exit whose last bench line is BENCH PASS
   last=$(grep -v '^- \|^\[.*\] *$' "$log" | tail -n 1)
@@ -79,7 +95,8 @@ for entry in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-14s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m 1 'BENCH FAIL\|FIGURE' "$log")"
+  printf '%-14s %s %4d.%01d s  %s\n' "$name" "$verdict" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) \
+    "$(grep -m 1 'BENCH FAIL\|FIGURE' "$log")"
 done
-printf 'total %.1f s, %d failed\n' "$total" "$failed"
+printf 'total %d.%01d s, %d failed\n' $((total_ms / 1000)) $((total_ms % 1000 / 100)) "$failed"
 [ $failed -eq 0 ]
