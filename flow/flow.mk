@@ -1,0 +1,73 @@
+# cce_slice flow through placement
+
+include tools/tools.mk
+
+FLOW_TOP ?= cce_slice
+FLOW_BUILD ?= build/$(FLOW_TOP)
+FLOW_FILES ?= rtl/files.f
+FLOW_CONFIG ?= flow/$(FLOW_TOP)/config.tcl
+export FLOW_BUILD_DIR := $(FLOW_BUILD)
+export FLOW_CONFIG
+
+flow_sdc = constraints/$(FLOW_TOP).func.sdc
+flow_common = $(FLOW_CONFIG) flow/setup.tcl $(flow_sdc) tools/tools.mk
+flow_sources = $(shell sed -e 's://.*::' -e '/^[[:space:]]*$$/d' $(FLOW_FILES) 2>/dev/null)
+
+# Products of each stage
+synth_product = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+floorplan_product = $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
+place_product = $(FLOW_BUILD)/place/$(FLOW_TOP).odb
+place_layout = $(FLOW_BUILD)/place/$(FLOW_TOP).def
+picture_product = $(FLOW_BUILD)/picture/$(FLOW_TOP).png
+check_product = $(FLOW_BUILD)/check/passed
+
+# Inputs of each stage, the upstream product first
+synth_inputs = $(FLOW_FILES) $(flow_sources) $(FLOW_CONFIG) $(flow_sdc) tools/synth.tcl tools/tools.mk
+floorplan_inputs = $(synth_product) $(flow_common) flow/$(FLOW_TOP)/floorplan.tcl flow/$(FLOW_TOP)/pdn.tcl \
+  flow/scan_swap.tcl flow/power_sources.tcl
+place_inputs = $(floorplan_product) $(flow_common) flow/$(FLOW_TOP)/place.tcl flow/unit_slack.tcl
+picture_inputs = $(place_layout) $(flow_common) flow/pictures.tcl
+check_inputs = $(place_layout) $(flow_common) scripts/check_floorplan.tcl
+
+# Rewrite a stage's stamp only when the content of its inputs or the tools changed
+# A stage's product depends on its stamp alone, so a new date on an unchanged
+# file starts nothing, and a changed file restarts the flow from its stage.
+define stage_stamp
+$(FLOW_BUILD)/$(1)/inputs.sha256: $(firstword $($(1)_inputs)) flow_always
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@{ sha256sum $$($(1)_inputs); $(tool_versions); } > $$@.new 2>&1
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(foreach stage,synth floorplan place picture check,$(eval $(call stage_stamp,$(stage))))
+
+# Run a stage with its log, print its progress and end with its status
+# $(call run_stage,STAGE,COMMAND)
+run_stage = @echo "$(1): running, log in $(FLOW_BUILD)/$(1)/$(1).log"; \
+  { $(2); echo $$? > $(FLOW_BUILD)/$(1)/status; } 2>&1 | tee $(FLOW_BUILD)/$(1)/$(1).log | \
+  grep --line-buffered -E '^\[[0-9]+ s\]|^(PASS|FAIL|ERROR|Error)|floorplan check|$(tool_progress)'; \
+  status=$$(cat $(FLOW_BUILD)/$(1)/status); echo "$(1): exit $$status"; exit $$status
+
+$(synth_product): $(FLOW_BUILD)/synth/inputs.sha256
+	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES)))
+
+$(floorplan_product): $(FLOW_BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(call lay_out,flow/$(FLOW_TOP)/floorplan.tcl))
+
+$(place_product) $(place_layout) &: $(FLOW_BUILD)/place/inputs.sha256
+	$(call run_stage,place,$(call lay_out,flow/$(FLOW_TOP)/place.tcl))
+
+$(picture_product): $(FLOW_BUILD)/picture/inputs.sha256
+	$(call run_stage,picture,FLOW_PICTURE_STAGE=place $(call open_layout,flow/pictures.tcl))
+
+$(check_product): $(FLOW_BUILD)/check/inputs.sha256
+	@rm -f $@
+	$(call run_stage,check,CHECK_DEF=$(place_layout) $(call lay_out,scripts/check_floorplan.tcl))
+	@touch $@
+
+.PHONY: synth floorplan place picture check-floorplan flow_always
+synth: $(synth_product)
+floorplan: $(floorplan_product)
+place: $(place_product)
+picture: $(picture_product)
+check-floorplan: $(check_product)
+flow_always:

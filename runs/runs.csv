@@ -1,0 +1,10 @@
+run,rtl,stage,instances,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth_first,first full file list,synth,101455,36156.8,,,,,,,synth_first.rst
+synth_2794f0e6,2794f0e6229a,synth,70641,32573.1,,,,,,,synth_first.rst
+place_plain_sdc,2794f0e6229a,place,89281,34928,63.7,-378.8,-92111.7,29.1,0,,place_first.rst
+place_reset_bounds,2794f0e6229a,place,89321,34925,63.7,-122.3,-1386.6,28.0,0,,place_first.rst
+place_setup_repair,2794f0e6229a,place,88653,34932,63.7,10.5,0.0,30.4,0,,place_first.rst
+check_moved_macro,2794f0e6229a,check,89273,,,,,,,,check_floorplan_fail.rst
+check_lost_supply,2794f0e6229a,check,89273,,,,,,,,check_floorplan_fail.rst
+synth_7eba8201,7eba8201ede2,synth,71649,32720.9,,,,,,,place_first.rst
+place_7eba8201,7eba8201ede2,place,89489,35110,63.7,24.4,0.0,30.6,0,,place_first.rst

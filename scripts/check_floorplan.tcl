@@ -1,0 +1,342 @@
+# Floorplan check
+
+source flow/setup.tcl
+
+# Read the layout named by CHECK_DEF
+set layout $::env(CHECK_DEF)
+read_def $layout
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+puts "checking $layout against the floorplan plan"
+
+set passed 0
+set failed 0
+proc verdict {name faults} {
+  if {[llength $faults] == 0} {
+    puts "PASS $name"
+    incr ::passed
+  } else {
+    puts "FAIL $name"
+    foreach fault [lrange $faults 0 19] {
+      puts "     $fault"
+    }
+    if {[llength $faults] > 20} {
+      puts "     ... and [expr {[llength $faults] - 20}] more"
+    }
+    incr ::failed
+  }
+}
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+# Check the outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set faults {}
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $core_aspect) > 0.01 * $core_aspect} {
+  lappend faults [format "core aspect %.3f, plan %.3f" $aspect $core_aspect]
+}
+foreach side {xMin yMin} {
+  set gap [microns [expr {[$core $side] - [$die $side]}]]
+  if {abs($gap - $core_margin) > 0.01} {
+    lappend faults [format "core starts %.3f um inside the die at %s, plan %.3f" $gap $side $core_margin]
+  }
+}
+verdict [format "outline, core %.3f x %.3f um" $core_width $core_height] $faults
+
+# Check the utilization, standard cells and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+set faults {}
+if {$utilization < $core_utilization - 0.01 || $utilization > $utilization_max} {
+  lappend faults [format "utilization %.3f outside %.3f to %.3f" $utilization [expr {$core_utilization - 0.01}] $utilization_max]
+}
+verdict [format "utilization %.1f%%" [expr {100 * $utilization}]] $faults
+
+# Check that each macro is legal: placed, fixed in place, upright, on the grid, inside the core, apart
+set faults {}
+set grid [$tech getManufacturingGrid]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+    lappend faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend faults "$name is turned [$inst getOrient]"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend faults "$name is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "$name lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "$name overlaps [$other getName]"
+    }
+  }
+}
+verdict "[llength $macros] macros legal" $faults
+
+# Check each group's stacks against its zone, pin side and bank order
+set faults {}
+set group_masters [dict create]
+foreach {group master_name pattern} $macro_groups {
+  dict set group_masters $group [list $master_name $pattern]
+}
+set scale [expr {$core_width / $zone_plan_width}]
+set zone_west [microns [$core xMin]]
+set grouped 0
+foreach {zone width stacks} $zones {
+  set zone_east [expr {$zone_west + $width * $scale}]
+  foreach stack $stacks {
+    lassign $stack group banks side
+    lassign [dict get $group_masters $group] master_name pattern
+    set expected [expr {$side eq "east" ? "MY" : "R0"}]
+    set below ""
+    foreach bank $banks {
+      set found {}
+      foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> number] && $number == $bank} {
+          lappend found $inst
+        }
+      }
+      if {[llength $found] != 1} {
+        lappend faults "$group bank $bank: [llength $found] macros found"
+        continue
+      }
+      incr grouped
+      set inst [lindex $found 0]
+      set box [$inst getBBox]
+      set name [$inst getName]
+      if {[microns [$box xMin]] < $zone_west || [microns [$box xMax]] > $zone_east} {
+        lappend faults [format "%s at x %.3f to %.3f lies outside zone %s (%.3f to %.3f)" $name [microns [$box xMin]] [microns [$box xMax]] $zone $zone_west $zone_east]
+      }
+      if {[$inst getOrient] ne $expected} {
+        lappend faults "$name is [$inst getOrient], its pins must face $side ($expected)"
+      }
+      if {$below ne ""} {
+        set below_box [$below getBBox]
+        if {[$box xMin] != [$below_box xMin] || [$box yMin] < [$below_box yMax]} {
+          lappend faults "$name does not stand on [$below getName] in its stack"
+        }
+      }
+      set below $inst
+    }
+  }
+  set zone_west $zone_east
+}
+if {$grouped != [llength $macros]} {
+  lappend faults "$grouped of [llength $macros] macros belong to a stack of the plan"
+}
+verdict "macro zones, stacks and pin sides" $faults
+
+# Check the keep-outs: no standard cell or row within the halo of a macro
+set faults {}
+set halo [expr {round($macro_halo * $dbu)}]
+set halo_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc overlaps_halo {box halo_boxes} {
+  foreach halo_box $halo_boxes {
+    lassign $halo_box name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      return $name
+    }
+  }
+  return ""
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set macro [overlaps_halo [$inst getBBox] $halo_boxes]
+  if {$macro ne ""} {
+    lappend faults "[$inst getName] stands in the keep-out of $macro"
+  }
+}
+foreach row [$block getRows] {
+  set macro [overlaps_halo [$row getBBox] $halo_boxes]
+  if {$macro ne ""} {
+    lappend faults "row [$row getName] enters the keep-out of $macro"
+  }
+}
+verdict [format "keep-outs of %.2f um around the macros" $macro_halo] $faults
+
+# Check the pin edges by interface
+set faults {}
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set pin_rules [list \
+  {^s_axis_pix_} west 0 $die_height \
+  {^m_axis_enc_} east 0 $die_height \
+  {^(core_clk|core_rst_n|axil_aresetn)$} south 0 $clock_corner_reach \
+  {^(s_axil_|axil_aclk$)} south 0 $register_port_reach \
+  {^scan_} south 0 [expr {$die_width / 2}]]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set rule_found 0
+  foreach {pattern edge low high} $pin_rules {
+    if {![regexp $pattern $name]} {
+      continue
+    }
+    set rule_found 1
+    set pin_box [$bterm getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set on_edge [dict create west [expr {$x < 0.5}] east [expr {$x > $die_width - 0.5}] south [expr {$y < 0.5}] north [expr {$y > $die_height - 0.5}]]
+    set along [expr {$edge in {west east} ? $y : $x}]
+    if {![dict get $on_edge $edge] || $along < $low || $along > $high} {
+      lappend faults [format "%s at %.3f %.3f, expected on the %s edge between %.1f and %.1f um" $name $x $y $edge $low $high]
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {[$layer getRoutingLevel] > [[$tech findLayer $max_signal_layer] getRoutingLevel]} {
+      lappend faults "$name is on [$layer getName], above $max_signal_layer"
+    }
+    break
+  }
+  if {!$rule_found} {
+    lappend faults "$name belongs to no interface"
+  }
+}
+verdict "pin edges of [llength [$block getBTerms]] ports" $faults
+
+# Check the routing layers: signals up to M7 in the settings and the wires, M8 and M9 for power alone
+set faults {}
+set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+if {$top_level > [[$tech findLayer M7] getRoutingLevel]} {
+  lappend faults "the flow routes signals up to $max_signal_layer"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [odb::getWireShapes $wire] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      lappend faults "[$net getName] has a wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $layers $layer]} {
+      lappend faults "[$net getName] has no strap on $layer"
+    }
+  }
+}
+verdict "routing layers, signals M1 to $max_signal_layer, M8 and M9 for power" $faults
+
+# Check the supplies: every supply pin on a net of its kind, every macro fed from M5
+set faults {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    } elseif {[$net getSigType] ne $kind} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not a $kind net"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set fed {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+          dict incr fed [$inst getName]
+        }
+      }
+    }
+  }
+  foreach inst $macros {
+    if {![dict exists $fed [$inst getName]]} {
+      lappend faults "[$inst getName] has no via from M5 to its [$net getName] rails"
+    }
+  }
+}
+verdict "supplies connected, macros fed from M5" $faults
+
+# Check scan: every flop but the synchronizers' stages is a scan flop
+set faults {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set synchronizer [regexp {(^|\W)u_sync\w*\W.*stage} [$inst getName]]
+  if {[regexp {^SDF[HL]x} $master_name]} {
+    incr scan_flops
+    if {$synchronizer} {
+      lappend faults "[$inst getName] is a synchronizer stage but a scan flop"
+    } elseif {[[$inst findITerm SE] getNet] eq "NULL"} {
+      lappend faults "[$inst getName] has no scan enable"
+    }
+  } elseif {[scan_twin $master_name] ne "" && !$synchronizer} {
+    lappend faults "[$inst getName] is a plain $master_name"
+  }
+}
+verdict "$scan_flops scan flops, synchronizers left plain" $faults
+
+puts "floorplan check: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
