@@ -142,7 +142,7 @@ Every signal is on ``core_clk`` except the register group, which is on
      - 8
      - scan chain outputs, 0 until the chains are stitched
 
-The parameter ``NUM_BAR_ENGINES`` (2 to 7, default 6) sets the number of bar
+The parameter ``NUM_BAR_ENGINES`` (2 to 7, default 5) sets the number of bar
 engines. It changes the slice's size and speed, never a message.
 
 Every output of the three interfaces comes from a register. The only gate

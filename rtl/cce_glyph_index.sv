@@ -96,9 +96,14 @@ module cce_glyph_index
   assign free_way = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
   assign insert_way = free != 4'd0 ? free_way : counter_q;
 
+  // Replace the chosen way with constant part-selects only
   always_comb begin
     new_row = row_q;
-    new_row[32 * way_q +: 32] = {1'b1, tag_q};
+    for (int way = 0; way < 4; way++) begin
+      if (way_q == 2'(way)) begin
+        new_row[32 * way +: 32] = {1'b1, tag_q};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ module cce_slice_tb;
   localparam logic [11:0] REG_GLYPH_HIT_COUNT = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h4343_4501;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0000_2006;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0000_2005;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
   localparam logic [31:0] STATUS_FRAMING_ERROR = 32'h0000_0001;
   localparam logic [1:0] RESP_OKAY = 2'b00;
