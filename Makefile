@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 help:
 	@echo "targets: cases check-cases lint bench bench-poppy model synth floorplan place picture"
-	@echo "         check-floorplan eqcheck signoff-function signoff-early signoff ci"
+	@echo "         check-floorplan equivalence signoff-function signoff-early signoff ci"
 
 # Regenerate the test cases from the reference model
 cases:
