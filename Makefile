@@ -49,3 +49,7 @@ include flow/flow.mk
 
 ci:
 	bash .ci/run
+
+# Shrink the layout picture for the documents
+doc/layout.png: $(picture_product)
+	convert $(picture_product) -resize 1000x $@

@@ -25,3 +25,4 @@ save_image -resolution 0.5 \
   -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
   [file normalize $build_dir/picture/congestion.png]
 progress "congestion map written to $build_dir/picture/congestion.png"
+
