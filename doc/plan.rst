@@ -142,8 +142,8 @@ The engines read 32 rows for a group and share four banks, so their time for
 the last band is 16 groups x 32 rows over at most four readers: 512 cycles at
 ``N = 2`` and 128 cycles at ``N >= 4``. The lookups of that band (192 cycles)
 overlap those reads. The first band's lookups finish while the second band
-arrives. So the latency lies between about 5,800 and 6,200 cycles at every
-engine count from two to seven, against 8,192.
+arrives. So the latency stays near 6,000 cycles at every engine count from
+two to seven, against 8,192.
 
 The sustained rate is set by the input: one 64x64 tile every 4,096 cycles.
 A 3840x2160 frame is 2,040 tiles (about 8.4 million pixels), so a slice
@@ -154,17 +154,24 @@ inside the 4,096-cycle tile interval.
 
 The engine count therefore sets only the size.
 
-.. list-table:: Engine count
-   :header-rows: 1
+Measured on the bench's workload run (back-to-back 64x64 tiles, mostly
+uncompressed, sink always ready) and through placement, the counts give:
 
-   * - ``NUM_BAR_ENGINES``
-     - cells at synthesis
-     - latency, cycles
-     - frames a second (3840x2160)
-   * - 2 to 7
-     - see Size
-     - 5,800 to 6,200 (estimate)
-     - 127
+=========== ================ ============= ================ ==============
+engines     cells, synthesis cells, placed latency, cycles  frames a second
+=========== ================ ============= ================ ==============
+2           50,246           66,119        6,358            127
+3           55,137           72,406        6,165            127
+4           60,913           77,549        6,048            127
+5           66,827           83,779        6,019            127
+6           71,035           89,227        6,008            127
+7           76,120           95,324        6,017            127
+=========== ================ ============= ================ ==============
+
+An engine costs about 5,200 cells in synthesis and 5,800 once placed. Five
+engines come nearest the planned 82,000 placed cells, so
+``NUM_BAR_ENGINES`` defaults to 5. The frame rate is the input's limit at
+every count. The run record is ``runs/size_study.rst``.
 
 Clocks and resets
 -----------------
@@ -225,10 +232,12 @@ unit, the register file and the test logic in the southwest, and
 cross-routing. Signals cross the macros on M5 to M7, use M1 to M7 only, and
 M8 and M9 carry power only.
 
-The macros cover 23,876 um2 (16 x 1,404.5 and 2 x 702.2). With the
-estimate of 82,000 cells, the standard cells add about 12,200 um2, so 62%
-gives a core of about 58,000 um2, 295 x 197 um. The outline is fixed from
-the frozen netlist's area.
+The macros cover 23,876 um2 (16 x 1,404.5 and 2 x 702.2). The plan's
+estimate of 82,000 cells gave a core of about 295 x 197 um. The five-engine
+netlist has 9,632 um2 of standard cells with each flop counted at its scan
+size, so 62% gives 54,196 um2 of core, 285.1 x 190.1 um, and the zones keep
+their order with widths scaled to fit. The outline is fixed from the frozen
+netlist's area.
 
 Clock tree
 ----------

@@ -8,3 +8,9 @@ check_moved_macro,2794f0e6229a,check,89273,,,,,,,,check_floorplan_fail.rst
 check_lost_supply,2794f0e6229a,check,89273,,,,,,,,check_floorplan_fail.rst
 synth_7eba8201,7eba8201ede2,synth,71649,32720.9,,,,,,,place_first.rst
 place_7eba8201,7eba8201ede2,place,89489,35110,63.7,24.4,0.0,30.6,0,,place_first.rst
+size_n2,78ff323 with NUM_BAR_ENGINES=2,place,66119,32043,63,27.8,0.0,30.8,0,,size_study.rst
+size_n3,78ff323 with NUM_BAR_ENGINES=3,place,72406,32843,64,24.8,0.0,31.5,0,,size_study.rst
+size_n4,78ff323 with NUM_BAR_ENGINES=4,place,77549,33548,63,27.1,0.0,30.8,0,,size_study.rst
+size_n6,78ff323 with NUM_BAR_ENGINES=6,place,89227,35092,63,15.0,0.0,31.1,0,,size_study.rst
+size_n7,78ff323 with NUM_BAR_ENGINES=7,place,95324,35858,64,33.2,0.0,30.6,0,,size_study.rst
+place_n5,78ff323,place,83779,34306,63.3,31.8,0.0,32.7,0,,size_study.rst
