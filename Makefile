@@ -3,10 +3,10 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
-.PHONY: help cases check-cases lint bench bench-poppy signoff-function signoff-early signoff model ci
+.PHONY: help cases check-cases lint bench bench-simulator signoff-function signoff-early signoff model ci
 
 help:
-	@echo "targets: cases check-cases lint bench bench-poppy model synth floorplan place picture"
+	@echo "targets: cases check-cases lint bench bench-simulator model synth floorplan place picture"
 	@echo "         check-floorplan equivalence signoff-function signoff-early signoff ci"
 
 # Regenerate the test cases from the reference model
@@ -28,7 +28,7 @@ lint:
 bench:
 	bash tb/run.sh verilator
 
-bench-poppy:
+bench-simulator:
 	bash tb/run.sh simulator
 
 # Sign-off of the function and the placed layout's constraints
