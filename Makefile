@@ -33,7 +33,7 @@ bench-simulator:
 
 # Sign-off of the function and the placed layout's constraints
 signoff-function:
-	signoff run signoff/cce_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/cce_slice.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
