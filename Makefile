@@ -41,8 +41,9 @@ signoff-early: place
 signoff:
 	signoff run signoff/cce_slice.toml
 
-# Protocol models, outside CI
--include model/model.mk
+# Protocol models, outside CI (Debian package rumur)
+model:
+	$(MAKE) -C model model
 
 # Synthesis, floorplan and placement
 include flow/flow.mk
