@@ -173,6 +173,31 @@ engines come nearest the planned 82,000 placed cells, so
 ``NUM_BAR_ENGINES`` defaults to 5. The frame rate is the input's limit at
 every count. The run record is ``runs/size_study.rst``.
 
+Protocol models
+---------------
+
+The bar tracking was model-checked before its RTL, with a message-level model
+and a cycle model of the lookup and commit pipeline with two engines
+(``model/models.rst``, ``make model``). Neither found a fault in the rules as
+specified. The runs settled these points, which the RTL follows:
+
+- The stamp range must exceed the cache size plus the inserts of one sweep
+  pass, or an entry's age can wrap. The real sizes meet it with room
+  (32,768 + 8,192 < 65,536 for bars, 16,384 + 8,192 < 32,768 for short bars).
+- The sweep alone cannot stand in for the drop scrub, because it visits four
+  of 256 sets a tile. A dropped tile's inserts are scrubbed set by set.
+- The next tile's first lookup waits for both the previous tile's scrub and
+  sweep and the release of its results. A dropped tile releases its results
+  at once, so the release alone does not order the scrub.
+- An uncontended lookup answers in three cycles of the model, so one more
+  register stage would still meet the 4-cycle limit, and two would not.
+
+Each property was also seen to fail on a deliberately broken rule
+(``make faults`` in ``model/``). The bench covers the same cases with real
+sizes: run ``bars`` for the drop, the same-tile repeat and repeats across
+engines, run ``lap`` for the age limit at both cursors' laps.
+
+
 Clocks and resets
 -----------------
 
