@@ -18,6 +18,7 @@ synth_product = $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan_product = $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
 place_product = $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 place_layout = $(FLOW_BUILD)/place/$(FLOW_TOP).def
+place_netlist = $(FLOW_BUILD)/place/$(FLOW_TOP).v
 picture_product = $(FLOW_BUILD)/picture/$(FLOW_TOP).png
 check_product = $(FLOW_BUILD)/check/passed
 
@@ -41,11 +42,12 @@ endef
 $(foreach stage,synth floorplan place picture check,$(eval $(call stage_stamp,$(stage))))
 
 # Run a stage with its log, print its progress and end with its status
-# $(call run_stage,STAGE,COMMAND)
-run_stage = @echo "$(1): running, log in $(FLOW_BUILD)/$(1)/$(1).log"; \
-  { $(2); echo $$? > $(FLOW_BUILD)/$(1)/status; } 2>&1 | tee $(FLOW_BUILD)/$(1)/$(1).log | \
+# $(call run_stage,STAGE,COMMAND[,FOLDER]), in $(FLOW_BUILD)/STAGE unless a folder is given
+stage_folder = $(if $(2),$(2),$(FLOW_BUILD)/$(1))
+run_stage = @echo "$(1): running, log in $(call stage_folder,$(1),$(3))/$(1).log"; \
+  { $(2); echo $$? > $(call stage_folder,$(1),$(3))/status; } 2>&1 | tee $(call stage_folder,$(1),$(3))/$(1).log | \
   grep --line-buffered -E '^\[[0-9]+ s\]|^(PASS|FAIL|ERROR|Error)|floorplan check|$(tool_progress)'; \
-  status=$$(cat $(FLOW_BUILD)/$(1)/status); echo "$(1): exit $$status"; exit $$status
+  status=$$(cat $(call stage_folder,$(1),$(3))/status); echo "$(1): exit $$status"; exit $$status
 
 $(synth_product): $(FLOW_BUILD)/synth/inputs.sha256
 	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES)))
@@ -53,7 +55,7 @@ $(synth_product): $(FLOW_BUILD)/synth/inputs.sha256
 $(floorplan_product): $(FLOW_BUILD)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,$(call lay_out,flow/$(FLOW_TOP)/floorplan.tcl))
 
-$(place_product) $(place_layout) &: $(FLOW_BUILD)/place/inputs.sha256
+$(place_product) $(place_layout) $(place_netlist) &: $(FLOW_BUILD)/place/inputs.sha256
 	$(call run_stage,place,$(call lay_out,flow/$(FLOW_TOP)/place.tcl))
 
 $(picture_product): $(FLOW_BUILD)/picture/inputs.sha256
@@ -64,7 +66,26 @@ $(check_product): $(FLOW_BUILD)/check/inputs.sha256
 	$(call run_stage,check,CHECK_DEF=$(place_layout) $(call lay_out,scripts/check_floorplan.tcl))
 	@touch $@
 
-.PHONY: synth floorplan place picture check-floorplan flow_always
+# Equivalence of the placed netlist with the RTL
+# The scan flops are held in function mode and scan_out is left out until the
+# chains are stitched. axil_clk comes from a clock gate on core_clk, so core_clk
+# is the only clock input. The synthesis stages go in by their real path, since
+# the checker drops hints reached through a link and did not finish without them.
+EQUIVALENCE_NETLIST ?= $(place_netlist)
+EQUIVALENCE_DIR ?= $(FLOW_BUILD)/equivalence
+EQUIVALENCE_BUDGET_S ?= 600
+equivalence_clocks = core_clk
+equivalence_constants = scan_en 0 scan_mode 0
+equivalence_removed = scan_out
+
+equivalence: $(EQUIVALENCE_NETLIST) $(synth_product)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	$(call run_stage,equivalence,work=$$(realpath $(EQUIVALENCE_DIR)) && \
+	  $(call write_equivalence_job,$$work,$(EQUIVALENCE_NETLIST),$$(realpath $(FLOW_BUILD)/synth/stages),$(EQUIVALENCE_BUDGET_S),$(equivalence_clocks),$(equivalence_constants),$(equivalence_removed)) && \
+	  $(call write_reference,$$work,$(FLOW_TOP),$(flow_sources),$(equivalence_removed)) && \
+	  $(call check_equivalence,$$work,$(EQUIVALENCE_BUDGET_S)),$(EQUIVALENCE_DIR))
+
+.PHONY: synth floorplan place picture check-floorplan equivalence flow_always
 synth: $(synth_product)
 floorplan: $(floorplan_product)
 place: $(place_product)

@@ -14,3 +14,5 @@ size_n4,78ff323 with NUM_BAR_ENGINES=4,place,77549,33548,63,27.1,0.0,30.8,0,,siz
 size_n6,78ff323 with NUM_BAR_ENGINES=6,place,89227,35092,63,15.0,0.0,31.1,0,,size_study.rst
 size_n7,78ff323 with NUM_BAR_ENGINES=7,place,95324,35858,64,33.2,0.0,30.6,0,,size_study.rst
 place_n5,78ff323,place,83779,34306,63.3,31.8,0.0,32.7,0,,size_study.rst
+equivalence_placed,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
+equivalence_broken_gate,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
