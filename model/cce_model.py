@@ -650,9 +650,7 @@ class Decoder:
             for column in range(x_start, x_end + 1):
                 header = reader.integer(2)
                 kind = header & 0xC000
-                if kind == 0xC000:
-                    raise DecodeError(f"vBar header {header:04x}")
-                if kind == 0x8000:
+                if header & 0x8000:
                     slot = header & 0x7FFF
                     bar = self.bar_cache[slot]
                     if bar is None:

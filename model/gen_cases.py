@@ -600,6 +600,32 @@ class LapBuilder:
                 continue
             return column
 
+    def probe(self, background, row, short_set=None, bar_set=None):
+        """A column with one fresh pixel that lands in the given reserved set and in no other."""
+        while True:
+            color = self.case.unique_color()
+            column = [background, background]
+            column[row] = color
+            short_in = signature([color], 1) & 0xFF
+            bar_in = signature(column, 2) & 0xFF
+            if short_in != short_set and (short_set is not None or short_in in self.short_reserved):
+                continue
+            if bar_in != bar_set and (bar_set is not None or bar_in in self.bar_reserved):
+                continue
+            return column
+
+    def moved(self, colors, row):
+        """Columns that carry the given colors on another background, each with a bar outside the reserved sets."""
+        while True:
+            background = self.case.unique_color()
+            columns = []
+            for color in colors:
+                column = [background, background]
+                column[row] = color
+                columns.append(column)
+            if all(signature(column, 2) & 0xFF not in self.bar_reserved for column in columns):
+                return background, columns
+
     def tile(self, background, specials=None, width=64):
         # Keep the check text fixed so that it is listed once for all lap tiles.
         specials = specials or {}
@@ -621,7 +647,7 @@ class LapBuilder:
                 raise CaseError(f"lap case overshot its target by {-remaining}")
             if remaining == 0:
                 return
-            if remaining >= 68 or remaining == 64:
+            if remaining >= 69 or remaining == 64:
                 width = 64
             elif remaining > 64:
                 width = 32
@@ -658,8 +684,19 @@ def build_lap():
     short_stamp = planted.short_cursor_before + 1
     bar_stamp = planted.bar_cursor_before + 3
 
-    # Short-bar boundary
+    # Plant a short-bar pair beside the probe half a lap later
     offset = 32
+    builder.advance(lambda: shorts.cursor, short_stamp + SHORT_SLOTS // 2, offset)
+    pair_background = case.unique_color()
+    short_pair = [builder.probe(pair_background, 0, short_set=short_set) for _ in range(2)]
+    short_pair_tile = builder.tile(pair_background, {offset: short_pair[0], offset + 2: short_pair[1]})
+    ways = shorts.sets[short_set]
+    expect(ways[0].origin == (planted.number, 0, 1)
+           and [ways[1].origin, ways[2].origin] == [(short_pair_tile.number, 0, offset),
+                                                    (short_pair_tile.number, 0, offset + 2)]
+           and ways[3] is None, case, "short-bar probe in way 0 of its set, a later pair in ways 1 and 2")
+
+    # Short-bar boundary
     builder.advance(lambda: shorts.cursor, short_stamp + SHORT_SLOTS, offset)
     while True:
         probe_background = case.unique_color()
@@ -675,6 +712,33 @@ def build_lap():
     expect(past_limit.kind == SHORT_VBAR_CACHE_MISS and past_limit.stale_short, case,
            "short bar whose slot was reused misses at age 16,385")
 
+    # The expired probe and the empty way 3 are free, the pair between them is live
+    ways = shorts.sets[short_set]
+    expect(ways[0].origin == (short_probe.number, 0, offset + 2)
+           and [ways[1].origin[0], ways[2].origin[0]] == [short_pair_tile.number] * 2
+           and shorts.can_hit(ways[1]) and shorts.can_hit(ways[2]) and ways[3] is None, case,
+           "a short-bar insert with ways 0 and 3 free takes way 0")
+
+    # Hit the short pair, then plant a bar pair beside the bar probe and hit it in the same tile
+    hit_background, moved_pair = builder.moved([column[0] for column in short_pair], 1)
+    bar_pair = [builder.probe(hit_background, 0, bar_set=bar_set) for _ in range(2)]
+    specials = {offset: moved_pair[0], offset + 2: moved_pair[1], offset + 4: bar_pair[0], offset + 6: bar_pair[1],
+                offset + 8: bar_pair[0], offset + 10: bar_pair[1]}
+    bar_pair_tile = builder.tile(hit_background, specials)
+    short_hits = bar_pair_tile.bars[offset:offset + 3:2]
+    bar_hits = bar_pair_tile.bars[offset + 8:offset + 11:2]
+    expect(kinds(short_hits) == [SHORT_VBAR_CACHE_HIT] * 2
+           and [record.origin[0] for record in short_hits] == [short_pair_tile.number] * 2
+           and all(record.slot >= SHORT_SLOTS // 2 for record in short_hits), case,
+           "short-bar hits in ways 1 and 2 on slots of 8,192 and above")
+    expect(kinds(bar_hits) == [VBAR_CACHE_HIT] * 2 and all(record.slot >= BAR_SLOTS // 2 for record in bar_hits), case,
+           "bar hits on slots of 16,384 and above")
+    ways = bars.sets[bar_set]
+    expect(ways[0].origin == (planted.number, 0, 3)
+           and [ways[1].origin, ways[2].origin] == [(bar_pair_tile.number, 0, offset + 4),
+                                                    (bar_pair_tile.number, 0, offset + 6)]
+           and ways[3] is None, case, "bar probe in way 0 of its set, a later pair in ways 1 and 2")
+
     # Bar boundary
     builder.advance(lambda: bars.cursor, bar_stamp + BAR_SLOTS, offset)
     bar_probe = builder.tile(background, {offset: bar_column, offset + 2: bar_column})
@@ -684,6 +748,14 @@ def build_lap():
            case, "bar hits at age 32,768")
     expect(past_limit.kind == SHORT_VBAR_CACHE_MISS and past_limit.stale_bar, case,
            "bar whose slot was reused misses at age 32,769")
+    ways = bars.sets[bar_set]
+    expect(ways[0].origin == (bar_probe.number, 0, offset + 2)
+           and [ways[1].origin[0], ways[2].origin[0]] == [bar_pair_tile.number] * 2
+           and bars.can_hit(ways[1]) and bars.can_hit(ways[2]) and ways[3] is None, case,
+           "a bar insert with ways 0 and 3 free takes way 0")
+    bar_pair_again = builder.tile(hit_background, {offset: bar_pair[0], offset + 2: bar_pair[1]})
+    expect(kinds(bar_pair_again.bars[offset:offset + 3:2]) == [VBAR_CACHE_HIT] * 2, case,
+           "bar hits in ways 1 and 2 after that insert")
 
     # Re-send early tiles
     for number in (1, 2, 3):
@@ -849,6 +921,18 @@ def build_reset_b(reset_a_content):
     return case
 
 
+def build_reset_c():
+    case = Case("reset_c", 10)
+    background = case.unique_color()
+    stripe = case.unique_color()
+    small = case.send(8, 1, [background if column % 2 == 0 else stripe for column in range(8)])
+    band = case.send(64, 32, spotted_tile(case, 64, 32))
+    expect(small.layer == "bands" and small.flags & CACHE_RESET and small.sequence == 0, case,
+           "an 8x1 bands tile opens the case")
+    expect(band.layer == "bands" and band.height == 32, case, "a one-band tile follows")
+    return case
+
+
 # File check
 
 def read_hex(path):
@@ -928,7 +1012,8 @@ def summary_line(case):
 RUNS = [
     ("workload", ["workload"]), ("backpressure", ["mixed"]), ("glyph", ["glyph"]), ("bars", ["bars"]),
     ("lap", ["lap"]), ("palette", ["palette"]), ("axil", ["mixed_short", "cache_reset"]),
-    ("reset_core", ["reset_a", "reset_b"]), ("reset_axil", ["mixed_short"]), ("reset_both", ["reset_a", "reset_b"]),
+    ("reset_core", ["reset_a", "reset_b", "reset_c*65"]), ("reset_axil", ["mixed_short"]),
+    ("reset_both", ["reset_a", "reset_b"]),
 ]
 
 
@@ -947,6 +1032,8 @@ def main():
     print("gen_cases: building reset_a and reset_b", flush=True)
     cases["reset_a"], reset_a_content = build_reset_a()
     cases["reset_b"] = build_reset_b(reset_a_content)
+    print("gen_cases: building reset_c", flush=True)
+    cases["reset_c"] = build_reset_c()
 
     # Check the short case against the prefix of mixed
     short = cases["mixed_short"]
@@ -970,9 +1057,13 @@ def main():
     print()
     total = 0
     for run, names in RUNS:
-        cycles = sum(cases[name].statistics()["cycles"] for name in names)
+        # A name with a count is a case that the run sends again after each of its resets
+        cycles = 0
+        for name in names:
+            case_name, _, times = name.partition("*")
+            cycles += cases[case_name].statistics()["cycles"] * int(times or 1)
         total += cycles
-        print(f"run {run:12s} {'+'.join(names):22s} {cycles:8d} cycles")
+        print(f"run {run:12s} {'+'.join(names):26s} {cycles:8d} cycles")
     print(f"all runs {total} cycles, one pixel or one beat a cycle, before gaps and per-tile latency")
     print(f"gen_cases: wrote {3 * len(cases)} files to {folder}")
 

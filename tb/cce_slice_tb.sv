@@ -33,6 +33,7 @@ module cce_slice_tb;
   localparam int AXIL_EDGES_IN_RESET = 8;
   localparam int DIVIDER_STOP_EDGES = 3;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int ANALYSIS_RESETS = 64;
 
   // Ports
   logic core_clk = 1'b0;
@@ -1125,6 +1126,16 @@ module cce_slice_tb;
     previous = int'(data);
   endtask
 
+  // Read STATUS and check FRAMING_ERROR alone
+  task automatic check_framing_error(input bit expected, input string what);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    if (data[0] !== expected) begin
+      bench_fail($sformatf("STATUS read %h %s, expected FRAMING_ERROR %b", data, what, expected));
+    end
+    $display("cycle %0d: read STATUS = %h %s", cycle, data, what);
+  endtask
+
   // Read STATUS in traffic and check IDLE when the window is busy throughout
   task automatic check_status_in_traffic(output bit busy);
     logic [31:0] data;
@@ -1321,6 +1332,30 @@ module cce_slice_tb;
     $display("cycle %0d: %0d short resets in writes and reads done", cycle, 20);
   endtask
 
+  // Reset in each early cycle of a band's analysis, then start again from a small bands tile
+  task automatic reset_in_analysis(input int case_index, input int count);
+    int last_pixel_cycle;
+    for (int offset = 0; offset < count; offset++) begin
+      @(negedge core_clk);
+      while (!(pix_case == case_index && tiles_received == case_tiles[case_index])) begin
+        @(negedge core_clk);
+      end
+      last_pixel_cycle = tile_receive_cycle[tiles_received - 1];
+      if (messages_done < 1) begin
+        bench_fail($sformatf("%s: the band tile arrived before the small tile's message", case_names[case_index]));
+      end
+      while (cycle < last_pixel_cycle + offset) begin
+        @(negedge core_clk);
+      end
+      restart_case = case_index;
+      core_reset_request = CORE_RESET_CYCLES;
+      wait_resets_released();
+    end
+    $display("cycle %0d: %0d core resets in the analysis of a band done", cycle, count);
+    wait_case_done(case_index);
+    expect_idle_stream(300);
+  endtask
+
   task automatic report_latency();
     $display("largest tile latency in this run: %0d cycles (tile %0d)", latency_max, latency_max_tile);
   endtask
@@ -1366,6 +1401,7 @@ module cce_slice_tb;
     int previous_count;
     int previous_hits;
     int flip_tile;
+    int early_tile;
     int busy_reads;
     bit busy;
     int bvalid_cycle;
@@ -1382,15 +1418,22 @@ module cce_slice_tb;
 
     // Break tlast on two tiles, which must only set FRAMING_ERROR
     flip_tile = case_tiles[first_case] > 3 ? 3 : case_tiles[first_case] - 1;
+    early_tile = -1;
     tlast_flip_line[0] = case_pix_base[first_case] + tile_first_pixel(first_case, flip_tile)
                          + tile_pixels(first_case, flip_tile) - 1;
     for (int tile = flip_tile + 1; tile < case_tiles[first_case]; tile++) begin
       if (tlast_flip_line[1] < 0 && tile_pixels(first_case, tile) >= 3) begin
         tlast_flip_line[1] = case_pix_base[first_case] + tile_first_pixel(first_case, tile) + 1;
+        early_tile = tile;
         $display("tlast is dropped in tile %0d and set early in tile %0d of mixed_short", flip_tile, tile);
       end
     end
+    if (early_tile < 0) begin
+      bench_fail("mixed_short has no tile of three pixels or more after the one without tlast");
+    end
 
+    // Hold the tile with the early tlast until the dropped one has been checked alone
+    pix_hold_tile = early_tile;
     restart_case = first_case;
     out_ready_percent = 90;
     wait_resets_released();
@@ -1406,6 +1449,16 @@ module cce_slice_tb;
     check_scratch_strobes(16);
     check_scratch_meetings();
     check_unmapped();
+
+    // Check the dropped tlast alone, clear the flag, then let the early tlast through
+    @(negedge core_clk);
+    while (messages_done <= flip_tile) begin
+      @(negedge core_clk);
+    end
+    check_framing_error(1'b1, "after the tile without tlast");
+    check_write(REG_STATUS, 32'h0000_0001, 4'h1, RESP_OKAY, "STATUS clearing FRAMING_ERROR");
+    check_framing_error(1'b0, "cleared, with the early tlast held back");
+    pix_hold_tile = -1;
 
     // Writes without effect
     check_write(REG_CONTROL, 32'h0000_0001, 4'hE, RESP_OKAY, "CONTROL without wstrb[0]");
@@ -1500,6 +1553,7 @@ module cce_slice_tb;
   task automatic run_reset(input bit both);
     int first_case;
     int second_case;
+    int third_case;
     int messages_before;
     int first_pixel;
     int first_beat;
@@ -1556,6 +1610,16 @@ module cce_slice_tb;
     expect_idle_stream(300);
     check_read(REG_MESSAGE_COUNT, case_tiles[second_case], RESP_OKAY, "MESSAGE_COUNT");
     check_read(REG_GLYPH_HIT_COUNT, case_glyph_hits[second_case], RESP_OKAY, "GLYPH_HIT_COUNT");
+
+    // Core resets while the engines read a band
+    if (!both) begin
+      load_case("reset_c", third_case);
+      restart_case = third_case;
+      request_reset(CORE_RESET_CYCLES, 0);
+      wait_resets_released();
+      reset_in_analysis(third_case, ANALYSIS_RESETS);
+      check_read(REG_MESSAGE_COUNT, case_tiles[third_case], RESP_OKAY, "MESSAGE_COUNT");
+    end
 
     // Short resets in register transfers
     reset_sweep(reset_cycles, both ? reset_cycles : 0);
