@@ -134,8 +134,10 @@ module cce_pixel_in
   end
 
   // Sequence the index clears and cache resets
+  // A cache reset waits until the last accepted message has left the stream, as
+  // the interface promises, not only until its emission has read the buffer.
   assign reset_request = cache_reset_write && axil_phase;
-  assign drained = !in_tile_q && busy_q == 2'b00 && bars_idle;
+  assign drained = !in_tile_q && busy_q == 2'b00 && bars_idle && stream_idle;
   assign clears_done = (glyph_cleared_q || glyph_clear_done) && (bar_cleared_q || bar_clear_done);
 
   always_comb begin
