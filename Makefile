@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
-.PHONY: help cases check-cases lint bench bench-simulator signoff-function signoff-early signoff model ci
+.PHONY: help cases check-cases lint bench bench-simulator four-state signoff-function signoff-early signoff model ci
 
 help:
 	@echo "targets: cases check-cases lint bench bench-simulator model synth floorplan place picture"
@@ -54,3 +54,7 @@ ci:
 # Shrink the layout picture for the documents
 doc/layout.png: $(picture_product)
 	convert $(picture_product) -resize 1000x $@
+
+# Control outputs after reset, in four states
+four-state:
+	bash scripts/four_state.sh

@@ -16,3 +16,4 @@ size_n7,78ff323 with NUM_BAR_ENGINES=7,place,95324,35858,64,33.2,0.0,30.6,0,,siz
 place_n5,78ff323,place,83779,34306,63.3,31.8,0.0,32.7,0,,size_study.rst
 equivalence_placed,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
 equivalence_broken_gate,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
+four_state,ea13123,rtl,,,,,,,,,four_state.rst
