@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cce_model import (BAR_SLOTS, CACHE_RESET, GLYPH_SLOTS, SHORT_SLOTS, SHORT_VBAR_CACHE_HIT,
                        SHORT_VBAR_CACHE_MISS, VBAR_CACHE_HIT, DecodeError, Decoder, Encoder,
-                       glyph_set, pack_message, signature, unpack_message)
+                       glyph_length, glyph_set, glyph_tag, pack_message, signature, unpack_message)
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -345,6 +345,47 @@ def glyph_colors(case, per_set, extra_sets):
     return buckets
 
 
+def tag_bit_partner(case, width, height, bit):
+    """Return two tiles whose glyph signatures differ in signature bit `bit` alone among bits 0 to `bit`.
+
+    The signature is a CRC, so for tiles of one size the change in the signature is linear in the change of the
+    pixels. Solve for a pixel change that flips `bit` and keeps every lower bit, then apply it to a random tile."""
+    length = glyph_length(width, height)
+    count = width * height * 24
+    zero = signature([0] * (width * height), length)
+
+    def change_of(bits):
+        pixels = [(bits >> (24 * index)) & 0xFFFFFF for index in range(width * height)]
+        return signature(pixels, length) ^ zero
+
+    # Eliminate over the pixel bits, keeping the signature bits 0 to `bit`
+    mask = (1 << (bit + 1)) - 1
+    rows = {}
+    for position in range(count):
+        image = change_of(1 << position) & mask
+        combination = 1 << position
+        for pivot in sorted(rows, reverse=True):
+            if image >> pivot & 1:
+                image ^= rows[pivot][0]
+                combination ^= rows[pivot][1]
+        if image:
+            rows[image.bit_length() - 1] = (image, combination)
+    target = 1 << bit
+    combination = 0
+    for pivot in sorted(rows, reverse=True):
+        if target >> pivot & 1:
+            target ^= rows[pivot][0]
+            combination ^= rows[pivot][1]
+    if target:
+        raise CaseError(f"no {width}x{height} pixel change flips signature bit {bit} alone")
+    while True:
+        first = [case.unique_color() for _ in range(width * height)]
+        second = [pixel ^ (combination >> (24 * index)) & 0xFFFFFF for index, pixel in enumerate(first)]
+        if not (set(second) - set(first)) & case.used_colors:
+            case.used_colors.update(second)
+            return first, second
+
+
 def build_glyph():
     case = Case("glyph", 3)
     font = make_font(case.random, 10)
@@ -370,6 +411,19 @@ def build_glyph():
         miss = case.send(width, height, pixels)
         hit = case.send(width, height, pixels)
         expect(miss.glyph == "miss" and hit.glyph == "hit", case, f"{width}x{height} glyph miss then hit")
+    # Two glyphs of one set whose tags differ in the top bit alone
+    first_pixels, second_pixels = tag_bit_partner(case, 3, 1, 40)
+    first_signature = signature(first_pixels, glyph_length(3, 1))
+    second_signature = signature(second_pixels, glyph_length(3, 1))
+    expect(glyph_set(first_signature) == glyph_set(second_signature)
+           and glyph_tag(first_signature) ^ glyph_tag(second_signature) == 1 << 30, case,
+           "two glyphs in one set with tags differing in bit 40 of G alone")
+    pair = [case.send(3, 1, pixels) for pixels in (first_pixels, second_pixels, first_pixels, second_pixels)]
+    expect([report.glyph for report in pair] == ["miss", "miss", "hit", "hit"]
+           and pair[0].glyph_index != pair[1].glyph_index
+           and [pair[2].glyph_index, pair[3].glyph_index] == [pair[0].glyph_index, pair[1].glyph_index], case,
+           "glyphs differing in the top tag bit get their own slots and hit them")
+
     large = noise(case, 32, 33)
     for _ in range(2):
         report = case.send(32, 33, large)
