@@ -26,7 +26,8 @@ check_product = $(FLOW_BUILD)/check/passed
 synth_inputs = $(FLOW_FILES) $(flow_sources) $(FLOW_CONFIG) $(flow_sdc) tools/synth.tcl tools/tools.mk
 floorplan_inputs = $(synth_product) $(flow_common) flow/$(FLOW_TOP)/floorplan.tcl flow/$(FLOW_TOP)/pdn.tcl \
   flow/scan_swap.tcl flow/power_sources.tcl
-place_inputs = $(floorplan_product) $(flow_common) flow/$(FLOW_TOP)/place.tcl flow/unit_slack.tcl
+place_inputs = $(floorplan_product) $(flow_common) flow/$(FLOW_TOP)/place.tcl flow/unit_slack.tcl \
+  flow/scan_stitch.tcl
 picture_inputs = $(place_layout) $(flow_common) flow/pictures.tcl
 check_inputs = $(place_layout) $(flow_common) scripts/check_floorplan.tcl
 
@@ -67,8 +68,8 @@ $(check_product): $(FLOW_BUILD)/check/inputs.sha256
 	@touch $@
 
 # Equivalence of the placed netlist with the RTL
-# The scan flops are held in function mode and scan_out is left out until the
-# chains are stitched. axil_clk comes from a clock gate on core_clk, so core_clk
+# The scan flops are held in function mode and scan_out is left out, since the
+# chains exist in the netlist alone. axil_clk comes from a clock gate on core_clk, so core_clk
 # is the only clock input. The synthesis stages go in by their real path, since
 # the checker drops hints reached through a link and did not finish without them.
 EQUIVALENCE_NETLIST ?= $(place_netlist)
@@ -92,3 +93,57 @@ place: $(place_product)
 picture: $(picture_product)
 check-floorplan: $(check_product)
 flow_always:
+
+# Clock tree, routing and the final views
+cts_product = $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+route_product = $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+final_layout = $(FLOW_BUILD)/final/$(FLOW_TOP).def
+gds_product = $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/clock.tcl tools/clock_tree.tcl
+route_inputs = $(cts_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/route.tcl
+final_inputs = $(route_product) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
+$(foreach stage,cts route final,$(eval $(call stage_stamp,$(stage))))
+
+$(cts_product): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts,$(call lay_out,flow/$(FLOW_TOP)/clock.tcl))
+
+# The route stage saves the global route in grt/ before it routes in detail
+$(route_product): $(FLOW_BUILD)/route/inputs.sha256
+	@mkdir -p $(FLOW_BUILD)/grt
+	$(call run_stage,route,$(call lay_out,flow/$(FLOW_TOP)/route.tcl))
+
+$(final_layout) $(gds_product) &: $(FLOW_BUILD)/final/inputs.sha256
+	$(call run_stage,final,$(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
+	  klayout -zz -rd def_file=$(final_layout) -rd views=$(FLOW_BUILD)/final/views.txt \
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(gds_product) -r flow/merge_gds.py)
+
+.PHONY: cts route gds
+cts: $(cts_product)
+route: $(route_product)
+gds: $(gds_product)
+
+# Scan shift of the netlist against the chain list that placement writes
+SCAN_SHIFT_NETLIST ?= $(place_netlist)
+scan_chains = $(FLOW_BUILD)/place/scan_chains.txt
+
+scan-shift: $(SCAN_SHIFT_NETLIST)
+	@mkdir -p $(FLOW_BUILD)/scan_shift
+	$(call run_stage,scan_shift,python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(scan_chains) \
+	  --work $(FLOW_BUILD)/scan_shift --jobs 8)
+
+.PHONY: scan-shift
+
+# Clock, flavour and utilization checks of the routed layout, with logs in final/
+check_route_log = $(FLOW_BUILD)/final/check_$(1).log
+check_route_verdict = > $(call check_route_log,$(1)) 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(call check_route_log,$(1))
+
+check-route: $(final_layout)
+	@status=0; \
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner $(call lay_out,scripts/clock_report.tcl) $(call check_route_verdict,clock_$$corner); \
+	done; \
+	$(call lay_out,scripts/slvt_share.tcl) $(call check_route_verdict,slvt_share); \
+	$(call lay_out,scripts/utilization.tcl) $(call check_route_verdict,utilization); \
+	echo "check-route: exit $$status"; exit $$status
+
+.PHONY: check-route

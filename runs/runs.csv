@@ -17,3 +17,10 @@ place_n5,78ff323,place,83779,34306,63.3,31.8,0.0,32.7,0,,size_study.rst
 equivalence_placed,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
 equivalence_broken_gate,02c472228ad0,equivalence,83779,,,,,,,,equivalence.rst
 four_state,ea13123,rtl,,,,,,,,,four_state.rst
+place_unstitched,ea13123,place,83779,34306,63.5,31.8,0.0,32.7,0,,scan_stitch.rst
+place_stitched_unbuffered,ea13123,place,83786,34319,63.5,26.1,0.0,-9.3,0,,scan_stitch.rst
+place_stitched,ea13123,place,84562,34373,63.6,15.1,0.0,12.2,0,,scan_stitch.rst
+check_chain_cut,ea13123,check,84562,,,,,,,,scan_stitch.rst
+scan_shift_stitched,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst
+scan_shift_skipped_flop,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst
+scan_shift_swapped_flops,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst

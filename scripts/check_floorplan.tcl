@@ -336,6 +336,66 @@ foreach inst [$block getInsts] {
 }
 verdict "$scan_flops scan flops, synchronizers left plain" $faults
 
+# Check the chains: each scan_out reaches its scan_in through scan flops, lockup latches and buffers alone
+# Placement repair may hand a scan input an inverted copy of the chain, so
+# inverters count as buffers here, and the shift simulation judges the parity.
+set faults {}
+set chained [dict create]
+set lockups 0
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  incr chains
+  set net [$bterm getNet]
+  set reached ""
+  while {$net ne "NULL" && $reached eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} {
+          set reached [$port getName]
+        }
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^SDF[HL]x} $master_name]} {
+      if {[dict exists $chained [$inst getName]]} {
+        lappend faults "[$inst getName] is in chains [dict get $chained [$inst getName]] and $chain"
+        break
+      }
+      dict set chained [$inst getName] $chain
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^DLL} $master_name]} {
+      incr lockups
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      lappend faults "scan_out\[$chain\] reaches [$inst getName] ($master_name)"
+      break
+    }
+  }
+  if {$reached ne "scan_in\[$chain\]"} {
+    lappend faults "scan_out\[$chain\] starts at [expr {$reached eq {} ? {no input} : $reached}]"
+  }
+}
+if {$chains != 8} {
+  lappend faults "$chains chains, the plan has 8"
+}
+if {[dict size $chained] != $scan_flops} {
+  lappend faults "[dict size $chained] of $scan_flops scan flops are in a chain"
+}
+verdict "$chains scan chains over [dict size $chained] flops with $lockups lockup latches" $faults
+
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed} {
   exit 1

@@ -19,6 +19,9 @@ progress "ports buffered"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 progress "global placement done"
 
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
 # Repair slew, load and fanout
 # scan_en is freed from its case value for this step, since a net held
 # constant keeps all its loads, and the scan enable needs a buffer tree.
