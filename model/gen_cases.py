@@ -714,8 +714,8 @@ class LapBuilder:
 
 def build_lap():
     case = Case("lap", 5)
-    bar_reserved = {0x5A}
-    short_reserved = {0xA5}
+    bar_reserved = {0x5A, 0xC3}
+    short_reserved = {0xA5, 0x3C}
     builder = LapBuilder(case, bar_reserved, short_reserved)
     bars = case.encoder.bar_index
     shorts = case.encoder.short_index
@@ -726,24 +726,29 @@ def build_lap():
         short_color = case.unique_color()
         short_column = [short_color, background]
         short_set = signature([short_color], 1) & 0xFF
-        if short_set in short_reserved and signature(short_column, 2) & 0xFF not in bar_reserved:
+        if short_set == 0xA5 and signature(short_column, 2) & 0xFF not in bar_reserved:
             break
     while True:
         bar_color = case.unique_color()
         bar_column = [bar_color, background]
         bar_set = signature(bar_column, 2) & 0xFF
-        if bar_set in bar_reserved and signature([bar_color], 1) & 0xFF not in short_reserved:
+        if bar_set == 0x5A and signature([bar_color], 1) & 0xFF not in short_reserved:
             break
-    planted = builder.tile(background, {1: short_column, 3: bar_column})
+    quiet_column = builder.probe(background, 0, short_set=0x3C)
+    planted = builder.tile(background, {1: short_column, 3: bar_column, 5: quiet_column})
     short_stamp = planted.short_cursor_before + 1
     bar_stamp = planted.bar_cursor_before + 3
+    quiet_stamp = planted.short_cursor_before + 5
 
     # Plant a short-bar pair beside the probe half a lap later
     offset = 32
     builder.advance(lambda: shorts.cursor, short_stamp + SHORT_SLOTS // 2, offset)
     pair_background = case.unique_color()
     short_pair = [builder.probe(pair_background, 0, short_set=short_set) for _ in range(2)]
-    short_pair_tile = builder.tile(pair_background, {offset: short_pair[0], offset + 2: short_pair[1]})
+    late_pair = [builder.probe(pair_background, 1, bar_set=0xC3) for _ in range(2)]
+    short_pair_tile = builder.tile(pair_background, {offset: short_pair[0], offset + 2: short_pair[1],
+                                                     offset + 8: late_pair[0], offset + 9: late_pair[1]})
+    late_stamp = short_pair_tile.bar_cursor_before + offset + 8
     ways = shorts.sets[short_set]
     expect(ways[0].origin == (planted.number, 0, 1)
            and [ways[1].origin, ways[2].origin] == [(short_pair_tile.number, 0, offset),
@@ -810,6 +815,29 @@ def build_lap():
     bar_pair_again = builder.tile(hit_background, {offset: bar_pair[0], offset + 2: bar_pair[1]})
     expect(kinds(bar_pair_again.bars[offset:offset + 3:2]) == [VBAR_CACHE_HIT] * 2, case,
            "bar hits in ways 1 and 2 after that insert")
+
+    # Look up two bar entries one insert apart just after a tile of 64 new bars
+    builder.advance(lambda: bars.cursor, late_stamp + BAR_SLOTS + 1 - 64, 0)
+    full_tile = builder.tile(case.unique_color())
+    late_probe = builder.tile(pair_background, {0: late_pair[1], 1: late_pair[0]})
+    at_limit, past_limit = late_probe.bars[0], late_probe.bars[1]
+    expect(late_probe.bar_cursor_before - full_tile.bar_cursor_before == 64, case, "a tile of 64 bar inserts")
+    expect(at_limit.kind == VBAR_CACHE_HIT and at_limit.age == BAR_SLOTS
+           and at_limit.origin == (short_pair_tile.number, 0, offset + 9), case,
+           "bar hits at age 32,768 counting the previous tile's inserts")
+    expect(past_limit.kind == SHORT_VBAR_CACHE_MISS and past_limit.stale_bar, case,
+           "bar one insert older misses at age 32,769 counting the previous tile's inserts")
+
+    # Re-send the quiet short bar once its wrapped stamp looks young again
+    stamp_range = 2 * SHORT_SLOTS
+    builder.advance(lambda: shorts.cursor, quiet_stamp + stamp_range + SHORT_SLOTS * 3 // 4, 0)
+    expect(all(way is None or way.origin == (planted.number, 0, 5) for way in shorts.sets[0x3C]), case,
+           "no insert in the quiet short-bar set since the plant")
+    quiet_probe = builder.tile(background, {1: quiet_column})
+    quiet = quiet_probe.bars[1]
+    unwrapped_age = quiet_probe.short_cursor_before + 1 - quiet_stamp
+    expect(stamp_range < unwrapped_age < stamp_range + SHORT_SLOTS and quiet.kind == SHORT_VBAR_CACHE_MISS, case,
+           "short bar in a quiet set misses when its wrapped age is back in the hit window")
 
     # Re-send early tiles
     for number in (1, 2, 3):
@@ -912,10 +940,11 @@ def build_cache_reset():
     bars_tile = raster(columns, 32)
     shuffled = columns[:1] + columns[1:][::-1]
     bars_again = raster(shuffled, 32)
-    big = raster(shuffled, 32) + spotted_tile(case, 64, 32, background)
+    lower_band = spotted_tile(case, 64, 32, background)
+    big = raster(shuffled, 32) + lower_band
     tiles = [(16, 16, glyph), (16, 16, glyph), (64, 32, bars_tile), (64, 32, bars_again), (1, 1, [0x445566]),
              (64, 64, big)]
-    before = [case.send(*tile) for tile in tiles]
+    before = [case.send(*tile) for tile in tiles + [(64, 32, lower_band)]]
     case.cache_reset()
     after = [case.send(*tile) for tile in tiles]
 
@@ -923,7 +952,7 @@ def build_cache_reset():
            "first message carries CACHE_RESET")
     expect(after[0].flags & CACHE_RESET and not any(report.flags & CACHE_RESET for report in after[1:]), case,
            "first message after the cache reset carries CACHE_RESET")
-    expect(after[0].sequence == 6, case, "seqNumber runs on through a cache reset")
+    expect(after[0].sequence == 7, case, "seqNumber runs on through a cache reset")
     expect(before[1].glyph == "hit" and after[0].glyph == "miss" and after[1].glyph == "hit", case,
            "glyph index emptied by the cache reset")
     expect(any(record.kind == VBAR_CACHE_HIT for record in before[3].bars), case, "bar hits before the cache reset")
@@ -931,6 +960,12 @@ def build_cache_reset():
            "bar index emptied by the cache reset")
     expect(before[5].bar_cursor_before > 0 and after[0].bar_cursor_before == 0, case, "cursors restart at 0")
     expect(has_hit(after[3], VBAR_CACHE_HIT, tile=after[2]), case, "bars hit again after the cache reset")
+
+    # Tile 5 must leave dozens of inserts that tile 6, sent before the cache reset, hits
+    inserts = before[6].bar_cursor_before - before[5].bar_cursor_before
+    expect(before[5].committed and inserts >= 24, case, f"tile 5 commits dozens of bar inserts ({inserts})")
+    expect(has_hit(before[6], VBAR_CACHE_HIT, tile=before[5], origin_band=1), case,
+           "tile 6 hits the bars of tile 5's second band")
     return case
 
 

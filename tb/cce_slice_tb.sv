@@ -373,6 +373,8 @@ module cce_slice_tb;
   int out_stall_per_mille = 0;
   int out_stall_max = 1;
   int out_stall_left = 0;
+  int out_hold_tile = -1;
+  bit out_hold_for_next = 1'b0;
   int progress_step = 1;
 
   // Tiles and messages since the last core reset
@@ -403,6 +405,9 @@ module cce_slice_tb;
   bit reset_hit_tile = 1'b0;
   bit reset_hit_message = 1'b0;
   int axil_edges_at_core_assert = 0;
+  bit core_fall_anywhere = 1'b0;
+  logic [31:0] reset_offset_state = 32'h1;
+  int core_falls_in_pulse = 0;
   int axil_edges_at_axil_assert = 0;
 
   // Previous edge
@@ -418,6 +423,8 @@ module cce_slice_tb;
   int axil_edges = 0;
   int axil_unknown_edges = 0;
   int axil_handshakes = 0;
+  int axil_ar_handshakes = 0;
+  int axil_r_handshakes = 0;
 
   task automatic report_progress();
     $display("cycle %0d: %s tiles sent %0d/%0d, messages checked %0d/%0d", cycle, case_names[out_case], pix_tile,
@@ -602,6 +609,24 @@ module cce_slice_tb;
     progress_count++;
   endtask
 
+  // Drop core_rst_n just after this edge, or at a random point before the next one
+  task automatic drop_core_reset();
+    int offset_ps;
+    if (!core_fall_anywhere) begin
+      core_rst_n <= 1'b0;
+      return;
+    end
+    reset_offset_state = next_random(reset_offset_state);
+    offset_ps = 1 + int'(reset_offset_state % 32'(int'(period_ns * 1000.0) - 2));
+    fork
+      begin
+        #(offset_ps * 1ps);
+        core_falls_in_pulse += int'(axil_aclk === 1'b1);
+        core_rst_n = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic step_resets(output bit core_low_next, output bit core_releasing);
     core_low_next = core_rst_n !== 1'b1;
     core_releasing = 1'b0;
@@ -614,7 +639,7 @@ module cce_slice_tb;
         release_core_reset();
       end
     end else if (core_reset_request > 0) begin
-      core_rst_n <= 1'b0;
+      drop_core_reset();
       core_low_next = 1'b1;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
@@ -681,7 +706,12 @@ module cce_slice_tb;
   endtask
 
   task automatic drive_sink();
-    if (out_stall_left > 0) begin
+    if (out_hold_tile >= 0 && out_case >= 0 && out_tile == out_hold_tile) begin
+      m_axis_enc_tready <= 1'b0;
+    end else if (out_hold_for_next && out_case >= 0 && out_tile + 1 < case_tiles[out_case]
+                 && tiles_received <= out_tile + 1) begin
+      m_axis_enc_tready <= 1'b0;
+    end else if (out_stall_left > 0) begin
       out_stall_left--;
       m_axis_enc_tready <= 1'b0;
     end else if (out_stall_per_mille > 0 && core_random(1000) < out_stall_per_mille) begin
@@ -835,6 +865,7 @@ module cce_slice_tb;
       if (s_axil_rvalid && s_axil_rready) begin
         monitor_ar_held = 1'b0;
         axil_handshakes++;
+        axil_r_handshakes++;
       end
       if (s_axil_awvalid && s_axil_awready) begin
         monitor_aw_held = 1'b1;
@@ -847,6 +878,7 @@ module cce_slice_tb;
       if (s_axil_arvalid && s_axil_arready) begin
         monitor_ar_held = 1'b1;
         axil_handshakes++;
+        axil_ar_handshakes++;
       end
       monitor_write_age = monitor_aw_held && monitor_w_held ? monitor_write_age + 1 : 0;
       monitor_read_age = monitor_ar_held ? monitor_read_age + 1 : 0;
@@ -855,6 +887,52 @@ module cce_slice_tb;
       monitor_r_stalled = s_axil_rvalid && !s_axil_rready;
       monitor_rdata = s_axil_rdata;
       monitor_rresp = s_axil_rresp;
+    end
+  end
+
+  // Clock phase watch
+  realtime core_rise_time = -1.0;
+  realtime core_high_time = -1.0;
+  realtime core_period = -1.0;
+  realtime axil_rise_time = -1.0;
+  realtime axil_fall_time = -1.0;
+  int axil_pulses_checked = 0;
+
+  always @(core_clk) begin : core_clock_watch
+    if (core_clk === 1'b1) begin
+      if (core_rise_time >= 0.0) begin
+        core_period = $realtime - core_rise_time;
+      end
+      core_rise_time = $realtime;
+    end else if (core_clk === 1'b0 && core_rise_time >= 0.0) begin
+      core_high_time = $realtime - core_rise_time;
+    end
+  end
+
+  // Check every whole phase of axil_aclk against core_clk. A phase that begins or ends unknown is not
+  // measured, and the monitor already fails an unknown edge after the power-on reset.
+  always @(axil_aclk) begin : axil_clock_watch
+    if (axil_aclk === 1'b1) begin
+      if (axil_fall_time >= 0.0 && core_period > 0.0
+          && $realtime - axil_fall_time < core_period - core_high_time - 0.001) begin
+        bench_fail($sformatf("cycle %0d: axil_aclk low for %0.3f ns, less than %0.3f ns", cycle,
+                             $realtime - axil_fall_time, core_period - core_high_time));
+      end
+      axil_rise_time = $realtime;
+      axil_fall_time = -1.0;
+    end else if (axil_aclk === 1'b0) begin
+      if (axil_rise_time >= 0.0 && core_high_time > 0.0) begin
+        if ($realtime - axil_rise_time < core_high_time - 0.001 || $realtime - axil_rise_time > core_high_time + 0.001) begin
+          bench_fail($sformatf("cycle %0d: axil_aclk high for %0.3f ns, core_clk high for %0.3f ns", cycle,
+                               $realtime - axil_rise_time, core_high_time));
+        end
+        axil_pulses_checked++;
+      end
+      axil_rise_time = -1.0;
+      axil_fall_time = $realtime;
+    end else begin
+      axil_rise_time = -1.0;
+      axil_fall_time = -1.0;
     end
   end
 
@@ -1001,6 +1079,63 @@ module cce_slice_tb;
       step++;
       @(posedge axil_aclk);
     end
+  endtask
+
+  // Offer a read of ID from the first cycle after the power-on reset and count its handshakes
+  task automatic read_at_power_up();
+    int offer_edge;
+    int edges;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+    bit returned;
+    @(negedge core_clk);
+    while (core_reset_left > 0 || axil_reset_left > 0) begin
+      @(negedge core_clk);
+    end
+    if (axil_ar_handshakes != 0 || axil_r_handshakes != 0) begin
+      bench_fail("a read handshake before the power-on reset was released");
+    end
+    s_axil_araddr = REG_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    offer_edge = axil_edges;
+    $display("cycle %0d: read of ID offered in the first cycle after the power-on reset", cycle);
+
+    // Take the read
+    taken = 1'b0;
+    returned = 1'b0;
+    edges = 0;
+    while (!returned) begin
+      @(posedge axil_aclk);
+      if (!taken && s_axil_arready === 1'b1) begin
+        taken = 1'b1;
+        last_ar_accept_cycle = cycle;
+      end else if (taken && s_axil_rvalid === 1'b1) begin
+        returned = 1'b1;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      edges++;
+      if (edges > 40) begin
+        bench_fail($sformatf("read of ID after the power-on reset: no %s within 40 edges", taken ? "R" : "AR"));
+      end
+      @(negedge axil_aclk);
+      if (taken) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = ~REG_ID;
+      end
+    end
+    s_axil_rready = 1'b0;
+
+    // Count the handshakes once the port has been idle a while
+    wait_cycles(64);
+    if (data !== ID_VALUE || response !== RESP_OKAY || axil_ar_handshakes != 1 || axil_r_handshakes != 1) begin
+      bench_fail($sformatf("read of ID after the power-on reset: %h response %0d, %0d AR and %0d R handshakes",
+                           data, response, axil_ar_handshakes, axil_r_handshakes));
+    end
+    $display("cycle %0d: read ID = %h after the power-on reset, offered at axil edge %0d, taken at cycle %0d, one AR and one R",
+             cycle, data, offer_edge, last_ar_accept_cycle);
   endtask
 
   // Checked register accesses
@@ -1365,6 +1500,7 @@ module cce_slice_tb;
     int index;
     load_case(name, index);
     restart_case = index;
+    out_hold_for_next = name == "lap";
     if (backpressure) begin
       pix_gap_percent = 20;
       pix_gap_max = 6;
@@ -1390,6 +1526,17 @@ module cce_slice_tb;
     if (!backpressure) begin
       report_latency();
     end
+
+    // Make sure each held message left after the next tile arrived
+    if (out_hold_for_next) begin
+      for (int tile = 0; tile + 1 < case_tiles[index]; tile++) begin
+        if (message_done_cycle[tile] <= tile_receive_cycle[tile + 1]) begin
+          bench_fail($sformatf("message %0d sent at cycle %0d, before tile %0d arrived at cycle %0d", tile,
+                               message_done_cycle[tile], tile + 1, tile_receive_cycle[tile + 1]));
+        end
+      end
+      $display("each of %0d messages was held until the next tile had arrived", case_tiles[index] - 1);
+    end
     if (name == "workload") begin
       $display("FIGURE tile_latency_cycles %0d", latency_max);
     end
@@ -1412,8 +1559,8 @@ module cce_slice_tb;
 
     load_case("mixed_short", first_case);
     load_case("cache_reset", second_case);
-    if (case_tiles[second_case] < 7) begin
-      bench_fail("case cache_reset has fewer than 7 tiles");
+    if (case_tiles[second_case] < 8) begin
+      bench_fail("case cache_reset has fewer than 8 tiles");
     end
 
     // Break tlast on two tiles, which must only set FRAMING_ERROR
@@ -1501,25 +1648,49 @@ module cce_slice_tb;
 
     // Start the second case from a fresh core
     pix_hold_tile = 6;
+    out_hold_tile = 5;
     restart_case = second_case;
     request_reset(CORE_RESET_CYCLES, 0);
     wait_resets_released();
     check_read(REG_SCRATCH, scratch_model, RESP_OKAY, "SCRATCH after the core reset");
+
+    // Stall the sink at message 5 until its descriptor waits, then open tile 6
     @(negedge core_clk);
-    while (tiles_started < 6) begin
+    while (!(out_tile == 5 && out_line == tile_first_beat(second_case, 5) && m_axis_enc_tvalid === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: descriptor of message 5 waits at the stalled sink, opening tile 6", cycle);
+    pix_hold_tile = 7;
+    while (tiles_started < 7) begin
       @(negedge core_clk);
     end
 
-    // Write CACHE_RESET during tile 5 and open tile 6 once BVALID is seen
+    // Write CACHE_RESET while tile 6 arrives and message 5 waits
     axil_write(REG_CONTROL, 32'h0000_0001, 4'h1, 0, 0, response, lost);
     bvalid_cycle = last_b_cycle - 2;
     if (lost || response !== RESP_OKAY) begin
       bench_fail($sformatf("CONTROL.CACHE_RESET write: response %0d%s", response, text_if(lost, " (lost)")));
     end
+    if (tile_start_cycle[6] > bvalid_cycle || (tiles_received > 6 && tile_receive_cycle[6] <= bvalid_cycle)) begin
+      bench_fail($sformatf("tile 6 was not arriving when bvalid rose at cycle %0d", bvalid_cycle));
+    end
+    if (messages_done != 5 || out_line != tile_first_beat(second_case, 5)) begin
+      bench_fail($sformatf("%0d messages and %0d beats of message 5 taken when bvalid rose", messages_done,
+                           out_line - tile_first_beat(second_case, 5)));
+    end
+    $display("cycle %0d: CACHE_RESET written during tile 6 with message 5 held, bvalid rose at cycle %0d", cycle,
+             bvalid_cycle);
+
+    // Keep the sink stalled past the length of a clear, then open tile 7
+    check_read(REG_CONTROL, 32'h1, RESP_OKAY, "CONTROL while the cache reset waits");
+    wait_cycles(2 * INDEX_CLEAR_CYCLES);
+    if (tiles_started != 7 || messages_done != 5) begin
+      bench_fail($sformatf("%0d tiles started and %0d messages sent with message 5 held after the cache reset",
+                           tiles_started, messages_done));
+    end
+    out_hold_tile = -1;
     @(negedge core_clk);
     pix_hold_tile = -1;
-    $display("cycle %0d: CACHE_RESET written during tile 5, bvalid rose at cycle %0d", cycle, bvalid_cycle);
-    check_read(REG_CONTROL, 32'h1, RESP_OKAY, "CONTROL while the cache reset waits");
     polls = 0;
     data = 32'h1;
     while (data[0] === 1'b1) begin
@@ -1535,12 +1706,12 @@ module cce_slice_tb;
     $display("cycle %0d: CONTROL.CACHE_RESET reads 0 after %0d polls", cycle, polls);
     wait_case_done(second_case);
     expect_idle_stream(300);
-    if (tile_start_cycle[6] < message_done_cycle[5] + INDEX_CLEAR_CYCLES || tile_start_cycle[6] < bvalid_cycle + INDEX_CLEAR_CYCLES) begin
-      bench_fail($sformatf("tile 6 accepted at cycle %0d, message 5 sent at %0d, bvalid at %0d: no room for the clear",
-                           tile_start_cycle[6], message_done_cycle[5], bvalid_cycle));
+    if (tile_start_cycle[7] < message_done_cycle[6] + INDEX_CLEAR_CYCLES || tile_start_cycle[7] < bvalid_cycle + INDEX_CLEAR_CYCLES) begin
+      bench_fail($sformatf("tile 7 accepted at cycle %0d, message 6 sent at %0d, bvalid at %0d: no room for the clear",
+                           tile_start_cycle[7], message_done_cycle[6], bvalid_cycle));
     end
-    $display("tile 6 accepted %0d cycles after message 5 and %0d after bvalid", tile_start_cycle[6] - message_done_cycle[5],
-             tile_start_cycle[6] - bvalid_cycle);
+    $display("tile 7 accepted %0d cycles after message 6 and %0d after bvalid", tile_start_cycle[7] - message_done_cycle[6],
+             tile_start_cycle[7] - bvalid_cycle);
 
     // Final state
     check_read(REG_STATUS, STATUS_IDLE, RESP_OKAY, "STATUS");
@@ -1563,10 +1734,14 @@ module cce_slice_tb;
     logic [1:0] response;
     bit lost;
     reset_cycles = both ? AXIL_RESET_CYCLES : CORE_RESET_CYCLES;
+    core_fall_anywhere = !both;
     load_case("reset_a", first_case);
     load_case("reset_b", second_case);
     restart_case = first_case;
     out_ready_percent = 85;
+    if (both) begin
+      read_at_power_up();
+    end
     wait_resets_released();
     scratch_model = 32'hA5C3_0000 + 32'(seed);
     check_write(REG_SCRATCH, scratch_model, 4'hF, RESP_OKAY, "SCRATCH");
@@ -1626,6 +1801,15 @@ module cce_slice_tb;
     wait_cycles(INDEX_CLEAR_CYCLES + 100);
     check_read(REG_STATUS, STATUS_IDLE, RESP_OKAY, "STATUS");
     check_read(REG_MESSAGE_COUNT, 32'h0, RESP_OKAY, "MESSAGE_COUNT");
+
+    // Make sure some core resets fell inside a pulse of axil_aclk
+    if (!both) begin
+      $display("%0d of %0d core resets fell in a high phase of axil_aclk, %0d pulses checked", core_falls_in_pulse,
+               core_resets, axil_pulses_checked);
+      if (core_falls_in_pulse < 4) begin
+        bench_fail($sformatf("only %0d core resets fell in a high phase of axil_aclk", core_falls_in_pulse));
+      end
+    end
   endtask
 
   task automatic run_reset_axil();
