@@ -24,3 +24,7 @@ check_chain_cut,ea13123,check,84562,,,,,,,,scan_stitch.rst
 scan_shift_stitched,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst
 scan_shift_skipped_flop,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst
 scan_shift_swapped_flops,ea13123,scan_shift,84562,,,,,,,,scan_shift.rst
+cts_first,909881b with stitched scan,cts,,34559,64,-14.0,,10.0,,,route_first.rst
+grt_setup_first,909881b with stitched scan,grt,,,,-41.0,,0.1,0,,route_first.rst
+grt_hold_first,909881b with stitched scan,grt,,,,-2.3,,10.2,0,,route_first.rst
+route_first,909881b with stitched scan,route,,34623,64,19.1,0.0,11.1,0,19,route_first.rst

@@ -1,0 +1,89 @@
+# Clock skew and insertion report
+
+set build_dir $::env(FLOW_BUILD_DIR)
+source $::env(FLOW_CONFIG)
+set_thread_count $thread_count
+
+# Take the corner and the limits in ps from the command line's environment
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set corner [setting CLOCK_CORNER SS]
+set layout [setting CLOCK_LAYOUT $build_dir/route/$design_top.odb]
+set limits [dict create \
+  core_clk [list [setting CLOCK_INSERTION_MAX 380] [setting CLOCK_SKEW_MAX 60]] \
+  axil_clk [list [setting CLOCK_DIVIDED_INSERTION_MAX 450] [setting CLOCK_SKEW_MAX 60]]]
+puts "clock report at $corner on $layout"
+
+# Read the views at this corner alone
+# A divided clock would take another corner's latency up to its divider if
+# several were loaded in one session.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $liberty_files {
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# Read the routed layout and extract its wires
+read_db $layout
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts "wires extracted"
+
+# Measure the late rising arrival at each register and memory clock pin
+# Clock gates and the divider gate drive clocks and are taps, not sinks.
+set failed 0
+dict for {clock bounds} $limits {
+  lassign $bounds insertion_max skew_max
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set drives_clock 0
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} continue
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [list $late [get_full_name $pin]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "FAIL $clock reaches no register"
+    incr failed
+    continue
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  puts [format "%s %s: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" \
+    $corner $clock [llength $arrivals] $earliest $latest $skew]
+  puts "  earliest $earliest_pin"
+  puts "  latest   $latest_pin"
+  if {$latest > $insertion_max} {
+    puts [format "FAIL %s %s insertion %.1f ps over %.1f ps" $corner $clock $latest $insertion_max]
+    incr failed
+  } else {
+    puts [format "PASS %s %s insertion %.1f ps within %.1f ps" $corner $clock $latest $insertion_max]
+  }
+  if {$skew > $skew_max} {
+    puts [format "FAIL %s %s skew %.1f ps over %.1f ps" $corner $clock $skew $skew_max]
+    incr failed
+  } else {
+    puts [format "PASS %s %s skew %.1f ps within %.1f ps" $corner $clock $skew $skew_max]
+  }
+}
+exit [expr {$failed > 0}]
