@@ -73,6 +73,7 @@ foreach {zone width stacks} $zones {
     foreach inst $insts {
       set stack_height [expr {$stack_height + [[$inst getMaster] getHeight] / double($dbu)}]
     }
+    set stack_height [expr {$stack_height + ([llength $insts] - 1) * $macro_y_grid}]
     set macro_width [expr {[[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
     if {$side eq "east"} {
       set x [expr {ceil(($zone_west + $macro_edge_gap) / $macro_x_grid) * $macro_x_grid}]
@@ -87,7 +88,7 @@ foreach {zone width stacks} $zones {
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM
       progress [format "%s %s at %.3f %.3f %s" $zone [$inst getName] $x $y $orient]
-      set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+      set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_y_grid}]
     }
   }
   set zone_west $zone_east
