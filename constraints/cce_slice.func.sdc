@@ -71,12 +71,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay -clock axil_aclk -max [expr {2 * $core_half}] [get_ports axil_aresetn]
 set_input_delay -clock axil_aclk -min 0 [get_ports axil_aresetn]
 
-# Reset pins to the registers
-# In functional mode a reset pin reaches the registers only through the
-# synchronizers, but synthesis builds the test-mode bypass with a redundant
-# term from the pin itself, which case analysis cannot cut. These paths and
-# the synchronizers' own inputs are bounded at two core_clk periods instead of
-# being timed as one-cycle transfers.
+# Reset pins to the divider's synchronizers
+# In functional mode a reset pin reaches register data pins only at the first
+# stages of the two plain synchronizers that tell the divider about each reset
+# (the test-mode select is a kit cell whose pin term case analysis cuts).
+# Those inputs are asynchronous, so they are bounded at two core_clk periods
+# instead of being timed as one-cycle transfers, and hold is not checked.
 set_max_delay -ignore_clock_latency [expr {4 * $core_half}] \
   -from [get_ports {core_rst_n axil_aresetn}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {core_rst_n axil_aresetn}] -to [all_registers -data_pins]

@@ -34,7 +34,13 @@ module cce_clock_reset (
     .q       (core_release)
   );
 
-  assign core_rst_sync_n = scan_mode ? core_rst_n : core_release;
+  // In test mode the pin resets the core directly
+  cce_reset_select u_core_select (
+    .test_mode (scan_mode),
+    .pin_n     (core_rst_n),
+    .release_n (core_release),
+    .reset_n   (core_rst_sync_n)
+  );
   assign core_reset = !core_rst_sync_n;
 
   // Synchronize both reset pins for the divider
@@ -106,7 +112,13 @@ module cce_clock_reset (
     .q       (axil_release)
   );
 
-  assign axil_rst_sync_n = scan_mode ? axil_aresetn : axil_release;
+  // In test mode the pin resets the register port directly
+  cce_reset_select u_axil_select (
+    .test_mode (scan_mode),
+    .pin_n     (axil_aresetn),
+    .release_n (axil_release),
+    .reset_n   (axil_rst_sync_n)
+  );
   assign axil_reset = !axil_rst_sync_n;
 
 endmodule

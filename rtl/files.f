@@ -1,6 +1,7 @@
 rtl/cce_pkg.sv
 rtl/cce_sync.sv
 rtl/cce_clock_gate.sv
+rtl/cce_reset_select.sv
 rtl/cce_sram_256x128.sv
 rtl/cce_sram_256x64.sv
 rtl/cce_clock_reset.sv
