@@ -13,8 +13,8 @@ gds = "$FLOW_BUILD/final/cce_slice.gds"
 # Feed points of the chip grid on the M9 straps, 30 um apart on each rail,
 # as the floorplan writes them to floorplan/power_sources.toml
 [power]
-sources.VDD = [["M9", 22.160, 9.651], ["M9", 22.160, 39.651], ["M9", 22.160, 69.651], ["M9", 22.160, 99.651], ["M9", 22.160, 129.651], ["M9", 22.160, 159.651], ["M9", 22.160, 189.651], ["M9", 52.160, 9.651], ["M9", 52.160, 39.651], ["M9", 52.160, 69.651], ["M9", 52.160, 99.651], ["M9", 52.160, 129.651], ["M9", 52.160, 159.651], ["M9", 52.160, 189.651], ["M9", 82.160, 9.651], ["M9", 82.160, 39.651], ["M9", 82.160, 69.651], ["M9", 82.160, 99.651], ["M9", 82.160, 129.651], ["M9", 82.160, 159.651], ["M9", 82.160, 189.651], ["M9", 112.160, 9.651], ["M9", 112.160, 39.651], ["M9", 112.160, 69.651], ["M9", 112.160, 99.651], ["M9", 112.160, 129.651], ["M9", 112.160, 159.651], ["M9", 112.160, 189.651], ["M9", 142.160, 9.651], ["M9", 142.160, 39.651], ["M9", 142.160, 69.651], ["M9", 142.160, 99.651], ["M9", 142.160, 129.651], ["M9", 142.160, 159.651], ["M9", 142.160, 189.651], ["M9", 172.160, 9.651], ["M9", 172.160, 39.651], ["M9", 172.160, 69.651], ["M9", 172.160, 99.651], ["M9", 172.160, 129.651], ["M9", 172.160, 159.651], ["M9", 172.160, 189.651], ["M9", 202.160, 9.651], ["M9", 202.160, 39.651], ["M9", 202.160, 69.651], ["M9", 202.160, 99.651], ["M9", 202.160, 129.651], ["M9", 202.160, 159.651], ["M9", 202.160, 189.651], ["M9", 232.160, 9.651], ["M9", 232.160, 39.651], ["M9", 232.160, 69.651], ["M9", 232.160, 99.651], ["M9", 232.160, 129.651], ["M9", 232.160, 159.651], ["M9", 232.160, 189.651], ["M9", 262.160, 9.651], ["M9", 262.160, 39.651], ["M9", 262.160, 69.651], ["M9", 262.160, 99.651], ["M9", 262.160, 129.651], ["M9", 262.160, 159.651], ["M9", 262.160, 189.651]]
-sources.VSS = [["M9", 7.160, 24.651], ["M9", 7.160, 54.651], ["M9", 7.160, 84.651], ["M9", 7.160, 114.651], ["M9", 7.160, 144.651], ["M9", 7.160, 174.651], ["M9", 37.160, 24.651], ["M9", 37.160, 54.651], ["M9", 37.160, 84.651], ["M9", 37.160, 114.651], ["M9", 37.160, 144.651], ["M9", 37.160, 174.651], ["M9", 67.160, 24.651], ["M9", 67.160, 54.651], ["M9", 67.160, 84.651], ["M9", 67.160, 114.651], ["M9", 67.160, 144.651], ["M9", 67.160, 174.651], ["M9", 97.160, 24.651], ["M9", 97.160, 54.651], ["M9", 97.160, 84.651], ["M9", 97.160, 114.651], ["M9", 97.160, 144.651], ["M9", 97.160, 174.651], ["M9", 127.160, 24.651], ["M9", 127.160, 54.651], ["M9", 127.160, 84.651], ["M9", 127.160, 114.651], ["M9", 127.160, 144.651], ["M9", 127.160, 174.651], ["M9", 157.160, 24.651], ["M9", 157.160, 54.651], ["M9", 157.160, 84.651], ["M9", 157.160, 114.651], ["M9", 157.160, 144.651], ["M9", 157.160, 174.651], ["M9", 187.160, 24.651], ["M9", 187.160, 54.651], ["M9", 187.160, 84.651], ["M9", 187.160, 114.651], ["M9", 187.160, 144.651], ["M9", 187.160, 174.651], ["M9", 217.160, 24.651], ["M9", 217.160, 54.651], ["M9", 217.160, 84.651], ["M9", 217.160, 114.651], ["M9", 217.160, 144.651], ["M9", 217.160, 174.651], ["M9", 247.160, 24.651], ["M9", 247.160, 54.651], ["M9", 247.160, 84.651], ["M9", 247.160, 114.651], ["M9", 247.160, 144.651], ["M9", 247.160, 174.651], ["M9", 277.160, 24.651], ["M9", 277.160, 54.651], ["M9", 277.160, 84.651], ["M9", 277.160, 114.651], ["M9", 277.160, 144.651], ["M9", 277.160, 174.651]]
+sources.VDD = [["M9", 12.160, 9.651], ["M9", 12.160, 39.651], ["M9", 12.160, 69.651], ["M9", 12.160, 99.651], ["M9", 12.160, 129.651], ["M9", 12.160, 159.651], ["M9", 12.160, 189.651], ["M9", 42.160, 9.651], ["M9", 42.160, 39.651], ["M9", 42.160, 69.651], ["M9", 42.160, 99.651], ["M9", 42.160, 129.651], ["M9", 42.160, 159.651], ["M9", 42.160, 189.651], ["M9", 72.160, 9.651], ["M9", 72.160, 39.651], ["M9", 72.160, 69.651], ["M9", 72.160, 99.651], ["M9", 72.160, 129.651], ["M9", 72.160, 159.651], ["M9", 72.160, 189.651], ["M9", 102.160, 9.651], ["M9", 102.160, 39.651], ["M9", 102.160, 69.651], ["M9", 102.160, 99.651], ["M9", 102.160, 129.651], ["M9", 102.160, 159.651], ["M9", 102.160, 189.651], ["M9", 132.160, 9.651], ["M9", 132.160, 39.651], ["M9", 132.160, 69.651], ["M9", 132.160, 99.651], ["M9", 132.160, 129.651], ["M9", 132.160, 159.651], ["M9", 132.160, 189.651], ["M9", 162.160, 9.651], ["M9", 162.160, 39.651], ["M9", 162.160, 69.651], ["M9", 162.160, 99.651], ["M9", 162.160, 129.651], ["M9", 162.160, 159.651], ["M9", 162.160, 189.651], ["M9", 192.160, 9.651], ["M9", 192.160, 39.651], ["M9", 192.160, 69.651], ["M9", 192.160, 99.651], ["M9", 192.160, 129.651], ["M9", 192.160, 159.651], ["M9", 192.160, 189.651], ["M9", 222.160, 9.651], ["M9", 222.160, 39.651], ["M9", 222.160, 69.651], ["M9", 222.160, 99.651], ["M9", 222.160, 129.651], ["M9", 222.160, 159.651], ["M9", 222.160, 189.651], ["M9", 252.160, 9.651], ["M9", 252.160, 39.651], ["M9", 252.160, 69.651], ["M9", 252.160, 99.651], ["M9", 252.160, 129.651], ["M9", 252.160, 159.651], ["M9", 252.160, 189.651], ["M9", 272.160, 9.651], ["M9", 272.160, 39.651], ["M9", 272.160, 69.651], ["M9", 272.160, 99.651], ["M9", 272.160, 129.651], ["M9", 272.160, 159.651], ["M9", 272.160, 189.651], ["M9", 282.160, 9.651], ["M9", 282.160, 39.651], ["M9", 282.160, 69.651], ["M9", 282.160, 99.651], ["M9", 282.160, 129.651], ["M9", 282.160, 159.651], ["M9", 282.160, 189.651]]
+sources.VSS = [["M9", 7.160, 24.651], ["M9", 7.160, 54.651], ["M9", 7.160, 84.651], ["M9", 7.160, 114.651], ["M9", 7.160, 144.651], ["M9", 7.160, 174.651], ["M9", 37.160, 24.651], ["M9", 37.160, 54.651], ["M9", 37.160, 84.651], ["M9", 37.160, 114.651], ["M9", 37.160, 144.651], ["M9", 37.160, 174.651], ["M9", 67.160, 24.651], ["M9", 67.160, 54.651], ["M9", 67.160, 84.651], ["M9", 67.160, 114.651], ["M9", 67.160, 144.651], ["M9", 67.160, 174.651], ["M9", 97.160, 24.651], ["M9", 97.160, 54.651], ["M9", 97.160, 84.651], ["M9", 97.160, 114.651], ["M9", 97.160, 144.651], ["M9", 97.160, 174.651], ["M9", 127.160, 24.651], ["M9", 127.160, 54.651], ["M9", 127.160, 84.651], ["M9", 127.160, 114.651], ["M9", 127.160, 144.651], ["M9", 127.160, 174.651], ["M9", 157.160, 24.651], ["M9", 157.160, 54.651], ["M9", 157.160, 84.651], ["M9", 157.160, 114.651], ["M9", 157.160, 144.651], ["M9", 157.160, 174.651], ["M9", 187.160, 24.651], ["M9", 187.160, 54.651], ["M9", 187.160, 84.651], ["M9", 187.160, 114.651], ["M9", 187.160, 144.651], ["M9", 187.160, 174.651], ["M9", 217.160, 24.651], ["M9", 217.160, 54.651], ["M9", 217.160, 84.651], ["M9", 217.160, 114.651], ["M9", 217.160, 144.651], ["M9", 217.160, 174.651], ["M9", 247.160, 24.651], ["M9", 247.160, 54.651], ["M9", 247.160, 84.651], ["M9", 247.160, 114.651], ["M9", 247.160, 144.651], ["M9", 247.160, 174.651], ["M9", 267.160, 24.651], ["M9", 267.160, 54.651], ["M9", 267.160, 84.651], ["M9", 267.160, 114.651], ["M9", 267.160, 144.651], ["M9", 267.160, 174.651], ["M9", 277.160, 24.651], ["M9", 277.160, 54.651], ["M9", 277.160, 84.651], ["M9", 277.160, 114.651], ["M9", 277.160, 144.651], ["M9", 277.160, 174.651]]
 
 [[mode]]
 name = "func"
@@ -46,3 +46,13 @@ reason = "reset pins, asserted asynchronously and released through synchronizers
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from core_clk to axil_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0 (interface specification, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axis_pix_tdata[24]", "s_axis_pix_tdata[25]", "s_axis_pix_tdata[26]", "s_axis_pix_tdata[27]", "s_axis_pix_tdata[28]", "s_axis_pix_tdata[29]", "s_axis_pix_tdata[30]", "s_axis_pix_tdata[31]"]
+reason = "registers are word-aligned and address bits [1:0] are ignored; pixel bits [31:24] are ignored, as ClearCodec codes B, G and R only (interface specification, ports and registers)"
