@@ -85,8 +85,10 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
-set strap_m8 {width 1.6 spacing 13.4 pitch 30.0 offset 5.0}
-set strap_m9 {width 1.6 spacing 13.4 pitch 30.0 offset 5.0}
+# The M8 and M9 mesh is three times as dense as the feed points, because the
+# drop is mostly the spreading from each point into the mesh (5.4% at 30 um).
+set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
+set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 5.0}
 set feed_pitch 30.0
 
 # Placement
