@@ -51,9 +51,9 @@ include flow/flow.mk
 ci:
 	bash .ci/run
 
-# Shrink the layout picture for the documents
-doc/layout.png: $(picture_product)
-	convert $(picture_product) -resize 1000x $@
+# Shrink the routed layout picture for the documents
+doc/layout.png: $(final_picture_product)
+	convert $(final_picture_product) -resize 1000x $@
 
 # Control outputs after reset, in four states
 four-state:

@@ -60,7 +60,7 @@ $(place_product) $(place_layout) $(place_netlist) &: $(FLOW_BUILD)/place/inputs.
 	$(call run_stage,place,$(call lay_out,flow/$(FLOW_TOP)/place.tcl))
 
 $(picture_product): $(FLOW_BUILD)/picture/inputs.sha256
-	$(call run_stage,picture,FLOW_PICTURE_STAGE=place $(call open_layout,flow/pictures.tcl))
+	$(call run_stage,picture,FLOW_PICTURE_STAGE=place FLOW_PICTURE_DIR=picture $(call open_layout,flow/pictures.tcl))
 
 $(check_product): $(FLOW_BUILD)/check/inputs.sha256
 	@rm -f $@
@@ -122,14 +122,39 @@ cts: $(cts_product)
 route: $(route_product)
 gds: $(gds_product)
 
+# Picture of the routed layout
+final_picture_product = $(FLOW_BUILD)/final_picture/$(FLOW_TOP).png
+final_picture_inputs = $(final_layout) $(flow_common) flow/pictures.tcl
+$(eval $(call stage_stamp,final_picture))
+
+$(final_picture_product): $(FLOW_BUILD)/final_picture/inputs.sha256
+	$(call run_stage,final_picture,FLOW_PICTURE_STAGE=final FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures.tcl))
+
+# Router markers and slack of the routed layout against signoff/pending
+check-routed: $(route_product)
+	python3 scripts/check_routed.py --summary $(FLOW_BUILD)/route/summary.txt --pending signoff/pending
+
+# Equivalence and scan shift of the routed netlist
+final_netlist = $(FLOW_BUILD)/final/$(FLOW_TOP).v
+equivalence-routed: $(final_layout)
+	$(MAKE) -s equivalence EQUIVALENCE_NETLIST=$(final_netlist) EQUIVALENCE_DIR=$(FLOW_BUILD)/equivalence_routed
+
+scan-shift-routed: $(final_layout)
+	$(MAKE) -s scan-shift SCAN_SHIFT_NETLIST=$(final_netlist) SCAN_SHIFT_DIR=$(FLOW_BUILD)/scan_shift_routed
+
+.PHONY: final-picture check-routed equivalence-routed scan-shift-routed
+final-picture: $(final_picture_product)
+
 # Scan shift of the netlist against the chain list that placement writes
 SCAN_SHIFT_NETLIST ?= $(place_netlist)
 scan_chains = $(FLOW_BUILD)/place/scan_chains.txt
 
+SCAN_SHIFT_DIR ?= $(FLOW_BUILD)/scan_shift
+
 scan-shift: $(SCAN_SHIFT_NETLIST)
-	@mkdir -p $(FLOW_BUILD)/scan_shift
+	@mkdir -p $(SCAN_SHIFT_DIR)
 	$(call run_stage,scan_shift,python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(scan_chains) \
-	  --work $(FLOW_BUILD)/scan_shift --jobs 8)
+	  --work $(SCAN_SHIFT_DIR) --jobs 8,$(SCAN_SHIFT_DIR))
 
 .PHONY: scan-shift
 

@@ -3,7 +3,10 @@
 source flow/setup.tcl
 
 # Read the layout of the stage named by FLOW_PICTURE_STAGE
+# and write the pictures to the folder named by FLOW_PICTURE_DIR
 set stage $::env(FLOW_PICTURE_STAGE)
+set picture_dir $build_dir/$::env(FLOW_PICTURE_DIR)
+file mkdir $picture_dir
 read_def $build_dir/$stage/$design_top.def
 
 # Draw cells, macros and pins without wires or names
@@ -13,8 +16,8 @@ save_image -resolution 0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
-  [file normalize $build_dir/picture/$design_top.png]
-progress "picture written to $build_dir/picture/$design_top.png"
+  [file normalize $picture_dir/$design_top.png]
+progress "picture written to $picture_dir/$design_top.png"
 
 # Draw the estimated routing congestion over the same view
 save_image -resolution 0.5 \
@@ -23,6 +26,6 @@ save_image -resolution 0.5 \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
-  [file normalize $build_dir/picture/congestion.png]
-progress "congestion map written to $build_dir/picture/congestion.png"
+  [file normalize $picture_dir/congestion.png]
+progress "congestion map written to $picture_dir/congestion.png"
 

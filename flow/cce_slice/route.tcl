@@ -134,3 +134,20 @@ report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 progress "routed timing reported"
+
+# Write the figures that CI judges: worst slack over every scene of both
+# modes on the extracted wires, in ps, and the router's marker count
+set summary [open $stage_dir/summary.txt w]
+puts $summary [format "setup_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "hold_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set markers 0
+set report [open $stage_dir/drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+puts $summary "drc_markers $markers"
+close $summary
+progress "summary written, $markers router markers"
