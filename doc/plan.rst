@@ -225,7 +225,9 @@ synchronizer on ``axil_clk``. Registers behind the synchronizers have
 synchronous resets, since the kit's scan flops have none, and the handshake
 outputs are gated by the synchronizer outputs so nothing is accepted once a
 reset pin falls. In test mode the synchronizers are bypassed from the pins
-and the divider gate is held open.
+and the divider gate is held open. Each bypass is one kit cell behind its
+own wrapper, so that synthesis cannot merge the pin into the logic behind it
+and the pin reaches only the synchronizers in functional mode.
 
 Floorplan
 ---------
@@ -257,12 +259,21 @@ unit, the register file and the test logic in the southwest, and
 cross-routing. Signals cross the macros on M5 to M7, use M1 to M7 only, and
 M8 and M9 carry power only.
 
-The macros cover 23,876 um2 (16 x 1,404.5 and 2 x 702.2). The plan's
-estimate of 82,000 cells gave a core of about 295 x 197 um. The five-engine
-netlist has 9,632 um2 of standard cells with each flop counted at its scan
-size, so 62% gives 54,196 um2 of core, 285.1 x 190.1 um, and the zones keep
-their order with widths scaled to fit. The outline is fixed from the frozen
-netlist's area.
+The macros cover 23,876.2 um2 (16 x 1,404.5 and 2 x 702.2). The plan's
+estimate of 82,000 cells gave a core of about 295 x 197 um. The outline is
+fixed from the frozen netlist (commit ``8fcba33``), whose standard cells
+cover 9,560.8 um2 with each flop counted at its scan size. At 62% the core
+needs 54,072 um2, which at 1.5 : 1 on the row and site grid gives:
+
+================ ===================
+figure           value
+================ ===================
+core             284.742 x 189.810 um (54,046.9 um2)
+die              289.062 x 194.130 um (56,115.6 um2)
+core margin      2.16 um on each side
+================ ===================
+
+The zones keep their order with widths scaled to fit.
 
 Clock tree
 ----------
@@ -285,15 +296,14 @@ Power grid
 ----------
 
 The grid has M1 rails, straps on M5 to M7 where the macros' M4 rails and the
-cell rows need them, and a mesh of M8 and M9 straps over the whole core. The
-chip grid feeds the block's M9 straps at points 30 um apart on each rail
-over the whole core, VDD and VSS offset by 15 um. Sign-off gets exactly those
-points as its sources.
+cell rows need them, and a mesh of M8 and M9 straps over the whole core,
+1.6 um wide and 10 um apart on each rail. The chip grid feeds the block's M9
+straps at points 30 um apart on each rail over the whole core, VDD and VSS
+offset by 15 um. Sign-off gets exactly those points as its sources.
 
 The macros take 138 mW (16 x 8 mW and 2 x 5 mW), about 2.4 W/mm2 over the
-block and 4 W/mm2 over a four-macro zone. A measured ASAP7 grid at 1.6 W/mm2
-with feeds 50 um apart dropped 2.7% with one point a feed. The drop grows with
-the power density and the square of the feed pitch, so a four-macro zone at
-4 W/mm2 with 30 um feeds gives about 2.7% x 2.5 x 0.36 = 2.4%, inside the 3%
-limit per rail with the logic's power spread over the same area. If the
-sign-off figure exceeds it, the four-macro zones move apart.
+block and 4 W/mm2 over a four-macro zone. With point feeds most of the drop
+is the spreading of each point's current into the mesh, which grows with the
+mesh's resistance per square (0.4 ohm a square times pitch over width on M8
+and M9). A mesh as sparse as the feeds (1.6 um straps 30 um apart) dropped
+5.4% at SS, and the 10 um mesh drops 1.9% (``runs/signoff_first.rst``).
