@@ -154,7 +154,7 @@ SCAN_SHIFT_DIR ?= $(FLOW_BUILD)/scan_shift
 scan-shift: $(SCAN_SHIFT_NETLIST)
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	$(call run_stage,scan_shift,python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(scan_chains) \
-	  --work $(SCAN_SHIFT_DIR) --jobs 8,$(SCAN_SHIFT_DIR))
+	  --work $(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR))
 
 .PHONY: scan-shift
 

@@ -28,3 +28,9 @@ cts_first,909881b with stitched scan,cts,,34559,64,-14.0,,10.0,,,route_first.rst
 grt_setup_first,909881b with stitched scan,grt,,,,-41.0,,0.1,0,,route_first.rst
 grt_hold_first,909881b with stitched scan,grt,,,,-2.3,,10.2,0,,route_first.rst
 route_first,909881b with stitched scan,route,,34623,64,19.1,0.0,11.1,0,19,route_first.rst
+route_stack_gap,fddf48e,route,86512,34611,64,46.6,0.0,11.2,0,0,signoff_first.rst
+signoff_whole_first,fddf48e,signoff,86512,34611,64,38.2,0.0,11.2,0,0,signoff_first.rst
+route_reset_select,8fcba33 with the 10 um M8 and M9 mesh,route,85356,34567,64,81.9,0.0,9.5,0,0,signoff_first.rst
+signoff_grid_10um,79de0bd,signoff,85356,34567,64,,,,0,0,signoff_first.rst
+scan_shift_routed,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,scan_shift.rst
+scan_shift_routed_swapped_flops,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,scan_shift.rst

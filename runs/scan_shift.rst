@@ -62,3 +62,16 @@ placement, not the timing of the shift, which the ``shift`` mode's
 constraints judge. It reads the chain list that the same placement wrote, so
 it judges the netlist against that list, not the list against a plan. Capture
 and the test-mode paths of the reset synchronizers are not exercised.
+
+Routed netlist in the simulator
+-------------------------------
+
+The script now runs the bench in the simulator, in four states, instead of
+Verilator, with the same cell models, bench and comparison. On the routed
+netlist of commit ``8fcba33`` (with the 10 um power mesh) every chain passed,
+with the same 13,647 bits at ``scan_out`` and the same 13,122 element states
+that Verilator had written, and the whole run took 26 s. Bits before a chain
+is full are unknown in four states, and the comparison skips them as before.
+A copy of that netlist with the flops at positions 500 and 900 of chain 2
+exchanged failed, with two wrong states in chain 2 and ``FAIL scan shift, 1
+of 8 chains wrong``.

@@ -255,7 +255,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--simulate", default="tools/simulate.sh")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -301,19 +301,15 @@ def main():
     write_bench(os.path.join(arguments.work, "scan_shift_tb.v"), top, ports, chains, cells, output_pins, cycles)
     progress(f"bench written, {cycles} shift cycles")
 
-    # Build and run the netlist in Verilator
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--top-module", "scan_shift_tb", "-j", str(arguments.jobs), "--Mdir", "obj",
-               "scan_shift_tb.v", "cells.v", os.path.abspath(arguments.netlist)]
-    build = subprocess.run(command, cwd=arguments.work, capture_output=True, text=True)
-    open(os.path.join(arguments.work, "build.log"), "w").write(build.stdout + build.stderr)
-    if build.returncode != 0:
-        fail(f"the build stopped, see {arguments.work}/build.log")
-    progress("netlist built")
+    # Run the netlist in the simulator
     for name in ("scan_out.txt", "state.txt"):
         if os.path.exists(os.path.join(arguments.work, name)):
             os.remove(os.path.join(arguments.work, name))
-    run = subprocess.run(["obj/Vscan_shift_tb"], cwd=arguments.work, capture_output=True, text=True)
+    sources = [os.path.abspath(os.path.join(arguments.work, name)) for name in ("scan_shift_tb.v", "cells.v")]
+    sources.append(os.path.abspath(arguments.netlist))
+    open(os.path.join(arguments.work, "files.f"), "w").write("\n".join(sources) + "\n")
+    command = [os.path.abspath(arguments.simulate), "files.f", "scan_shift_tb", str(arguments.seed)]
+    run = subprocess.run(command, cwd=arguments.work, capture_output=True, text=True)
     open(os.path.join(arguments.work, "run.log"), "w").write(run.stdout + run.stderr)
     if run.returncode != 0:
         fail(f"the simulation stopped, see {arguments.work}/run.log")
