@@ -510,6 +510,10 @@ Resets
      - 16 ``core_clk`` cycles
      - everything
      -
+   * - both, first after power-up
+     - 20 ``core_clk`` cycles
+     - everything
+     -
 
 ``core_rst_n`` is asserted asynchronously. At once ``s_axis_pix_tready`` and
 ``m_axis_enc_tvalid`` fall, so no transfer is taken from that point. A tile
@@ -530,6 +534,11 @@ and its master see clock edges in reset. The release goes through a
 two-stage synchronizer on ``axil_aclk``. A transfer in flight is lost, and a
 core-side action it requested either happened at its write edge or not at
 all. The minimum length gives eight ``axil_aclk`` edges.
+
+After power-up the divider's reset synchronizers hold unknown values for two
+cycles and can stop the divider for those cycles. The first reset after
+power-up must therefore hold both pins low together for 20 ``core_clk``
+cycles, which gives at least eight ``axil_aclk`` edges from any start state.
 
 The first access after a reset can start in the first cycle after it ends.
 Until the synchronizer has released the domain, the ready signals stay 0 and

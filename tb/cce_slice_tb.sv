@@ -27,8 +27,8 @@ module cce_slice_tb;
   // Reset lengths and limits in core cycles
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 16;
-  // The power-on reset falls half a cycle before the first edge, so 17 edges give at least 16 whole cycles
-  localparam int POWER_ON_RESET_CYCLES = 17;
+  // The power-on reset falls half a cycle before the first edge, so 21 edges give at least 20 whole cycles
+  localparam int POWER_ON_RESET_CYCLES = 21;
   localparam int INDEX_CLEAR_CYCLES = 256;
   localparam int AXIL_EDGES_IN_RESET = 8;
   localparam int DIVIDER_STOP_EDGES = 3;
