@@ -81,20 +81,6 @@ set_max_delay -ignore_clock_latency [expr {4 * $core_half}] \
   -from [get_ports {core_rst_n axil_aresetn}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {core_rst_n axil_aresetn}] -to [all_registers -data_pins]
 
-# Reset gating of the handshake outputs
-# Each reset pin drops its interface's handshake outputs at once and
-# asynchronously, as the interface specification requires, so the path from
-# the pin to those outputs carries no transfer on a clock edge. It is bounded
-# by the port delays on both sides and one core_clk period inside the block.
-set core_handshakes [get_ports {s_axis_pix_tready m_axis_enc_tvalid}]
-set_max_delay -ignore_clock_latency [expr {$core_half + 420 + $core_period}] \
-  -from [get_ports core_rst_n] -to $core_handshakes
-set_false_path -hold -from [get_ports core_rst_n] -to $core_handshakes
-set register_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
-set_max_delay -ignore_clock_latency [expr {2 * $core_half + 940 + $core_period}] \
-  -from [get_ports axil_aresetn] -to $register_handshakes
-set_false_path -hold -from [get_ports axil_aresetn] -to $register_handshakes
-
 # Test ports, half a period each
 set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max $core_half $test_inputs
