@@ -38,8 +38,10 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
-signoff:
+# Rebuild the routed layout, sign it off and run the project's own checks
+signoff: gds
 	signoff run signoff/cce_slice.toml
+	$(MAKE) -s check-routed check-route scan-shift-routed four-state
 
 # Protocol models, outside CI (Debian package rumur)
 model:

@@ -261,9 +261,10 @@ M8 and M9 carry power only.
 
 The macros cover 23,876.2 um2 (16 x 1,404.5 and 2 x 702.2). The plan's
 estimate of 82,000 cells gave a core of about 295 x 197 um. The outline is
-fixed from the frozen netlist (commit ``8fcba33``), whose standard cells
-cover 9,560.8 um2 with each flop counted at its scan size. At 62% the core
-needs 54,072 um2, which at 1.5 : 1 on the row and site grid gives:
+fixed from the netlist of the frozen RTL (RTL of commit ``8fcba33``,
+constraints of commit ``2e871d6``), whose standard cells cover 9,605.6 um2
+with each flop counted at its scan size. At 62% the core needs 54,003 um2,
+which at 1.5 : 1 on the row and site grid gives:
 
 ================ ===================
 figure           value

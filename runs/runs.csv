@@ -34,3 +34,5 @@ route_reset_select,8fcba33 with the 10 um M8 and M9 mesh,route,85356,34567,64,81
 signoff_grid_10um,79de0bd,signoff,85356,34567,64,,,,0,0,signoff_first.rst
 scan_shift_routed,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,scan_shift.rst
 scan_shift_routed_swapped_flops,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,scan_shift.rst
+route_freeze,2e871d6,route,85671,34599,64,60.5,0.0,10.9,0,0,signoff_first.rst
+signoff_whole,2e871d6,signoff,85671,34599,64,63.1,0.0,11.5,0,0,signoff_pass.rst
