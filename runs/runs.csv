@@ -36,3 +36,4 @@ scan_shift_routed,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,
 scan_shift_routed_swapped_flops,8fcba33 with the 10 um M8 and M9 mesh,scan_shift,85356,,,,,,,,scan_shift.rst
 route_freeze,2e871d6,route,85671,34599,64,60.5,0.0,10.9,0,0,signoff_first.rst
 signoff_whole,2e871d6,signoff,85671,34599,64,63.1,0.0,11.5,0,0,signoff_pass.rst
+check_routed_bad_summaries,bea34b4,check,,,,,,,,,check_routed.rst
