@@ -217,3 +217,26 @@ Review of the specification
      - The handshake outputs are gated by the asynchronously asserted
        synchronizer output.
      - runs ``reset_core``, ``reset_axil`` and ``reset_both``
+   * - DR-23
+     - The test-mode reset bypass written as a select lets synthesis merge
+       the reset pin into the reset logic of the registers, so in function
+       mode the raw pin reaches 774 registers without a synchronizer.
+     - high
+     - Each bypass is one kit cell behind the wrapper ``cce_reset_select``,
+       whose pin term case analysis cuts.
+     - sign-off ``crossings`` (``runs/signoff_first.rst``)
+   * - DR-24
+     - With feed points 30 um apart on a mesh of M8 and M9 straps 30 um
+       apart, each point's current spreads into one 1.6 um strap, and the
+       drop reaches 5.4% at SS against 3%.
+     - high
+     - The M8 and M9 straps stand 10 um apart.
+     - sign-off ``ir`` (``runs/signoff_first.rst``)
+   * - DR-25
+     - After power-up the divider's reset synchronizers hold unknown values
+       and can stop the divider for two cycles, so a 16-cycle first reset
+       gives seven ``axil_aclk`` edges instead of eight.
+     - low
+     - The specification asks 20 cycles for the first reset after power-up.
+     - sign-off ``gatesim`` from random start states
+       (``runs/signoff_pass.rst``)
