@@ -1178,7 +1178,7 @@ module cce_slice_tb;
     end
   endtask
 
-  // Sequencer helpers
+  // Sequencer tasks
   logic [31:0] scratch_model = '0;
 
   task automatic wait_cycles(input int count);
