@@ -3,7 +3,7 @@
 module cce_slice
   import cce_pkg::*;
 #(
-  parameter int NUM_BAR_ENGINES = 5
+  parameter int NUM_BAR_ENGINES = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_tile_latency_cycles"
 max = 8192
+
+# Outline: 1.5 : 1 at 62% starting utilization of the frozen netlist with six
+# bar engines (about 57,400 um2 of die), with 1% for the outline's rounding
+[[goal]]
+figure = "die_area_um2"
+max = 58000
