@@ -50,6 +50,12 @@ model:
 # Synthesis, floorplan and placement
 include flow/flow.mk
 
+# Late kit update by ECO on the routed layout
+include eco/eco.mk
+
+# Hand-off views
+include flow/handoff.mk
+
 ci:
 	bash .ci/run
 

@@ -1,34 +1,50 @@
 Engine count
 ============
 
-The engine count was set from placed cell counts. Each count ran through
-synthesis and placement from the same RTL (commit ``78ff323``, with only the
-default of ``NUM_BAR_ENGINES`` changed in a copy under ``build/size/``), and
-the workload run of the bench gave its latency.
+The engine count is set by the placed cell count as sign-off counts it, on
+the routed layout. Each count ran through the whole flow to the merged GDS
+from the RTL of commit ``ccc063a`` (a copy of the RTL under ``build/size6/``
+with only the default of ``NUM_BAR_ENGINES`` changed, the flow's settings
+with 4 threads), and ``signoff run --only placement`` read each routed
+layout. The six-engine run is the flow of that commit itself, on 8 threads.
 
-=========== ================ ============= ================ ===========
-engines     cells, synthesis cells, placed setup WNS (ps)   latency
-=========== ================ ============= ================ ===========
-2           50,246           66,119        +27.8            6,358
-3           55,137           72,406        +24.8            6,165
-4           60,913           77,549        +27.1            6,048
-5           66,827           83,779        +31.8            6,019
-6           71,035           89,227        +15.0            6,008
-7           76,120           95,324        +33.2            6,017
-=========== ================ ============= ================ ===========
+An earlier study counted every instance after placement, tap cells
+included. Tap cells are no logic, and sign-off's ``placed_cells`` leaves
+them out, together with fill, decap and the macros. That count is the one
+that the specification's figure of about 82,000 placed cells is compared
+with.
 
-An engine costs about 5,200 cells in synthesis and 5,800 once placed, with
-its clock gate, scan buffers and repair. Five engines give 83,779 placed
-cells, the nearest count to the planned 82,000, so ``NUM_BAR_ENGINES``
-defaults to 5. The latency hardly moves, because a tile's last band is
-limited by its 64 lookups at one every three cycles and by four banks of
-reads, not by the engine count (``doc/plan.rst``, Throughput and latency).
+=========== ========== ============ =========== ============ ============ ===========
+engines     cells,     instances,   tap cells   placed cells die (um2)    routed
+            synthesis  routed                   (sign-off)                setup (ps)
+=========== ========== ============ =========== ============ ============ ===========
+2           49,775     68,541       10,064      58,459       52,565       +75.2
+3           55,388     74,119       10,124      63,977       53,785       +109.1
+4           59,859     79,907       10,176      69,713       54,869       +29.1
+5           66,180     86,493       10,236      76,239       56,116       +60.5
+6           71,348     92,029       10,296      81,715       57,376       +54.2
+7           76,487     98,726       10,349      88,359       58,485       +44.6
+=========== ========== ============ =========== ============ ============ ===========
 
-Placed timing is at SS with scan flops, the clock gates, 5% derates and 30 ps
-of uncertainty, on estimated wires and ideal clocks. Every count met setup
-and hold, with no overflow in the trial global route. The five-engine run
-passed the floorplan check (9 of 9) and the early sign-off run on its DEF
-(lock, placement taps, sdc, constrained and exceptions in both modes).
+"Cells, synthesis" is synthesis's own count. "Instances, routed" is every
+component of the routed DEF but fill and decap, so it holds the taps and the
+18 macros. The die follows from 62% starting utilization at 1.5 : 1. Setup
+slack is the route stage's figure at SS in ``func``; hold was between +7.3
+and +10.9 ps at every count, with no router marker and no overflow.
 
-Not run here: clock trees, extraction, the fast corner and shift-mode timing
-in the flow.
+An engine costs about 5,600 cells in synthesis and 5,900 placed cells on
+the routed layout. Six engines give 81,715 placed cells, 0.3% under the
+specification's 82,000, against 76,239 (7% under) at five and 88,359 (8%
+over) at seven, so ``NUM_BAR_ENGINES`` is 6. The six-engine die of
+57,376 um2 lies within the specification's 58,000 um2. Seven engines would
+not (58,485 um2).
+
+The counts come from these commands, for ``N`` in 2 to 7::
+
+    make gds FLOW_BUILD=build/size6/NN/build FLOW_FILES=build/size6/NN/files.f \
+      FLOW_CONFIG=build/size6/config.tcl
+    signoff run signoff/cce_slice.toml -D FLOW_BUILD=build/size6/NN/build \
+      --only placement -v --out build/size6/NN/so
+
+Not run here: sign-off's timing, clock and layout groups on the five counts
+other than six, and the project's clock report on them.

@@ -1,0 +1,329 @@
+Himachal-CCE integration
+========================
+
+``cce_slice`` is a hard block of the chip, one for each remote session. It
+takes tiles of BGRX pixels on a 32-bit AXI4-Stream at the core clock and sends
+ClearCodec messages on a 64-bit AXI4-Stream, and an AXI4-Lite port on a
+forwarded clock gives configuration and status. What you see at the ports and
+registers is specified in the interface specification (Himachal-CCE
+interface). This guide covers what you need to place, clock, power, time and
+test the block in the chip.
+
+The figures below come from the routed six-engine development run (dev6)
+unless a row names another source. Every figure that goes through an SRAM
+rests on the memories' typical-only timing view and is an estimate.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner of the die.
+
+==================== ==================================== ====================
+figure               value                                source
+==================== ==================================== ====================
+die                  292.302 x 196.290 um                 hand-off abstract
+core                 287.982 x 191.970 um, 2.16 um margin floorplan log
+routing              signals on M1 to M7, supply on M8    abstract check
+                     and M9
+==================== ==================================== ====================
+
+Every signal pin is on the die edge. Horizontal pins (west and east edges)
+are on M4 and vertical pins (south edge) are on M5. No pin is on the north
+edge. Positions are the pin centres along the edge, from the south on the
+west and east edges and from the west on the south edge.
+
+======================================= ====== ===== ======================
+pins                                    edge   layer position (um)
+======================================= ====== ===== ======================
+``s_axis_pix_*`` (pixel input)          west   M4    0.8 to 195.5
+``m_axis_enc_*`` (encoded stream)       east   M4    44.8 to 52.0
+``core_rst_n``, ``core_clk``,           south  M5    7.8 to 8.0
+``axil_aresetn``
+``axil_aclk``, ``s_axil_*`` (register   south  M5    8.1 to 59.8
+port)
+``scan_mode``, ``scan_en``,             south  M5    60.0 to 146.0
+``scan_in[7:0]``, ``scan_out[7:0]``
+``VDD``, ``VSS``                        top    M9    straps over the core
+======================================= ====== ===== ======================
+
+The stream pins on the east edge stay below the output staging memories. The
+exact pin shapes are in the LEF abstract.
+
+Clocks
+------
+
+``core_clk`` (1,066.5 MHz, 937.6 ps) enters on the south edge 7.9 um from the
+southwest corner, where the chip's clock spine ends. Keep its driver and wire
+short, because the block's clock tree starts at the pin and its insertion
+delay was balanced from there.
+
+=============================== ========== ========== ========== ==================
+figure (ps)                     SS         TT         FF         source
+=============================== ========== ========== ========== ==================
+``core_clk`` insertion at the   275.2 to   212.3 to   178.8 to   clock report of
+registers and memories          314.0      245.7      211.3      the dev6 run
+``core_clk`` skew               38.8       33.4       32.6       same
+mean ``core_clk`` arrival at    262.1      204.6      174.4      ``make handoff``
+the registers                                                    on dev6, corner
+                                                                 logs
+``axil_aclk`` rising at its     299.8 to   228.1 to   189.6 to   same
+pin, early to late              345.2      261.3      216.6
+=============================== ========== ========== ========== ==================
+
+The arrivals count from an ideal edge at the ``core_clk`` pin with 5% OCV, and
+without a driving cell on that pin.
+
+``axil_aclk`` is the block's register port clock, which the block forwards to
+you. It comes from a clock gate that passes every second ``core_clk`` pulse,
+so it runs at 533.25 MHz (1,875.2 ps), rises with every second rising edge of
+``core_clk`` and stays high for that pulse (468.8 ps). Its pin is on the south
+edge 35.9 um from the southwest corner. The AXI4-Lite master must run on
+``axil_aclk`` as it arrives at the pin, because the register port budgets
+count from that pin. In scan shift mode the gate is held open and
+``axil_aclk`` follows every ``core_clk`` pulse.
+
+Resets
+------
+
+``core_rst_n`` resets the core and ``axil_aresetn`` the register port. Both
+are asserted asynchronously and released through synchronizers inside the
+block, so you can drive them from any clock. Each reset must be held for at
+least the minimum length that the interface specification gives in section
+Resets, and the first reset after power-up must hold both pins low together
+for the longer length given there. That section also tells what each reset
+alone clears, and that the register port keeps running on ``axil_aclk``
+while ``axil_aresetn`` is low.
+
+In functional mode the reset pins reach register data pins only at the
+divider's two reset synchronizers. Those paths are bounded at 1,875.2 ps (two
+``core_clk`` periods) and not checked for hold.
+
+Port budgets
+------------
+
+The block was closed against these delays outside it, in the functional mode
+(``func``). An input delay is the time from the clock to the data at the
+block's pin, and an output delay the time from the block's pin to the capture
+register outside, including its setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - max (ps)
+     - min (ps)
+   * - ``s_axis_pix_*`` inputs, ``s_axis_pix_tready`` output
+     - ``core_clk``
+     - 420
+     - 0
+   * - ``m_axis_enc_*`` outputs, ``m_axis_enc_tready`` input
+     - ``core_clk``
+     - 375
+     - 0
+   * - ``s_axil_*`` inputs and outputs
+     - ``axil_aclk``
+     - 940
+     - 0
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 468.8
+     - 0
+   * - ``axil_aresetn``
+     - ``axil_aclk``
+     - 937.6
+     - 0
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 468.8
+     - 0
+
+Budgets against ``core_clk`` count from the mean clock arrival at the block's
+registers, which the table of the section Clocks gives for each corner. You
+therefore see the whole budget at the pin whatever the block's insertion
+delay is. Budgets against ``axil_aclk`` count from that clock at its pin.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output has a 5 fF
+load. The constraints are in ``constraints/cce_slice.func.sdc`` and
+``constraints/cce_slice.shift.sdc``. In scan shift mode (``shift``, 10 ns)
+every port has 4,000 ps each way against the same references.
+
+The block's own constraints use 30 ps setup and 8 ps hold uncertainty on
+every clock, 5% OCV on cells and nets, and 10% on the memories, which have a
+typical view only.
+
+Power grid
+----------
+
+The block has M1 rails and straps on M5 to M7 under a mesh of M8 and M9
+straps over the whole core. The M8 and M9 straps are 1.6 um wide and each
+rail repeats every 10 um, with VDD and VSS 5 um apart. The M9 straps run north
+to south from y = 2.151 to 194.139 um and are the block's supply pins.
+
+The block was analysed with the chip grid feeding its M9 straps at points
+about 30 um apart on each rail, and your grid must provide exactly these
+points (layer M9, x and y in um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - points
+     - positions
+     - source
+   * - VDD
+     - 77
+     - x = 12.16 + 30 k (k = 0 to 8), 272.16 and 282.16, each at
+       y = 9.651 + 30 k (k = 0 to 6)
+     - floorplan of the dev6 run
+   * - VSS
+     - 66
+     - x = 7.16 + 30 k (k = 0 to 8), 267.16 and 287.16, each at
+       y = 24.651 + 30 k (k = 0 to 5)
+     - same
+
+The points of each rail sit on every third strap, with two closer columns at
+the east end of the core. The floorplan writes the full list to
+``floorplan/power_sources.toml`` in the run's build folder, and the sign-off
+configuration holds a copy.
+
+The specification's limit for the block is 3% static IR drop on each rail at
+SS, measured from these points, with 8 mW for each 256x128 memory and 5 mW for
+each 256x64. The block's own drop adds to the drop of the chip's grid up to
+the feed points, so the chip's budget must hold both. The block uses this
+share of the supply:
+
+========== ============= ===================================================
+rail       block's drop  source
+========== ============= ===================================================
+VDD        1.80%         whole sign-off run of the frozen five-engine layout
+VSS        1.64%         same
+========== ============= ===================================================
+
+The drop rests on the stated memory power and is an estimate. It has not been
+measured on the six-engine layout yet.
+
+Scan and test mode
+------------------
+
+In functional operation you must hold ``scan_mode`` and ``scan_en`` at 0. With
+``scan_mode`` at 1 the reset synchronizers are bypassed, so each domain's
+reset follows its pin, and the divider gate is held open. With ``scan_en`` at
+1 as well, every clock gate is open and the chains shift at up to 100 MHz on
+``core_clk``. The interface specification describes test mode in section Test
+mode.
+
+============ ======================== ======== ======== =============================
+chain        ports                    flops    lockups  ``scan_out`` against
+                                                        ``scan_in``
+============ ======================== ======== ======== =============================
+0            scan_in[0], scan_out[0]  1,734    1        same
+1, 3, 4, 6   scan_in[n], scan_out[n]  1,734    0        same
+2, 5, 7      scan_in[n], scan_out[n]  1,735    0        inverted
+============ ======================== ======== ======== =============================
+
+The chains are stitched by placement in order of location. The scan flops
+have only an inverted output, so the bit at each position is inverted
+against ``scan_in`` when its parity in the chain list is 1. The lockup latch
+(``scan_lockup_0_0``) sits where chain 0 passes from ``core_clk`` registers
+to ``axil_clk`` registers, and it is open while its launching clock is low.
+The chain list of the hand-off gives each chain's instances in order from
+``scan_in``, with their kind, clock, edge and parity. These figures are from
+the chain list of the dev6 run.
+
+SRAM models
+-----------
+
+The 18 memories (16 ``fakeram_256x128`` and 2 ``fakeram_256x64``) have one
+typical timing view, which serves every corner with a 10% derate. Every path
+into or out of a memory, the slack that follows from it and the block's power
+are therefore estimates, and the timing models carry that estimate into your
+timing.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the ECO design, the block after the kit
+update, into ``build/handoff/eco``. ``make handoff HANDOFF_DESIGN=frozen``
+writes those of the frozen design into ``build/handoff/frozen``. The target
+reads the routed database, the GDS and the final netlist of the run
+(``HANDOFF_DATABASE``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``), the scan chain
+list of placement (``HANDOFF_CHAINS``) and the extraction rules
+(``HANDOFF_RCX_RULES``: the kit's rules for the frozen design and the updated
+rules of ``build/kit`` for the ECO). Each can be set on the command line.
+Run it only once the run that it reads has finished. It took 59 to 81 s on four
+jobs with one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size (dev6)
+     - check
+   * - GDS
+     - ``cce_slice.gds``
+     - 125 MB
+     - copy of the run's
+   * - final netlist
+     - ``cce_slice.v``
+     - 15.7 MB
+     - read with each corner's parasitics
+   * - routed database
+     - ``cce_slice.odb``
+     - 201 MB
+     - copy of the run's
+   * - LEF abstract
+     - ``cce_slice.lef``
+     - 48 kB
+     - read back and compared with the layout's ports
+   * - timing models
+     - ``cce_slice_SS.lib``, ``cce_slice_TT.lib``, ``cce_slice_FF.lib``
+     - 0.68 to 0.70 MB
+     - read back in a top, output arrivals compared with the flat layout
+   * - parasitics
+     - ``cce_slice_SS.spef``, ``cce_slice_TT.spef``, ``cce_slice_FF.spef``
+     - 124 MB each
+     - read on the netlist, every loaded driver annotated
+   * - constraints
+     - ``cce_slice.func.sdc``, ``cce_slice.shift.sdc``
+     - 6.4 MB, 113 kB
+     - read back, every port's slack equal to the source constraints'
+   * - scan chains
+     - ``cce_slice.scan_chains.txt``
+     - 1.0 MB
+     - traced in the layout and compared with placement's list
+
+The abstract blocks M1 to M8 over the whole die and leaves M9 open, where
+the only shapes are the supply pins. The timing models are written from the
+functional constraints, one session for each corner with that corner's
+parasitics, and without the driving cells of the constraints, so you add
+your own drivers at the chip. The models' arcs carry no OCV derate, so your
+derates apply to them, and they give the block's clock insertion delay as a
+clock tree path of ``core_clk``, which counts only where your clock is
+propagated. The parasitics of the three corners hold the
+same wires, because the kit has one set of extraction rules. The constraints
+of each mode are written from the constraints on the routed layout, with
+every value resolved. Port delays against ``core_clk`` name with
+``-reference_pin`` the register clock pin whose arrival stays nearest the
+mean at every corner.
+
+Known limits and open items
+---------------------------
+
+- The figures of this guide come from the six-engine development run, and
+  the IR drop from the frozen five-engine layout, not from the final frozen
+  and ECO runs.
+- The timing models leave out the bound on the reset pins, because the model
+  writer drops exceptions with ``-to``. The reset inputs therefore carry
+  one-cycle setup and hold checks at the chip, which is tighter than the
+  block needs.
+- ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant 0, as the interface
+  specification defines them, and have no timing arc in the models.
+- The timing models cover the functional mode only. Time scan shift with the
+  netlist, the SPEF and ``cce_slice.shift.sdc``.
+- The functional constraints bound the reset pins to the data pin of every
+  register by name, so ``cce_slice.func.sdc`` is large and fits only the
+  netlist it was written with.
+- In a four-state simulation that starts with both resets low, ``axil_aclk``
+  is unknown until ``core_rst_n`` is released, because the divider's toggle
+  register has no reset. Two-state simulation is not affected.
