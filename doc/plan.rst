@@ -261,20 +261,48 @@ M8 and M9 carry power only.
 
 The macros cover 23,876.2 um2 (16 x 1,404.5 and 2 x 702.2). The plan's
 estimate of 82,000 cells gave a core of about 295 x 197 um. The outline is
-fixed from the netlist of the frozen RTL (RTL of commit ``8fcba33``,
-constraints of commit ``2e871d6``), whose standard cells cover 9,605.6 um2
-with each flop counted at its scan size. At 62% the core needs 54,003 um2,
-which at 1.5 : 1 on the row and site grid gives:
+fixed from the netlist of the frozen RTL with six bar engines (RTL of commit
+``ccc063a``, constraints of commit ``2e871d6``), whose standard cells cover
+10,358.1 um2 with each flop counted at its scan size. At 62% the core needs
+55,216.6 um2, which at 1.5 : 1 on the row and site grid gives:
 
 ================ ===================
 figure           value
 ================ ===================
-core             284.742 x 189.810 um (54,046.9 um2)
-die              289.062 x 194.130 um (56,115.6 um2)
+core             287.982 x 191.970 um (55,283.9 um2)
+die              292.302 x 196.290 um (57,376.0 um2)
 core margin      2.16 um on each side
 ================ ===================
 
 The zones keep their order with widths scaled to fit.
+
+The placer packs the logic up to its density target of 70%, mostly between
+the stacks of tile buffer B and the bar indexes, and leaves the input
+channel, the channel of tile buffer A, the glyph channel and the output zone
+nearly empty. On the routed six-engine layout the standard cells fill these
+shares of each zone's free rows:
+
+============== ======= ========= ==============
+zone           cells   hold      share of rows
+============== ======= ========= ==============
+input channel  31      1         0.2%
+tile buffer A  4,710   179       21.7%
+tile buffer B  15,657  433       62.9%
+centre         45,540  663       63.6%
+bar indexes    12,897  364       52.3%
+glyph index    2,036   136       12.3%
+output         1,144   31        3.8%
+============== ======= ========= ==============
+
+The crowding costs no measured margin, so the zones and the density target
+stay. The worst setup paths run inside the engines and from the engines to
+the address pins of the tile buffer banks, and keep 67.9 ps at SS in
+sign-off. Most hold buffers (999 of 1,807) pad the scan inputs between
+neighbouring flops of a chain, which follows the clock skew rather than the
+density. Global routing ends without overflow and the router leaves no
+marker. A placement at a density target of 55% spread the logic into the
+channels and the east (48% of the glyph zone's rows) but lost 42 ps of setup
+slack at placement, 38.2 ps against 80.4 ps (``runs/closure_six.rst``).
 
 Clock tree
 ----------
@@ -293,6 +321,38 @@ leaves, and ``axil_aclk`` leaves it for its south pin. The aim is about 340 ps
 of insertion and 40 ps of skew at freeze, leaving room for the kit update's
 wire capacitance. The SRAM clock pins join the register tree.
 
+The tree builder balances the tree on placement estimates, which miss the
+routed arrival of a leaf by up to 20 ps. On the six-engine netlist the routed
+tree then spread by 38.8 ps at SS, and a few branches at either end set that
+figure: ungated leaves in the upper part of tile buffer B's channel arrived
+14 ps before the median, and leaves of engines 0 and 1 and five memory buffers 15 to 24 ps
+after it. The clock stage therefore routes the design globally once the tree
+is built, since the global routes give each leaf's routed arrival to about
+3.5 ps, and resizes the buffer at the head of every branch whose leaves all
+lie more than 6 ps early or late, from the root down (``flow/clock_balance.tcl``).
+A late branch takes a larger SLVT buffer, an early one a smaller SLVT or an
+RVT buffer. Each size is judged at SS and FF together, since an RVT buffer
+chosen at SS alone left a branch late at FF and the hold of a pixel input
+0.6 ps in sign-off. A size is kept only if the slew at the branch's register
+clock pins stays within 50 ps at SS, or within what it was. Clock gates and
+the divider gate are not touched.
+
+============================== ======= ======= ======= ===============
+``core_clk`` skew (ps)         SS      TT      FF      insertion at SS
+============================== ======= ======= ======= ===============
+five engines                   51.7    44.4    43.5    313.5
+six engines, tree as built     38.8    33.4    32.6    314.0
+six engines, branches balanced 32.5    24.5    24.4    311.1
+============================== ======= ======= ======= ===============
+
+The five-engine tree spread 32.4 ps over its registers, and three memory
+clock pins, each driven over 60 to 75 um of wire from a buffer beside a
+median leaf, arrived up to 19 ps after the last register. At six engines the
+registers themselves spread by 38.2 ps, so the memory pins no longer stood
+out (``runs/closure_six.rst``).
+
+``axil_clk`` reaches its registers at 302.0 ps at SS with 1.4 ps of skew.
+
 Power grid
 ----------
 
@@ -307,4 +367,8 @@ block and 4 W/mm2 over a four-macro zone. With point feeds most of the drop
 is the spreading of each point's current into the mesh, which grows with the
 mesh's resistance per square (0.4 ohm a square times pitch over width on M8
 and M9). A mesh as sparse as the feeds (1.6 um straps 30 um apart) dropped
-5.4% at SS, and the 10 um mesh drops 1.9% (``runs/signoff_first.rst``).
+5.4% at SS, and the 10 um mesh drops 1.9% (``runs/signoff_first.rst``). On
+the six-engine layout, fed at 77 VDD and 66 VSS points that follow its
+outline, the worst drop at SS is 1.64% (10.3 mV) on each rail, at a
+short-bar index bank (``runs/closure_six.rst``). It rests on the stated
+macro power and the typical-only memory views, so it is an estimate.

@@ -99,7 +99,7 @@ cts_product = $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 route_product = $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 final_layout = $(FLOW_BUILD)/final/$(FLOW_TOP).def
 gds_product = $(FLOW_BUILD)/final/$(FLOW_TOP).gds
-cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/clock.tcl tools/clock_tree.tcl
+cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/clock.tcl flow/clock_balance.tcl tools/clock_tree.tcl
 route_inputs = $(cts_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/route.tcl tools/clock_tree.tcl
 final_inputs = $(route_product) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 $(foreach stage,cts route final,$(eval $(call stage_stamp,$(stage))))

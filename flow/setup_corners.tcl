@@ -61,3 +61,31 @@ proc repair_scan_enable {} {
   set_case_analysis 1 $scan_enable
   set_mode func
 }
+
+# Read the late rising arrival of a pin in a scene, SS by default, in ps
+proc late_arrival {pin {scene ss}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+# Name the clock trunk nets, those that drive no register or memory
+proc clock_trunk_nets {} {
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set is_leaf 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && ([[[$pin getInst] getMaster] isSequential] || [[[$pin getInst] getMaster] isBlock])} {
+        set is_leaf 1
+        break
+      }
+    }
+    if {!$is_leaf} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  return $trunk_nets
+}

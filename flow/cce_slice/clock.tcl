@@ -73,13 +73,6 @@ proc leaf_nets {net_name} {
 # tile buffer banks 100 ps before their flops, and a buffer at the memory
 # stretched the net above and made the far banks 30 ps late.
 estimate_parasitics -placement
-proc late_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
-  if {[regexp {\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    return $late
-  }
-  return ""
-}
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffer_master [$db findMaster BUFx8_ASAP7_75t_SL]
@@ -141,6 +134,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 progress "constraints read on the tree"
+
+# Balance the branches on the global routes
+source flow/clock_balance.tcl
+estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup

@@ -20,20 +20,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # Put the clock trunk on M6 and M7
 # Only nets that drive no register or memory count as trunk. The leaf nets
 # reach their pins on the lower layers.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set is_leaf 0
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && ([[[$pin getInst] getMaster] isSequential] || [[[$pin getInst] getMaster] isBlock])} {
-      set is_leaf 1
-      break
-    }
-  }
-  if {!$is_leaf} {
-    lappend trunk_nets [$net getName]
-  }
-}
+set trunk_nets [clock_trunk_nets]
 source tools/clock_tree.tcl
 keep_nets_on_layers $trunk_nets M6-M7
 progress "[llength $trunk_nets] clock trunk nets on M6 and M7"
