@@ -38,10 +38,22 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
-# Rebuild the routed layout, sign it off and run the project's own checks
-signoff: gds
-	signoff run signoff/cce_slice.toml
-	$(MAKE) -s check-routed check-route scan-shift-routed four-state
+# Rebuild the frozen layout and its ECO, sign both off and run the project's checks
+# Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
+# holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+signoff_frozen_checks = check-floorplan check-routed check-route equivalence-routed scan-shift-routed four-state
+signoff_eco_checks = eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
+
+signoff: gds eco
+	@status=0; \
+	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(signoff_frozen_checks) $(signoff_eco_checks); do \
+	  echo "=== $$check"; \
+	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
+	done; \
+	echo "signoff: exit $$status"; exit $$status
 
 # Protocol models, outside CI (Debian package rumur)
 model:

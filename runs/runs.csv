@@ -37,3 +37,34 @@ scan_shift_routed_swapped_flops,8fcba33 with the 10 um M8 and M9 mesh,scan_shift
 route_freeze,2e871d6,route,85671,34599,64,60.5,0.0,10.9,0,0,signoff_first.rst
 signoff_whole,2e871d6,signoff,85671,34599,64,63.1,0.0,11.5,0,0,signoff_pass.rst
 check_routed_bad_summaries,bea34b4,check,,,,,,,,,check_routed.rst
+kit_update,a525530,kit,,,,,,,,,kit_update.rst
+eco_frozen_updated_rc,ccc063a build/dev6 with the updated RC,signoff,92029,35394,64,53.9,0.0,10.1,,,eco_first.rst
+eco_full_repair,ccc063a build/dev6,eco,95908,,,8.7,0.0,11.0,,0,eco_first.rst
+eco_wires_off,ccc063a build/dev6,eco,95903,,,16.5,0.0,13.2,,0,eco_first.rst
+signoff_eco_wires_off,ccc063a build/dev6,signoff,95903,,,26.2,0.0,12.9,,0,eco_first.rst
+eco_wires_kept,ccc063a build/dev6,eco,95903,35742,65,10.9,0.0,13.2,,0,eco_first.rst
+signoff_eco_wires_kept,ccc063a build/dev6,signoff,95903,35742,65,19.3,0.0,12.7,,0,eco_first.rst
+eco_setup_margin,ccc063a build/dev6,eco,95902,35743,65,15.0,0.0,11.1,,0,eco_first.rst
+signoff_eco_setup_margin,ccc063a build/dev6,signoff,95902,35743,65,23.6,0.0,11.1,,0,eco_first.rst
+eco_frozen_route_no_margin,a525530 frozen route in build/eco9/frozen_snap,eco,,,,-2.2,-2.2,12.0,,0,eco_first.rst
+eco_frozen_route,a525530 frozen route in build/eco9/frozen_snap,eco,95941,35739,65,18.8,0.0,12.1,,0,eco_first.rst
+signoff_eco_frozen_route,a525530 frozen route in build/eco9/frozen_snap,signoff,95941,35739,65,35.5,0.0,0.5,,0,eco_first.rst
+check_banned_frozen,ccc063a,check,,,,,,,,,eco_first.rst
+compare_macros_moved,ccc063a build/dev6,check,,,,,,,,,eco_first.rst
+equivalence_eco,ccc063a build/dev6,equivalence,95902,,,,,,,,eco_first.rst
+scan_shift_eco,ccc063a build/dev6,scan_shift,95902,,,,,,,,eco_first.rst
+route_six_unchanged,ccc063a,route,92029,35394,64,54.2,0.0,10.6,0,0,closure_six.rst
+signoff_slack_six_unchanged,ccc063a,signoff,92029,35394,64,68.9,0.0,9.9,0,0,closure_six.rst
+clock_skew20_six,ccc063a,route,93222,35465,64,37.5,0.0,10.0,0,0,closure_six.rst
+clock_m6m7_pricing_six,ccc063a,route,92472,35433,64,60.7,0.0,10.1,0,0,closure_six.rst
+clock_balance_leaves_six,ccc063a,route,,,,38.5,0.0,8.6,0,0,closure_six.rst
+clock_balance_three_passes_six,ccc063a,route,92259,35375,64,55.7,0.0,8.7,0,0,closure_six.rst
+place_density55_six,ccc063a,place,90968,35286,64,38.2,0.0,20.9,0,,closure_six.rst
+clock_balance_ss_six,ccc063a,route,,35392,64,53.0,0.0,11.5,0,0,closure_six.rst
+signoff_timing_balance_ss_six,ccc063a,signoff,,35392,64,63.7,0.0,0.6,0,0,closure_six.rst
+clock_balance_slvt_six,ccc063a,route,,,64,41.1,0.0,8.8,0,0,closure_six.rst
+route_six_balanced,ccc063a,route,92329,35406,64,61.4,0.0,8.8,0,0,closure_six.rst
+check_route_six_balanced,ccc063a,check,92329,35406,61.9,,,,,,closure_six.rst
+equivalence_routed_six,ccc063a,equivalence,92329,,,,,,,,closure_six.rst
+scan_shift_routed_six,ccc063a,scan_shift,92329,,,,,,,,closure_six.rst
+signoff_subsets_six_balanced,ccc063a,signoff,92329,35406,64,67.9,0.0,10.0,0,0,closure_six.rst
