@@ -67,8 +67,12 @@ $(handoff_inputs): handoff_always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: inputs changed"; fi
 
 .PHONY: handoff handoff-views handoff-clean handoff_always
+# Build the design first: the flow's and the ECO's stages rerun only when
+# their inputs changed.
+handoff_design_target = $(if $(filter frozen,$(HANDOFF_DESIGN)),gds,eco)
 handoff:
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(handoff_design_target) || exit 1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-views || exit 1; \
 	echo "handoff: $(HANDOFF_DESIGN) views in $(HANDOFF_DIR), checked, in $$(( $$(date +%s) - start )) s"; \
 	ls -l $(handoff_views)
