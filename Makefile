@@ -43,7 +43,7 @@ signoff-early: place
 # holds both runs to the release bars.
 SIGNOFF_FLAGS ?=
 signoff_frozen_checks = check-floorplan check-routed check-route equivalence-routed scan-shift-routed four-state
-signoff_eco_checks = eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
+signoff_eco_checks = eco-check-routed eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
 
 signoff: gds eco
 	@status=0; \

@@ -63,3 +63,8 @@ eco-check-route: $(eco_layout) $(kit_products)
 	done; \
 	FLOW_BUILD_DIR=$(ECO_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call eco_check_verdict,slvt_share); \
 	echo "eco-check-route: exit $$status"; exit $$status
+
+# Router markers and slack of the ECO against signoff/pending
+.PHONY: eco-check-routed
+eco-check-routed: $(eco_route)
+	python3 scripts/check_routed.py --summary $(ECO_BUILD)/route/summary.txt --pending signoff/pending
