@@ -61,7 +61,8 @@
       "+test=axil +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_axil +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -207,6 +207,23 @@ the last, which keeps the low ``n`` bytes (``n`` = 1 to 8).
    * - [63:48]
      - ClearCodec byte count of the message that follows
 
+Latency
+-------
+
+With the input at full rate and the sink always ready, a tile's last beat
+is accepted within 8,192 ``core_clk`` cycles of its first pixel, whatever
+its content. The latency is counted from the cycle that accepts the first
+pixel to the cycle that accepts the last beat of its message.
+
+One case has an exact figure. A raw 64x64 tile (no glyph, no bar or short
+bar hit, more than 64 colors) sent into an idle slice with six bar engines
+takes 6,008 cycles. The arrival of its 4,096 pixels and the 1,541 beats of
+its message (the descriptor and 12,319 ClearCodec bytes) account for 5,637.
+The other 371 cycles lie between the last pixel and the first beat: the
+last band's engine reads and its 64 lookups, the layer choice, the header
+and the staging FIFO. A slice that takes more cycles for this case has lost
+throughput somewhere in that pipeline, even though it meets the limit.
+
 ClearCodec message
 ------------------
 
@@ -511,7 +528,8 @@ Resets
      - everything
      -
    * - both, first after power-up
-     - 20 ``core_clk`` cycles
+     - 20 ``core_clk`` cycles together, then ``axil_aresetn`` 19 cycles
+       more
      - everything
      -
 
@@ -536,9 +554,17 @@ core-side action it requested either happened at its write edge or not at
 all. The minimum length gives eight ``axil_aclk`` edges.
 
 After power-up the divider's reset synchronizers hold unknown values for two
-cycles and can stop the divider for those cycles. The first reset after
-power-up must therefore hold both pins low together for 20 ``core_clk``
-cycles, which gives at least eight ``axil_aclk`` edges from any start state.
+cycles and can stop the divider for those cycles, and the divider's toggle
+has no known phase while both pins are low. The toggle is cleared for one
+cycle when the core reset's release has passed its synchronizer, three
+``core_clk`` cycles after ``core_rst_n`` rises, and ``axil_aclk`` runs with
+a known phase from then on. The first reset after power-up must therefore
+hold both pins low together for 20 ``core_clk`` cycles, release
+``core_rst_n`` first, and hold ``axil_aresetn`` low for at least 19 more
+``core_clk`` cycles. The register port and its master then see at least
+eight ``axil_aclk`` edges of known phase in their reset, and every register
+that has a reset value is known when the sequence ends. Later resets may
+release both pins together, since the divider then runs from a known phase.
 
 The first access after a reset can start in the first cycle after it ends.
 Until the synchronizer has released the domain, the ready signals stay 0 and

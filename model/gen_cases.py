@@ -1022,6 +1022,78 @@ def build_reset_c():
     return case
 
 
+# Latency
+
+def missing_bars_tile(case):
+    # Alternate each column's short bar between rows 1 to 31 and rows 0 to 30, so that every group of four
+    # columns differs from the background in all 32 rows and the engines read each band twice.
+    pixels = []
+    for top in (0, 32):
+        background = case.unique_color()
+        columns = []
+        for column in range(64):
+            spot = [case.unique_color() for _ in range(32)]
+            spot[0 if column % 2 == 0 else 31] = background
+            columns.append(spot)
+        pixels.append(raster(columns, 32))
+    return pixels[0] + pixels[1]
+
+
+def short_runs_tile(case, last_color_at_end):
+    colors = [case.unique_color() for _ in range(64)]
+    if last_color_at_end:
+        pixels = colors[:63]
+        while len(pixels) < 4095:
+            pixels.append(case.random.choice([color for color in colors[:63] if color != pixels[-1]]))
+        pixels.append(colors[63])
+    else:
+        pixels = list(colors)
+        while len(pixels) < 4096:
+            pixels.append(case.random.choice([color for color in colors if color != pixels[-1]]))
+    return pixels
+
+
+LATENCY_PLAN = ["raw", "missing_bars", "short_runs_late", "raw", "missing_bars", "short_runs_early", "spotted",
+                "missing_bars", "raw", "short_runs_late", "missing_bars", "raw", "short_runs_late", "short_runs_early"]
+
+
+def build_latency():
+    case = Case("latency", 11)
+    for kind in LATENCY_PLAN:
+        if kind == "raw":
+            pixels = noise(case, 64, 64)
+        elif kind == "missing_bars":
+            pixels = missing_bars_tile(case)
+        elif kind == "spotted":
+            pixels = spotted_tile(case, 64, 64)
+        else:
+            pixels = short_runs_tile(case, kind == "short_runs_late")
+        case.send(64, 64, pixels)
+
+    reports = case.reports
+    expect(reports[0].layer == "raw" and reports[0].flags & CACHE_RESET, case, "a raw tile opens the case")
+    for kind, report in zip(LATENCY_PLAN, reports):
+        if kind in ("raw", "missing_bars", "spotted"):
+            expect(len(report.bars) == 128 and all(record.kind == SHORT_VBAR_CACHE_MISS for record in report.bars),
+                   case, "every bar of the raw, missing-bar and spotted tiles misses")
+        if kind == "raw":
+            expect(report.layer == "raw", case, "noise tiles send raw")
+        elif kind == "missing_bars":
+            expect(report.layer == "bands" and report.sizes[1] > 12000, case,
+                   "missing-bar tiles send bands of over 12,000 bytes")
+            expect(all(record.y_off - record.y_on == 31 for record in report.bars), case,
+                   "every short bar of a missing-bar tile is 31 pixels")
+        elif kind == "spotted":
+            expect(report.layer == "bands", case, "spotted tiles send bands")
+        else:
+            expect(report.layer == "rlex" and len(set(case.tiles[report.number][2])) == 64, case,
+                   "64-color tiles send RLEX")
+    pixels = case.tiles[LATENCY_PLAN.index("short_runs_late")][2]
+    expect(all(pixels[index] != pixels[index - 1] for index in range(1, 4096)) and pixels[4095] not in pixels[:4095],
+           case, "runs of one pixel, the last color new on the last pixel")
+    return case
+
+
 # File check
 
 def read_hex(path):
@@ -1102,7 +1174,7 @@ RUNS = [
     ("workload", ["workload"]), ("backpressure", ["mixed"]), ("glyph", ["glyph"]), ("bars", ["bars"]),
     ("lap", ["lap"]), ("palette", ["palette"]), ("axil", ["mixed_short", "cache_reset"]),
     ("reset_core", ["reset_a", "reset_b", "reset_c*65"]), ("reset_axil", ["mixed_short"]),
-    ("reset_both", ["reset_a", "reset_b"]),
+    ("reset_both", ["reset_a", "reset_b"]), ("latency", ["latency"]),
 ]
 
 
@@ -1112,7 +1184,7 @@ def main():
     builders = [
         ("workload", build_workload), ("mixed", build_mixed), ("mixed_short", lambda: build_mixed("mixed_short", 20)),
         ("glyph", build_glyph), ("bars", build_bars), ("lap", build_lap), ("palette", build_palette),
-        ("cache_reset", build_cache_reset),
+        ("cache_reset", build_cache_reset), ("latency", build_latency),
     ]
     cases = {}
     for name, builder in builders:

@@ -1,7 +1,9 @@
 // Top-level testbench of cce_slice
 `timescale 1ns/1ps
 
-module cce_slice_tb;
+module cce_slice_tb #(
+  parameter int NUM_BAR_ENGINES = 6
+);
 
   // Case storage
   localparam int PIX_DEPTH = 1 << 21;
@@ -18,7 +20,7 @@ module cce_slice_tb;
   localparam logic [11:0] REG_GLYPH_HIT_COUNT = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h4343_4501;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0000_2005;
+  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd32, 4'h0, 4'(NUM_BAR_ENGINES)};
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
   localparam logic [31:0] STATUS_FRAMING_ERROR = 32'h0000_0001;
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -29,11 +31,18 @@ module cce_slice_tb;
   localparam int AXIL_RESET_CYCLES = 16;
   // The power-on reset falls half a cycle before the first edge, so 21 edges give at least 20 whole cycles
   localparam int POWER_ON_RESET_CYCLES = 21;
+  // At power-up axil_aresetn stays low 19 cycles after core_rst_n, and axil_aclk is known from the fourth edge
+  localparam int POWER_ON_AXIL_EXTRA_CYCLES = 19;
+  localparam int POWER_ON_UNKNOWN_CLOCK_EDGES = 3;
   localparam int INDEX_CLEAR_CYCLES = 256;
+  localparam int LAST_BEAT_HOLD_CYCLES = 600;
   localparam int AXIL_EDGES_IN_RESET = 8;
   localparam int DIVIDER_STOP_EDGES = 3;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int ANALYSIS_RESETS = 64;
+  localparam int LATENCY_LIMIT = 8192;
+  // Raw 64x64 tile into an idle slice with six engines, full rate, sink ready
+  localparam int RAW_IDLE_LATENCY = 6008;
 
   // Ports
   logic core_clk = 1'b0;
@@ -374,6 +383,7 @@ module cce_slice_tb;
   int out_stall_max = 1;
   int out_stall_left = 0;
   int out_hold_tile = -1;
+  int out_hold_line = -1;
   bit out_hold_for_next = 1'b0;
   int progress_step = 1;
 
@@ -386,6 +396,7 @@ module cce_slice_tb;
   int tile_receive_cycle [TILE_DEPTH];
   int message_done_cycle [TILE_DEPTH];
   bit message_glyph_hit [TILE_DEPTH];
+  int message_latency [TILE_DEPTH];
 
   int latency_max = -1;
   int latency_max_tile = -1;
@@ -396,9 +407,10 @@ module cce_slice_tb;
   int core_reset_request = 0;
   int axil_reset_request = 0;
   int core_reset_left = POWER_ON_RESET_CYCLES;
-  int axil_reset_left = POWER_ON_RESET_CYCLES;
+  int axil_reset_left = POWER_ON_RESET_CYCLES + POWER_ON_AXIL_EXTRA_CYCLES;
   int restart_case = -1;
   int core_release_cycle = -1;
+  int power_on_release_cycle = -1;
   int core_assert_cycle = -1;
   int core_resets = 0;
   int axil_resets = 0;
@@ -408,7 +420,8 @@ module cce_slice_tb;
   bit core_fall_anywhere = 1'b0;
   logic [31:0] reset_offset_state = 32'h1;
   int core_falls_in_pulse = 0;
-  int axil_edges_at_axil_assert = 0;
+  int axil_edges_in_reset = 0;
+  bit axil_release_check = 1'b0;
 
   // Previous edge
   bit previous_enc_stalled = 1'b0;
@@ -550,6 +563,7 @@ module cce_slice_tb;
         latency_max_tile = out_tile;
       end
       message_done_cycle[messages_done] = cycle;
+      message_latency[messages_done] = latency;
       message_glyph_hit[messages_done] = tile_glyph_hit[case_tile_base[out_case] + out_tile];
       if (message_glyph_hit[messages_done]) begin
         glyph_hits_done++;
@@ -593,6 +607,9 @@ module cce_slice_tb;
 
   task automatic release_core_reset();
     core_release_cycle = cycle;
+    if (power_on_release_cycle < 0) begin
+      power_on_release_cycle = cycle;
+    end
     if (restart_case >= 0) begin
       pix_case = restart_case;
       out_case = restart_case;
@@ -645,14 +662,19 @@ module cce_slice_tb;
       core_reset_request = 0;
       assert_core_reset();
     end
+    // Count the edges of the last register port reset, including the one at its release
+    if (axil_release_check) begin
+      axil_release_check = 1'b0;
+      if (axil_edges_in_reset < AXIL_EDGES_IN_RESET) begin
+        bench_fail($sformatf("cycle %0d: axil_aclk gave %0d rising edges and %0d unknown ones in a register port reset",
+                             cycle, axil_edges_in_reset, axil_unknown_edges));
+      end
+    end
     if (axil_reset_left > 0) begin
       axil_reset_left--;
       if (axil_reset_left == 0) begin
         axil_aresetn <= 1'b1;
-        if (axil_edges - axil_edges_at_axil_assert < AXIL_EDGES_IN_RESET) begin
-          bench_fail($sformatf("cycle %0d: axil_aclk gave %0d rising edges and %0d unknown ones in a register port reset",
-                               cycle, axil_edges - axil_edges_at_axil_assert, axil_unknown_edges));
-        end
+        axil_release_check = 1'b1;
         $display("cycle %0d: register port reset released", cycle);
         progress_count++;
       end
@@ -660,7 +682,7 @@ module cce_slice_tb;
       axil_aresetn <= 1'b0;
       axil_reset_left = axil_reset_request;
       axil_reset_request = 0;
-      axil_edges_at_axil_assert = axil_edges;
+      axil_edges_in_reset = 0;
       axil_resets++;
       $display("cycle %0d: register port reset for %0d cycles", cycle, axil_reset_left);
       progress_count++;
@@ -707,6 +729,8 @@ module cce_slice_tb;
 
   task automatic drive_sink();
     if (out_hold_tile >= 0 && out_case >= 0 && out_tile == out_hold_tile) begin
+      m_axis_enc_tready <= 1'b0;
+    end else if (out_hold_line >= 0 && out_case >= 0 && out_line == out_hold_line) begin
       m_axis_enc_tready <= 1'b0;
     end else if (out_hold_for_next && out_case >= 0 && out_tile + 1 < case_tiles[out_case]
                  && tiles_received <= out_tile + 1) begin
@@ -791,11 +815,13 @@ module cce_slice_tb;
   always @(posedge axil_aclk) begin : axil_monitor
     if (axil_aclk !== 1'b1) begin
       axil_unknown_edges <= axil_unknown_edges + 1;
-      if (core_release_cycle >= 0) begin
-        bench_fail($sformatf("cycle %0d: axil_aclk is unknown", cycle));
+      if (power_on_release_cycle >= 0 && cycle - power_on_release_cycle > POWER_ON_UNKNOWN_CLOCK_EDGES) begin
+        bench_fail($sformatf("cycle %0d: axil_aclk is unknown %0d cycles after the power-on core reset", cycle,
+                             cycle - power_on_release_cycle));
       end
     end else if (axil_aresetn !== 1'b1) begin
       axil_edges <= axil_edges + 1;
+      axil_edges_in_reset++;
       if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
         bench_fail($sformatf("axil edge %0d: awready wready arready bvalid rvalid are %b in register port reset",
                              axil_edges, {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
@@ -1537,7 +1563,19 @@ module cce_slice_tb;
       end
       $display("each of %0d messages was held until the next tile had arrived", case_tiles[index] - 1);
     end
-    if (name == "workload") begin
+    if (name == "latency") begin
+      for (int tile = 0; tile < case_tiles[index]; tile++) begin
+        $display("tile %0d latency %0d cycles", tile, message_latency[tile]);
+      end
+
+      // Check the raw tile into the idle slice against the specification's figure
+      if (NUM_BAR_ENGINES == 6 && message_latency[0] != RAW_IDLE_LATENCY) begin
+        bench_fail($sformatf("raw tile into an idle slice took %0d cycles, the specification gives %0d",
+                             message_latency[0], RAW_IDLE_LATENCY));
+      end
+      $display("raw tile into an idle slice: %0d cycles", message_latency[0]);
+    end
+    if (name == "workload" || name == "latency") begin
       $display("FIGURE tile_latency_cycles %0d", latency_max);
     end
   endtask
@@ -1552,10 +1590,15 @@ module cce_slice_tb;
     int busy_reads;
     bit busy;
     int bvalid_cycle;
+    int write_edge;
+    int last_beat;
+    int hold_start;
     int polls;
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] read_response;
     bit lost;
+    bit read_lost;
 
     load_case("mixed_short", first_case);
     load_case("cache_reset", second_case);
@@ -1665,12 +1708,28 @@ module cce_slice_tb;
       @(negedge core_clk);
     end
 
-    // Write CACHE_RESET while tile 6 arrives and message 5 waits
-    axil_write(REG_CONTROL, 32'h0000_0001, 4'h1, 0, 0, response, lost);
+    // Write CACHE_RESET while tile 6 arrives and message 5 waits, and read CONTROL at the write edge
+    fork
+      axil_write(REG_CONTROL, 32'h0000_0001, 4'h1, 0, 0, response, lost);
+      begin
+        @(posedge axil_aclk);
+        axil_read(REG_CONTROL, 0, 1'b0, data, read_response, read_lost);
+      end
+    join
     bvalid_cycle = last_b_cycle - 2;
     if (lost || response !== RESP_OKAY) begin
       bench_fail($sformatf("CONTROL.CACHE_RESET write: response %0d%s", response, text_if(lost, " (lost)")));
     end
+    write_edge = (last_aw_accept_edge > last_w_accept_edge ? last_aw_accept_edge : last_w_accept_edge) + 1;
+    if (last_ar_accept_edge != write_edge) begin
+      bench_fail($sformatf("CONTROL read accepted at axil edge %0d, the CACHE_RESET write was performed at %0d",
+                           last_ar_accept_edge, write_edge));
+    end
+    if (read_lost || read_response !== RESP_OKAY || data !== 32'h0) begin
+      bench_fail($sformatf("read of CONTROL accepted at the edge of the CACHE_RESET write: read %h response %0d%s, expected the value before the write 00000000, so the core acted on the write before that edge",
+                           data, read_response, text_if(read_lost, " (lost)")));
+    end
+    $display("cycle %0d: read CONTROL accepted at the edge of the CACHE_RESET write = %h", cycle, data);
     if (tile_start_cycle[6] > bvalid_cycle || (tiles_received > 6 && tile_receive_cycle[6] <= bvalid_cycle)) begin
       bench_fail($sformatf("tile 6 was not arriving when bvalid rose at cycle %0d", bvalid_cycle));
     end
@@ -1688,9 +1747,39 @@ module cce_slice_tb;
       bench_fail($sformatf("%0d tiles started and %0d messages sent with message 5 held after the cache reset",
                            tiles_started, messages_done));
     end
+
+    // Hold the last beat of message 6 past the length of a clear while tile 7 is offered
+    last_beat = tile_first_beat(second_case, 6) + tile_beats(second_case, 6) - 1;
+    out_hold_line = last_beat;
     out_hold_tile = -1;
     @(negedge core_clk);
     pix_hold_tile = -1;
+    while (!(out_line == last_beat && m_axis_enc_tvalid === 1'b1)) begin
+      if (tiles_started > 7) begin
+        bench_fail($sformatf("cycle %0d: tile 7 accepted at cycle %0d before message 6 was sent, the indexes were cleared before every accepted message had left the stream",
+                             cycle, tile_start_cycle[7]));
+      end
+      @(negedge core_clk);
+    end
+    hold_start = cycle;
+    $display("cycle %0d: last beat of message 6 held at the sink for %0d cycles, tile 7 offered", cycle,
+             LAST_BEAT_HOLD_CYCLES);
+    while (cycle < hold_start + LAST_BEAT_HOLD_CYCLES) begin
+      if (tiles_started > 7) begin
+        bench_fail($sformatf("cycle %0d: tile 7 accepted at cycle %0d while the last beat of message 6 was held, the indexes were cleared before every accepted message had left the stream",
+                             cycle, tile_start_cycle[7]));
+      end
+      @(negedge core_clk);
+    end
+    if (!(s_axis_pix_tvalid === 1'b1 && pix_line == tile_first_pixel(second_case, 7))) begin
+      bench_fail($sformatf("cycle %0d: the first pixel of tile 7 was not offered while message 6 was held", cycle));
+    end
+    check_read(REG_CONTROL, 32'h1, RESP_OKAY, "CONTROL while message 6 is held");
+    if (tiles_started != 7 || messages_done != 6) begin
+      bench_fail($sformatf("%0d tiles started and %0d messages sent with the last beat of message 6 held",
+                           tiles_started, messages_done));
+    end
+    out_hold_line = -1;
     polls = 0;
     data = 32'h1;
     while (data[0] === 1'b1) begin
@@ -1860,7 +1949,7 @@ module cce_slice_tb;
     case (test_name)
       "workload": run_traffic("workload", 1'b0);
       "backpressure": run_traffic("mixed", 1'b1);
-      "glyph", "bars", "lap", "palette": run_traffic(test_name, 1'b0);
+      "glyph", "bars", "lap", "palette", "latency": run_traffic(test_name, 1'b0);
       "axil": run_axil();
       "reset_core": run_reset(1'b0);
       "reset_axil": run_reset_axil();

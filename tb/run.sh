@@ -21,6 +21,7 @@ runs=(
   "reset_core=+test=reset_core +seed=3"
   "reset_axil=+test=reset_axil +seed=4"
   "reset_both=+test=reset_both +seed=5"
+  "latency=+test=latency"
 )
 
 # Check the names given
