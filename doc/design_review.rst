@@ -240,3 +240,83 @@ Review of the specification
      - The specification asks 20 cycles for the first reset after power-up.
      - sign-off ``gatesim`` from random start states
        (``runs/signoff_pass.rst``)
+
+Closure at the planned size
+---------------------------
+
+These cases were found by reading the first full pass (README, plan, run
+records, constraints, floorplan scripts, layout picture and sign-off
+excerpts) against the requirements, without running the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The size table counted every placed instance, tap cells included,
+       so five engines looked nearest 82,000 while sign-off counts 76,239
+       placed cells, 7% under.
+     - medium
+     - ``NUM_BAR_ENGINES`` is 6, set by sign-off's count on routed layouts
+       at two to seven engines (81,715 at six). The size table gives both
+       counts.
+     - ``runs/size_study.rst``; sign-off ``placement``
+   * - DR-27
+     - The plan claimed that the engine count sets only the size, but no
+       run measured the content that loads the engines and the bar indexes
+       most, and the latency figure was taken over mostly raw tiles.
+     - medium
+     - The full-rate runs include bands in which every bar misses and is
+       inserted, 64-color tiles with the shortest runs and raw tiles, and
+       the plan gives their latency at two to seven engines.
+     - run ``latency``; sign-off ``bench`` (``bench_max_tile_latency_cycles``)
+   * - DR-28
+     - With both resets low from power-up the divider toggle has no known
+       value, so four-state runs stop at power-up and the register port's
+       master sees an unknown clock in its reset.
+     - medium
+     - No clock can leave the unknown state while both pins are held, and a
+       clear then would stop the clock that DR-17 needs. The specification
+       now releases ``core_rst_n`` first at power-up and holds
+       ``axil_aresetn`` 19 cycles longer, after the toggle's clear at the
+       core reset's release.
+     - ``make four-state``; every run in the simulator
+   * - DR-29
+     - ``core_clk`` skew reached 51.7 ps at SS against the 60 ps limit and
+       the plan's aim of 40 ps, and a sixth engine adds sinks in the far
+       half.
+     - medium
+     - After the tree is built, the clock stage routes globally and resizes
+       the head buffer of each branch whose leaves sit more than 6 ps off
+       the median, judged at SS and FF: 32.5 ps at SS.
+     - ``scripts/clock_report.tcl`` (``runs/closure_six.rst``)
+   * - DR-30
+     - A bar engine whose group end is stuck at 1 delays every engine read
+       (6,019 to 6,263 cycles on the workload), and no test sees it, since
+       the specification gave only the 8,192-cycle limit.
+     - medium
+     - The specification gives 6,008 cycles for a raw 64x64 tile into an
+       idle slice with six engines, and the ``latency`` run checks it
+       (6,217 with the tile writer writing every pixel alone).
+     - run ``latency``; sign-off ``mutants``
+   * - DR-31
+     - Sign-off's ``faults`` group had no planted fault, so no run showed
+       that the directed tests of the review's cases can fail.
+     - medium
+     - Fifteen ``deliberate test bug`` patches in ``tests/faults/``, one for
+       each review case with a directed test and a plausible error.
+     - sign-off ``faults``
+   * - DR-32
+     - The routed picture shows the logic crowded between the tile buffers
+       and the bar indexes while the east quarter and the tile buffer
+       channels stay nearly empty.
+     - low
+     - None needed: at six engines the crowding costs no slack, hold
+       buffers or routing, and a 55% density target lost 42 ps of setup.
+       The zones and stacks stay, and the plan says why.
+     - ``runs/closure_six.rst``

@@ -77,9 +77,12 @@ module cce_four_state_tb;
   initial begin
     core_rst_n = 1'b0;
     axil_aresetn = 1'b0;
-    $display("four-state check: both resets low for 16 cycles, then released together");
-    repeat (16) @(posedge core_clk);
+    $display("four-state check: both resets low for 20 cycles, core_rst_n released first, axil_aresetn 19 cycles later");
+    repeat (21) @(posedge core_clk);
+    #0.001;
     core_rst_n = 1'b1;
+    repeat (19) @(posedge core_clk);
+    #0.001;
     axil_aresetn = 1'b1;
 
     // Leave time for the synchronizers and the index clear
@@ -102,6 +105,12 @@ module cce_four_state_tb;
       check("s_axil_arready", {7'd0, s_axil_arready}, cycle);
       check("s_axil_rvalid", {7'd0, s_axil_rvalid}, cycle);
       check("scan_out", scan_out, cycle);
+    end
+
+    // Check the divider toggle, which has no reset of its own
+    if ($isunknown(dut.u_clock_reset.divider_toggle) || $isunknown(axil_aclk)) begin
+      $display("four-state check: the divider toggle or axil_aclk is unknown after the reset sequence");
+      errors++;
     end
 
     if (errors == 0) begin
