@@ -68,3 +68,4 @@ check_route_six_balanced,ccc063a,check,92329,35406,61.9,,,,,,closure_six.rst
 equivalence_routed_six,ccc063a,equivalence,92329,,,,,,,,closure_six.rst
 scan_shift_routed_six,ccc063a,scan_shift,92329,,,,,,,,closure_six.rst
 signoff_subsets_six_balanced,ccc063a,signoff,92329,35406,64,67.9,0.0,10.0,0,0,closure_six.rst
+signoff_six,ccc063a,signoff,92329,35406,64,67.9,0.0,10.0,0,0,signoff_six.rst
