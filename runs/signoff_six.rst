@@ -42,3 +42,10 @@ this layout) passed 29 groups and failed ``faults``, whose project copies
 ran out of disk space in ``/var/tmp``, and ``record``, which had no row yet.
 Not judged by sign-off: the project's own clock, flavour, utilization, scan
 shift and four-state scripts, which passed on their own.
+
+The recorded ECO run, ``signoff run signoff/cce_slice_eco.toml --record``
+on the same ECO, gave ``SIGNOFF PASS`` (30 groups, faults 15 of 15): setup
++28.6 ps at SS, hold +10.7 ps at FF, IR 1.64%, 207.6 mW, and sign-off's
+``frozen`` figures 7,527 cells added, 3,675 removed, 28,600 resized, 2,299
+moved and 26,599 nets rerouted, with ports, pins, pin order and outline
+kept.
