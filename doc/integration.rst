@@ -9,9 +9,16 @@ registers is specified in the interface specification (Himachal-CCE
 interface). This guide covers what you need to place, clock, power, time and
 test the block in the chip.
 
-The figures below come from the routed six-engine development run (dev6)
-unless a row names another source. Every figure that goes through an SRAM
-rests on the memories' typical-only timing view and is an estimate.
+The chip integrates the ECO design: the frozen layout with the late kit
+update taken by ECO (banned cells replaced, wire capacitance raised by 10% on
+M1 to M5 and by 6% on M6 and M7). Outline, pins, macros, power grid and scan
+chains are those of the frozen layout. The figures below are those of the
+routed frozen layout (RTL and layout scripts of commit ``7acce15``, unchanged
+since) and of its ECO (``make eco``), each row naming the command or run
+that gave it. Sign-off figures come from the whole runs recorded in
+``runs/signoff.csv`` (``runs/signoff_six.rst``). Every figure that goes
+through an SRAM rests on the memories' typical-only timing view and is an
+estimate.
 
 Outline and pins
 ----------------
@@ -57,19 +64,66 @@ southwest corner, where the chip's clock spine ends. Keep its driver and wire
 short, because the block's clock tree starts at the pin and its insertion
 delay was balanced from there.
 
-=============================== ========== ========== ========== ==================
-figure (ps)                     SS         TT         FF         source
-=============================== ========== ========== ========== ==================
-``core_clk`` insertion at the   275.2 to   212.3 to   178.8 to   clock report of
-registers and memories          314.0      245.7      211.3      the dev6 run
-``core_clk`` skew               38.8       33.4       32.6       same
-mean ``core_clk`` arrival at    262.1      204.6      174.4      ``make handoff``
-the registers                                                    on dev6, corner
-                                                                 logs
-``axil_aclk`` rising at its     299.8 to   228.1 to   189.6 to   same
-pin, early to late              345.2      261.3      216.6
-=============================== ========== ========== ========== ==================
+.. list-table::
+   :header-rows: 1
 
+   * - figure (ps)
+     - design
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``core_clk`` insertion at its sinks (registers and memories)
+     - ECO
+     - 284.5 to 317.3
+     - 221.9 to 245.7
+     - 186.6 to 211.0
+     - ``make eco-check-route``
+   * -
+     - frozen
+     - 278.7 to 311.1
+     - 216.7 to 241.2
+     - 182.8 to 207.3
+     - ``make check-route``
+   * - ``core_clk`` skew
+     - ECO
+     - 32.8
+     - 23.8
+     - 24.4
+     - ``make eco-check-route``
+   * -
+     - frozen
+     - 32.5
+     - 24.5
+     - 24.4
+     - ``make check-route``
+   * - mean ``core_clk`` arrival at the registers
+     - ECO
+     - 269.9
+     - 210.4
+     - 179.2
+     - corner logs of ``make handoff``
+   * -
+     - frozen
+     - 264.9
+     - 206.6
+     - 176.0
+     - corner logs of ``make handoff HANDOFF_DESIGN=frozen``
+   * - ``axil_aclk`` rising at its pin, early to late
+     - ECO
+     - 305.2 to 351.7
+     - 232.4 to 266.5
+     - 193.4 to 221.1
+     - corner logs of ``make handoff``
+   * -
+     - frozen
+     - 299.8 to 345.7
+     - 228.4 to 262.0
+     - 190.0 to 217.4
+     - corner logs of ``make handoff HANDOFF_DESIGN=frozen``
+
+The ECO's clock tree is the frozen one. Its arrivals are 3 to 6 ps later
+because the updated rules put more capacitance on the same wires.
 The arrivals count from an ideal edge at the ``core_clk`` pin with 5% OCV, and
 without a driving cell on that pin.
 
@@ -89,10 +143,17 @@ Resets
 are asserted asynchronously and released through synchronizers inside the
 block, so you can drive them from any clock. Each reset must be held for at
 least the minimum length that the interface specification gives in section
-Resets, and the first reset after power-up must hold both pins low together
-for the longer length given there. That section also tells what each reset
-alone clears, and that the register port keeps running on ``axil_aclk``
-while ``axil_aresetn`` is low.
+Resets: 8 ``core_clk`` cycles for ``core_rst_n`` alone, 16 for
+``axil_aresetn`` alone or both together. The first reset after power-up
+follows a sequence: hold both pins low together for 20 ``core_clk`` cycles,
+release ``core_rst_n`` first, and hold ``axil_aresetn`` low for at least 19
+more ``core_clk`` cycles. The divider's toggle has no reset and is cleared
+when the core reset's release has passed its synchronizer, so ``axil_aclk``
+has a known phase from then on, and the register port and its master see at
+least eight ``axil_aclk`` edges of known phase in their reset. Later resets
+may release both pins together. The section also tells what each reset alone
+clears, and that the register port keeps running on ``axil_aclk`` while
+``axil_aresetn`` is low.
 
 In functional mode the reset pins reach register data pins only at the
 divider's two reset synchronizers. Those paths are bounded at 1,875.2 ps (two
@@ -174,7 +235,7 @@ points (layer M9, x and y in um).
      - 77
      - x = 12.16 + 30 k (k = 0 to 8), 272.16 and 282.16, each at
        y = 9.651 + 30 k (k = 0 to 6)
-     - floorplan of the dev6 run
+     - floorplan log of ``make floorplan``
    * - VSS
      - 66
      - x = 7.16 + 30 k (k = 0 to 8), 267.16 and 287.16, each at
@@ -192,15 +253,15 @@ each 256x64. The block's own drop adds to the drop of the chip's grid up to
 the feed points, so the chip's budget must hold both. The block uses this
 share of the supply:
 
-========== ============= ===================================================
-rail       block's drop  source
-========== ============= ===================================================
-VDD        1.80%         whole sign-off run of the frozen five-engine layout
-VSS        1.64%         same
-========== ============= ===================================================
+========== ============= ============= ==========================================
+rail       frozen        ECO           source
+========== ============= ============= ==========================================
+VDD        1.64%         1.64%         sign-off ``ir``: the whole run recorded in
+VSS        1.64%         1.64%         ``runs/signoff.csv`` for the frozen layout,
+                                       ``--only ir`` for the ECO
+========== ============= ============= ==========================================
 
-The drop rests on the stated memory power and is an estimate. It has not been
-measured on the six-engine layout yet.
+The drop rests on the stated memory power and is an estimate.
 
 Scan and test mode
 ------------------
@@ -228,7 +289,9 @@ against ``scan_in`` when its parity in the chain list is 1. The lockup latch
 to ``axil_clk`` registers, and it is open while its launching clock is low.
 The chain list of the hand-off gives each chain's instances in order from
 ``scan_in``, with their kind, clock, edge and parity. These figures are from
-the chain list of the dev6 run.
+the chain list that placement writes (``make place``), which the ECO keeps:
+it swaps no flop and restitches no chain, and ``make eco-scan-shift`` shifts
+through every chain of the ECO netlist.
 
 SRAM models
 -----------
@@ -250,27 +313,29 @@ reads the routed database, the GDS and the final netlist of the run
 list of placement (``HANDOFF_CHAINS``) and the extraction rules
 (``HANDOFF_RCX_RULES``: the kit's rules for the frozen design and the updated
 rules of ``build/kit`` for the ECO). Each can be set on the command line.
-Run it only once the run that it reads has finished. It took 59 to 81 s on four
-jobs with one thread each.
+The target builds its design first (``make eco``, or ``make gds`` for the
+frozen design), whose stages rerun only when their inputs changed. The views
+themselves took about a minute on four jobs with one thread each (52 s for
+the frozen design, its layout already built).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - size (dev6)
+     - size (ECO)
      - check
    * - GDS
      - ``cce_slice.gds``
-     - 125 MB
+     - 129 MB
      - copy of the run's
    * - final netlist
      - ``cce_slice.v``
-     - 15.7 MB
+     - 16.3 MB
      - read with each corner's parasitics
    * - routed database
      - ``cce_slice.odb``
-     - 201 MB
+     - 209 MB
      - copy of the run's
    * - LEF abstract
      - ``cce_slice.lef``
@@ -278,11 +343,11 @@ jobs with one thread each.
      - read back and compared with the layout's ports
    * - timing models
      - ``cce_slice_SS.lib``, ``cce_slice_TT.lib``, ``cce_slice_FF.lib``
-     - 0.68 to 0.70 MB
+     - 0.68 to 0.69 MB
      - read back in a top, output arrivals compared with the flat layout
    * - parasitics
      - ``cce_slice_SS.spef``, ``cce_slice_TT.spef``, ``cce_slice_FF.spef``
-     - 124 MB each
+     - 129 MB each
      - read on the netlist, every loaded driver annotated
    * - constraints
      - ``cce_slice.func.sdc``, ``cce_slice.shift.sdc``
@@ -301,7 +366,8 @@ your own drivers at the chip. The models' arcs carry no OCV derate, so your
 derates apply to them, and they give the block's clock insertion delay as a
 clock tree path of ``core_clk``, which counts only where your clock is
 propagated. The parasitics of the three corners hold the
-same wires, because the kit has one set of extraction rules. The constraints
+same wires, because the kit has one set of extraction rules; the ECO's are
+extracted with the updated rules, the frozen design's with the kit's. The constraints
 of each mode are written from the constraints on the routed layout, with
 every value resolved. Port delays against ``core_clk`` name with
 ``-reference_pin`` the register clock pin whose arrival stays nearest the
@@ -310,9 +376,11 @@ mean at every corner.
 Known limits and open items
 ---------------------------
 
-- The figures of this guide come from the six-engine development run, and
-  the IR drop from the frozen five-engine layout, not from the final frozen
-  and ECO runs.
+- Hold at FF has thin margins: +10.0 ps in the frozen layout and +10.7 ps
+  after the ECO (sign-off ``slack``). The worst path runs between two
+  registers of a bar engine, into a scan data pin. Flat timing at the top
+  can read a few ps less hold inside a block than the block alone, so time
+  hold at FF flat once the chip is routed.
 - The timing models leave out the bound on the reset pins, because the model
   writer drops exceptions with ``-to``. The reset inputs therefore carry
   one-cycle setup and hold checks at the chip, which is tighter than the
@@ -325,5 +393,8 @@ Known limits and open items
   register by name, so ``cce_slice.func.sdc`` is large and fits only the
   netlist it was written with.
 - In a four-state simulation that starts with both resets low, ``axil_aclk``
-  is unknown until ``core_rst_n`` is released, because the divider's toggle
-  register has no reset. Two-state simulation is not affected.
+  is unknown until the core reset's release has passed its synchronizer,
+  because the divider's toggle register has no reset. The power-up sequence
+  of section Resets gives it a known phase before ``axil_aresetn`` is
+  released; a chip simulation must follow it.
+- The ECO repairs timing at SS and FF. TT is judged by sign-off alone.
