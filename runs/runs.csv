@@ -72,3 +72,5 @@ signoff_six,ccc063a,signoff,92329,35406,64,67.9,0.0,10.0,0,0,signoff_six.rst
 signoff_slack_frozen_updated_rc_final,ccc063a layout of 7acce15 with the updated RC,signoff,,,,53.1,0.0,10.3,,,eco_final.rst
 eco_final,ccc063a layout of 7acce15,eco,,,,10.8,0.0,10.8,,0,eco_final.rst
 signoff_slack_eco_final,ccc063a ECO of the layout of 7acce15,signoff,,,,28.6,0.0,10.7,,,eco_final.rst
+release_signoff_frozen,ccc063a layout of 7acce15 at 0e45ee6,signoff,,,,67.9,0.0,10.0,,0,release.rst
+release_signoff_eco,ccc063a ECO of the layout of 7acce15 at 0e45ee6,signoff,,,,28.6,0.0,10.7,,0,release.rst
