@@ -113,3 +113,13 @@ at SS (frozen 311.1 and 32.5), ``axil_clk`` 307.8 and 1.5 ps, SLVT share
 ``make eco-equivalence``, ``make eco-scan-shift`` and ``make
 eco-check-routed`` pass in CI. Sign-off's ``ir`` on the ECO
 (``signoff run signoff/cce_slice_eco.toml --only ir``): @ECO_IR@.
+
+``scripts/check_banned.py`` on the frozen netlist of the same layout
+(``build/cce_slice/final/cce_slice.v``) failed with exit 1, as it should:
+
+.. code-block:: text
+
+  FAIL 32225 banned instances of 76 cells
+
+``runs/eco_first.rst`` gives 31,864 for the netlist of the development run
+``build/dev6``, a different route of the same RTL.
