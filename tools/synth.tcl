@@ -16,6 +16,11 @@ set_dont_use $synth_dont_use
 # Read the layout views for the wire estimate
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 
+# Take the layer RC of a kit update where the settings name one
+if {[info exists synth_layer_rc]} {
+  source $synth_layer_rc
+}
+
 # Read the file list, paths from the repository root
 set sources {}
 set includes {}

@@ -11,8 +11,8 @@ tool_versions = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(OPEN_LAY
 # Name the tools' own lines that a stage prints as its progress
 tool_progress = FLOW-04[0-2]|SLVT share|Verdict:|search is at work
 
-# $(call synthesize,OUT_DIR,FILE_LIST)
-synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2)
+# $(call synthesize,OUT_DIR,FILE_LIST,CONFIG)
+synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3)
 
 # $(call lay_out,SCRIPT)
 lay_out = $(LAYOUT_TOOL) -exit $(1)
