@@ -65,6 +65,9 @@ include flow/flow.mk
 # Late kit update by ECO on the routed layout
 include eco/eco.mk
 
+# The 1,188 MHz grade
+include flow/grade.mk
+
 # Hand-off views
 include flow/handoff.mk
 

@@ -6,10 +6,14 @@ FLOW_TOP ?= cce_slice
 FLOW_BUILD ?= build/$(FLOW_TOP)
 FLOW_FILES ?= rtl/files.f
 FLOW_CONFIG ?= flow/$(FLOW_TOP)/config.tcl
+FLOW_SCRIPTS ?= flow/$(FLOW_TOP)
+FLOW_SDC ?= constraints/$(FLOW_TOP).func.sdc
+FLOW_FLOORPLAN_INPUTS ?=
+FLOW_ROUTE_INPUTS ?=
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 export FLOW_CONFIG
 
-flow_sdc = constraints/$(FLOW_TOP).func.sdc
+flow_sdc = $(FLOW_SDC)
 flow_common = $(FLOW_CONFIG) flow/setup.tcl $(flow_sdc) tools/tools.mk
 flow_sources = $(shell sed -e 's://.*::' -e '/^[[:space:]]*$$/d' $(FLOW_FILES) 2>/dev/null)
 
@@ -24,9 +28,9 @@ check_product = $(FLOW_BUILD)/check/passed
 
 # Inputs of each stage, the upstream product first
 synth_inputs = $(FLOW_FILES) $(flow_sources) $(FLOW_CONFIG) $(flow_sdc) tools/synth.tcl tools/tools.mk
-floorplan_inputs = $(synth_product) $(flow_common) flow/$(FLOW_TOP)/floorplan.tcl flow/$(FLOW_TOP)/pdn.tcl \
-  flow/scan_swap.tcl flow/power_sources.tcl
-place_inputs = $(floorplan_product) $(flow_common) flow/$(FLOW_TOP)/place.tcl flow/unit_slack.tcl \
+floorplan_inputs = $(synth_product) $(flow_common) $(FLOW_SCRIPTS)/floorplan.tcl flow/$(FLOW_TOP)/pdn.tcl \
+  flow/scan_swap.tcl flow/power_sources.tcl $(FLOW_FLOORPLAN_INPUTS)
+place_inputs = $(floorplan_product) $(flow_common) $(FLOW_SCRIPTS)/place.tcl flow/unit_slack.tcl \
   flow/scan_stitch.tcl
 picture_inputs = $(place_layout) $(flow_common) flow/pictures.tcl
 check_inputs = $(place_layout) $(flow_common) scripts/check_floorplan.tcl
@@ -51,13 +55,13 @@ run_stage = @echo "$(1): running, log in $(call stage_folder,$(1),$(3))/$(1).log
   status=$$(cat $(call stage_folder,$(1),$(3))/status); echo "$(1): exit $$status"; exit $$status
 
 $(synth_product): $(FLOW_BUILD)/synth/inputs.sha256
-	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES)))
+	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES),$(FLOW_CONFIG)))
 
 $(floorplan_product): $(FLOW_BUILD)/floorplan/inputs.sha256
-	$(call run_stage,floorplan,$(call lay_out,flow/$(FLOW_TOP)/floorplan.tcl))
+	$(call run_stage,floorplan,$(call lay_out,$(FLOW_SCRIPTS)/floorplan.tcl))
 
 $(place_product) $(place_layout) $(place_netlist) &: $(FLOW_BUILD)/place/inputs.sha256
-	$(call run_stage,place,$(call lay_out,flow/$(FLOW_TOP)/place.tcl))
+	$(call run_stage,place,$(call lay_out,$(FLOW_SCRIPTS)/place.tcl))
 
 $(picture_product): $(FLOW_BUILD)/picture/inputs.sha256
 	$(call run_stage,picture,FLOW_PICTURE_STAGE=place FLOW_PICTURE_DIR=picture $(call open_layout,flow/pictures.tcl))
@@ -99,18 +103,18 @@ cts_product = $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 route_product = $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 final_layout = $(FLOW_BUILD)/final/$(FLOW_TOP).def
 gds_product = $(FLOW_BUILD)/final/$(FLOW_TOP).gds
-cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/clock.tcl flow/clock_balance.tcl tools/clock_tree.tcl
-route_inputs = $(cts_product) $(flow_common) flow/setup_corners.tcl flow/$(FLOW_TOP)/route.tcl tools/clock_tree.tcl
+cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl $(FLOW_SCRIPTS)/clock.tcl flow/clock_balance.tcl tools/clock_tree.tcl
+route_inputs = $(cts_product) $(flow_common) flow/setup_corners.tcl $(FLOW_SCRIPTS)/route.tcl tools/clock_tree.tcl $(FLOW_ROUTE_INPUTS)
 final_inputs = $(route_product) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 $(foreach stage,cts route final,$(eval $(call stage_stamp,$(stage))))
 
 $(cts_product): $(FLOW_BUILD)/cts/inputs.sha256
-	$(call run_stage,cts,$(call lay_out,flow/$(FLOW_TOP)/clock.tcl))
+	$(call run_stage,cts,$(call lay_out,$(FLOW_SCRIPTS)/clock.tcl))
 
 # The route stage saves the global route in grt/ before it routes in detail
 $(route_product): $(FLOW_BUILD)/route/inputs.sha256
 	@mkdir -p $(FLOW_BUILD)/grt
-	$(call run_stage,route,$(call lay_out,flow/$(FLOW_TOP)/route.tcl))
+	$(call run_stage,route,$(call lay_out,$(FLOW_SCRIPTS)/route.tcl))
 
 $(final_layout) $(gds_product) &: $(FLOW_BUILD)/final/inputs.sha256
 	$(call run_stage,final,$(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \

@@ -1,0 +1,26 @@
+# cce_slice 1,188 MHz grade flow settings
+
+source flow/cce_slice/config.tcl
+set design_sdc constraints/cce_slice_1188.func.sdc
+
+# Updated kit
+# The kit copy links the platform's views and holds the raised layer RC and
+# extraction rules, so every stage that reads the platform folder takes them.
+set kit_dir [file normalize build/kit]
+set platform_dir $kit_dir/flow/platforms/asap7
+set synth_layer_rc $platform_dir/setRC.tcl
+set ban_handle [open $kit_dir/ban_list.txt]
+set banned_cells [split [string trim [read $ban_handle]] "\n"]
+close $ban_handle
+lappend synth_dont_use {*}$banned_cells
+lappend place_dont_use {*}$banned_cells
+
+# Outline, pins, macros and grid of the released ECO layout
+set outline_def [file normalize build/cce_slice_eco/final/cce_slice.def]
+
+# Hold repair on the global routes
+# Hold repair leaves the setup margin to every path it delays. The route's
+# hold margin covers the few ps that the global routes read better than the
+# extracted wires, since 10 ps left the scan data paths at +7.5 ps at FF.
+set hold_setup_margin 20
+set route_hold_margin 15
