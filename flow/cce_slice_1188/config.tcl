@@ -18,9 +18,11 @@ lappend place_dont_use {*}$banned_cells
 # Outline, pins, macros and grid of the released ECO layout
 set outline_def [file normalize build/cce_slice_eco/final/cce_slice.def]
 
-# Hold repair on the global routes
-# Hold repair leaves the setup margin to every path it delays. The route's
-# hold margin covers the few ps that the global routes read better than the
-# extracted wires, since 10 ps left the scan data paths at +7.5 ps at FF.
+# Hold repair
+# Hold repair leaves the setup margin to every path it delays. It aims at the
+# released 10 ps on the global routes, and at 16 ps once the route is
+# extracted, since sign-off reads some scan input paths up to 6 ps worse at
+# FF than the flow's extraction.
 set hold_setup_margin 20
-set route_hold_margin 15
+set route_hold_margin 10
+set routed_hold_margin 16

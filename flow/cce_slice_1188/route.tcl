@@ -95,6 +95,40 @@ set stage_dir $build_dir/route
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 progress "detailed route done"
 
+# Repair hold on the extracted wires
+# The global routes read some hold paths 5 to 10 ps better than the
+# extracted wires, and sign-off reads some scan inputs up to 6 ps worse than
+# those. The last hold buffers therefore go in on the extracted wires, with
+# every other cell locked, and the router wires them.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc -mode func $design_sdc
+read_sdc -mode shift constraints/cce_slice.shift.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves -skip_placing_again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
+  if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+progress "hold repaired on the extracted wires and routed"
+
 # Fill the rows
 # Each flavour's rows take its own fillers.
 set fillers {}
@@ -115,7 +149,12 @@ write_verilog $stage_dir/$design_top.v
 progress "route written"
 
 # Report timing on the extracted wires
+# The constraints are read again, so that the port budgets' reference pins
+# are chosen on these wires, as sign-off chooses them.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc -mode func $design_sdc
+read_sdc -mode shift constraints/cce_slice.shift.sdc
+set_propagated_clock [all_clocks]
 report_tns
 report_wns
 report_worst_slack -max
