@@ -1,6 +1,6 @@
 # cce_slice hand-off views
 
-# Design to hand off: eco (the late kit update) or frozen
+# Design to hand off: eco (the late kit update), frozen or 1188 (the 1,188 MHz grade)
 HANDOFF_DESIGN ?= eco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -13,20 +13,31 @@ HANDOFF_RCX_RULES ?= $(handoff_platform)/rcx_patterns.rules
 else ifeq ($(HANDOFF_DESIGN),eco)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_eco
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+else ifeq ($(HANDOFF_DESIGN),1188)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_1188
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_1188.func.sdc
+HANDOFF_CORE_PERIOD ?= 841.75
 else
-$(error HANDOFF_DESIGN is eco or frozen, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is eco, frozen or 1188, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/route/$(FLOW_TOP).odb
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).gds
 HANDOFF_NETLIST ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).v
-# The ECO keeps the frozen chains, so both designs check against placement's list.
+# The ECO keeps the frozen chains, so both released designs check against
+# placement's list. The grade is placed again and has chains of its own.
 HANDOFF_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
+HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP).func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/$(FLOW_TOP).shift.sdc
+HANDOFF_CORE_PERIOD ?= 937.6
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_DESIGN)
 
 handoff_corners = SS TT FF
 handoff_modes = func shift
 handoff_environment = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
-  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_THREADS=$(HANDOFF_THREADS)
+  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_FUNC_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SHIFT_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_CORE_PERIOD=$(HANDOFF_CORE_PERIOD)
 handoff_setup = flow/handoff_setup.tcl $(FLOW_CONFIG) tools/tools.mk
 
 # Views
@@ -67,9 +78,12 @@ $(handoff_inputs): handoff_always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: inputs changed"; fi
 
 .PHONY: handoff handoff-views handoff-clean handoff_always
-# Build the design first: the flow's and the ECO's stages rerun only when
-# their inputs changed.
-handoff_design_target = $(if $(filter frozen,$(HANDOFF_DESIGN)),gds,eco)
+# Build the design first: the flow's, the ECO's and the grade's stages rerun
+# only when their inputs changed.
+handoff_design_target_frozen = gds
+handoff_design_target_eco = eco
+handoff_design_target_1188 = grade GRADE=1188
+handoff_design_target = $(handoff_design_target_$(HANDOFF_DESIGN))
 handoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(handoff_design_target) || exit 1; \
@@ -100,13 +114,15 @@ $(handoff_abstract) $(HANDOFF_DIR)/work/ports.txt &: $(handoff_inputs) flow/hand
 
 # Parasitics and timing model of each corner, in a session of its own
 $(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef $(HANDOFF_DIR)/work/arrivals_%.txt: \
-  $(handoff_inputs) constraints/$(FLOW_TOP).func.sdc flow/handoff_corner.tcl $(handoff_setup)
+  $(handoff_inputs) $(HANDOFF_FUNC_SDC) flow/handoff_corner.tcl $(handoff_setup)
 	$(call handoff_session,corner_$*,HANDOFF_CORNER=$*,flow/handoff_corner.tcl)
 
 # Constraints of each mode, from the routed layout at every corner
 $(HANDOFF_DIR)/$(FLOW_TOP).%.sdc $(HANDOFF_DIR)/work/%.source.txt: $(handoff_parasitics) \
-  constraints/$(FLOW_TOP).%.sdc flow/handoff_mode.tcl $(handoff_setup)
+  flow/handoff_mode.tcl $(handoff_setup)
 	$(call handoff_session,mode_$*,HANDOFF_MODE=$*,flow/handoff_mode.tcl)
+$(HANDOFF_DIR)/$(FLOW_TOP).func.sdc: $(HANDOFF_FUNC_SDC)
+$(HANDOFF_DIR)/$(FLOW_TOP).shift.sdc: $(HANDOFF_SHIFT_SDC)
 
 # Scan chains, traced in the layout
 $(handoff_chains): $(handoff_inputs) flow/handoff_chains.tcl $(handoff_setup)

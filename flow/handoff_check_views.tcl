@@ -157,7 +157,7 @@ foreach name $signal_ports {
 # layout's arrivals. The model's arcs are underated, and its clock latency
 # counts only on a propagated clock.
 set tolerance 2.0
-create_clock -name core_clk -period 937.6 [get_ports core_clk]
+create_clock -name core_clk -period $::env(HANDOFF_CORE_PERIOD) [get_ports core_clk]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

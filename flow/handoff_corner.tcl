@@ -20,13 +20,14 @@ progress "wires extracted with $::env(HANDOFF_RCX_RULES), $spef written"
 # Drop the drivers from the functional constraints
 # write_timing_model counts the clock port's driving cell into every arc,
 # which would make each arc slower by the driver's delay at the top.
-set source_file [open $design_sdc]
+set source_sdc $::env(HANDOFF_FUNC_SDC)
+set source_file [open $source_sdc]
 set lines [split [read $source_file] "\n"]
 close $source_file
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 set dropped [expr {[llength $lines] - [llength $kept]}]
 if {$dropped == 0} {
-  error "$design_sdc has no set_driving_cell line to drop"
+  error "$source_sdc has no set_driving_cell line to drop"
 }
 set undriven $work_dir/func_undriven_$corner.sdc
 set handle [open $undriven w]
@@ -42,6 +43,13 @@ read_spef $spef
 progress "constraints read without $dropped set_driving_cell line"
 report_worst_slack -max
 report_worst_slack -min
+
+# Check the core period that the model check times against
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $::env(HANDOFF_CORE_PERIOD)) > 1e-3} {
+  error "core_clk period $core_period ps in $source_sdc, HANDOFF_CORE_PERIOD $::env(HANDOFF_CORE_PERIOD) ps"
+}
+progress "core_clk period $core_period ps"
 
 # Report the clock arrivals that the block's users need
 # The port budgets count from the mean core_clk arrival at the registers,
