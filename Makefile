@@ -8,6 +8,7 @@ SHELL := /bin/bash
 help:
 	@echo "targets: cases check-cases lint bench bench-simulator model synth floorplan place picture"
 	@echo "         check-floorplan equivalence signoff-function signoff-early signoff ci"
+	@echo "         eco handoff grade grade-constraints (see README.rst for the checks)"
 
 # Regenerate the test cases from the reference model
 cases:
@@ -38,18 +39,22 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
-# Rebuild the frozen layout and its ECO, sign both off and run the project's checks
+# Rebuild the frozen layout, its ECO and the 1,188 MHz grade, sign all three
+# off and run the project's checks
 # Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
-# holds both runs to the release bars.
+# holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
 signoff_frozen_checks = check-floorplan check-routed check-route equivalence-routed scan-shift-routed four-state
 signoff_eco_checks = eco-check-routed eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
+signoff_grade_checks = check-grade-constraints grade-check-floorplan grade-check-routed grade-check-route \
+  grade-check-banned grade-compare-macros grade-equivalence grade-scan-shift
 
-signoff: gds eco
+signoff: gds eco grade
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(signoff_frozen_checks) $(signoff_eco_checks); do \
+	signoff run signoff/cce_slice_1188.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks); do \
 	  echo "=== $$check"; \
 	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \

@@ -64,3 +64,7 @@ grade-scan-shift: grade
 	$(grade_flow) scan-shift-routed
 grade-picture: grade
 	$(grade_flow) final-picture
+
+# Shrink the grade's routed layout picture for the documents
+doc/layout_$(GRADE).png: $(GRADE_BUILD)/final_picture/$(FLOW_TOP).png
+	convert $< -resize 1000x $@
