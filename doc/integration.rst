@@ -12,7 +12,8 @@ test the block in the chip.
 The chip integrates the ECO design: the frozen layout with the late kit
 update taken by ECO (banned cells replaced, wire capacitance raised by 10% on
 M1 to M5 and by 6% on M6 and M7). Outline, pins, macros, power grid and scan
-chains are those of the frozen layout. The figures below are those of the
+chains are those of the frozen layout. A second speed grade of 1,188 MHz fits
+the same slot, and section 1,188 MHz grade tells what differs in it. The figures below are those of the
 routed frozen layout (RTL and layout scripts of commit ``7acce15``, unchanged
 since) and of its ECO (``make eco``), each row naming the command or run
 that gave it. Sign-off figures come from the whole runs recorded in
@@ -155,9 +156,11 @@ may release both pins together. The section also tells what each reset alone
 clears, and that the register port keeps running on ``axil_aclk`` while
 ``axil_aresetn`` is low.
 
-In functional mode the reset pins reach register data pins only at the
-divider's two reset synchronizers. Those paths are bounded at 1,875.2 ps (two
-``core_clk`` periods) and not checked for hold.
+In functional mode the reset pins reach registers only inside the clock and
+reset unit: the clear pins of both stages of the two reset synchronizers, and
+the first stages of the two plain synchronizers that tell the divider about
+each reset. Those paths are bounded at 1,875.2 ps (two ``core_clk`` periods)
+and not checked for hold.
 
 Port budgets
 ------------
@@ -307,14 +310,17 @@ Hand-off views
 
 ``make handoff`` writes the views of the ECO design, the block after the kit
 update, into ``build/handoff/eco``. ``make handoff HANDOFF_DESIGN=frozen``
-writes those of the frozen design into ``build/handoff/frozen``. The target
+writes those of the frozen design into ``build/handoff/frozen``, and ``make
+handoff HANDOFF_DESIGN=1188`` those of the 1,188 MHz grade into
+``build/handoff/1188``. The target
 reads the routed database, the GDS and the final netlist of the run
 (``HANDOFF_DATABASE``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``), the scan chain
 list of placement (``HANDOFF_CHAINS``) and the extraction rules
 (``HANDOFF_RCX_RULES``: the kit's rules for the frozen design and the updated
-rules of ``build/kit`` for the ECO). Each can be set on the command line.
-The target builds its design first (``make eco``, or ``make gds`` for the
-frozen design), whose stages rerun only when their inputs changed. The views
+rules of ``build/kit`` for the ECO and the grade). Each can be set on the
+command line. The target builds its design first (``make eco``, ``make gds``
+for the frozen design or ``make grade``), whose stages rerun only when their
+inputs changed. The views
 themselves took about a minute on four jobs with one thread each (52 s for
 the frozen design, its layout already built).
 
@@ -351,8 +357,9 @@ the frozen design, its layout already built).
      - read on the netlist, every loaded driver annotated
    * - constraints
      - ``cce_slice.func.sdc``, ``cce_slice.shift.sdc``
-     - 6.4 MB, 113 kB
-     - read back, every port's slack equal to the source constraints'
+     - 113 kB, 112 kB
+     - read back, every port's slack and the slack from the reset pins at
+       every register they reach equal to the source constraints'
    * - scan chains
      - ``cce_slice.scan_chains.txt``
      - 1.0 MB
@@ -371,7 +378,89 @@ extracted with the updated rules, the frozen design's with the kit's. The constr
 of each mode are written from the constraints on the routed layout, with
 every value resolved. Port delays against ``core_clk`` name with
 ``-reference_pin`` the register clock pin whose arrival stays nearest the
-mean at every corner.
+mean at every corner. The bound on the reset pins names only the register
+pins that they reach (six in functional mode), found from the pins' fanout in
+the session, so the functional file is about as small as the shift one
+(``runs/handoff_compact.rst``).
+
+1,188 MHz grade
+---------------
+
+The grade runs ``core_clk`` at 1,188.0 MHz (841.75 ps), so ``axil_aclk`` runs
+at 594.0 MHz (1,683.5 ps), for a head with the 594 MHz pixel clock of the
+CTA-861 television timing. It is the same RTL laid out again on the updated
+kit (``make grade``), and it fits the released slot exactly: the die, the
+core, every pin's shape, layer and place, every macro's place and
+orientation, the M8 and M9 straps and the feed points are those of the ECO
+design (sign-off ``frozen`` against the ECO's routed layout, and ``make
+grade-compare-macros``). Its own cells, clock tree, routing and scan chains
+differ, so use its own views. Everything else in this guide holds for the
+grade, apart from the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``core_clk`` insertion at its sinks, latest
+     - 309.8
+     - 243.8
+     - 213.2
+     - ``make grade-check-route``
+   * - ``core_clk`` skew
+     - 31.9
+     - 26.9
+     - 29.0
+     - ``make grade-check-route``
+   * - ``axil_clk`` insertion and skew
+     - 298.3, 3.9
+     - 233.3, 2.7
+     - 198.5, 2.0
+     - ``make grade-check-route``
+   * - mean ``core_clk`` arrival at the registers
+     - 261.8
+     - 206.1
+     - 177.0
+     - corner logs of ``make handoff HANDOFF_DESIGN=1188``
+   * - ``axil_aclk`` rising at its pin, early to late
+     - 295.3 to 341.4
+     - 228.7 to 263.1
+     - 192.5 to 220.8
+     - corner logs of ``make handoff HANDOFF_DESIGN=1188``
+
+The port budgets that are fixed times stay as released, and those that
+follow the period shrink with it:
+
+========================================== ============= ==========
+ports                                      reference     max (ps)
+========================================== ============= ==========
+``s_axis_pix_*``, ``s_axis_pix_tready``    ``core_clk``  420
+``m_axis_enc_*``, ``m_axis_enc_tready``    ``core_clk``  375
+``s_axil_*``                               ``axil_aclk`` 940
+``core_rst_n``, test ports                 ``core_clk``  420.9
+``axil_aresetn``                           ``axil_aclk`` 841.75
+========================================== ============= ==========
+
+Every minimum is 0, and the reset pins' paths to the synchronizers are
+bounded at 1,683.5 ps. The constraints are
+``constraints/cce_slice_1188.func.sdc`` and, for scan shift, the released
+``constraints/cce_slice.shift.sdc``. The reset sequences of section Resets
+count in ``core_clk`` cycles and hold as they are.
+
+The grade's static IR drop at SS, fed at the released points with the
+stated memory power, is 1.77% (11.2 mV) on VDD and 1.69% (10.6 mV) on VSS
+against the limit of 3% (sign-off ``ir`` of the grade's whole run recorded
+in ``runs/signoff.csv``). It is an estimate, as for the released designs.
+Its power at SS on the bench's workload is 216.1 mW against 207.1 mW for the
+frozen design at 1,066.5 MHz.
+
+``make handoff HANDOFF_DESIGN=1188`` writes and checks the same views as for
+the ECO into ``build/handoff/1188`` in about 75 s (functional constraints
+112 kB). Its scan chains have the released lengths and ports, with the
+grade's own order of instances, so read them from its chain list.
 
 Known limits and open items
 ---------------------------
@@ -389,9 +478,10 @@ Known limits and open items
   specification defines them, and have no timing arc in the models.
 - The timing models cover the functional mode only. Time scan shift with the
   netlist, the SPEF and ``cce_slice.shift.sdc``.
-- The functional constraints bound the reset pins to the data pin of every
-  register by name, so ``cce_slice.func.sdc`` is large and fits only the
-  netlist it was written with.
+- The hand-off constraints name the six register pins that the reset pins
+  reach through the arcs that the timer uses by default. If your timer
+  follows the registers' clear arcs as data paths, the paths on from those
+  pins are not bounded by the hand-off exceptions.
 - In a four-state simulation that starts with both resets low, ``axil_aclk``
   is unknown until the core reset's release has passed its synchronizer,
   because the divider's toggle register has no reset. The power-up sequence

@@ -372,3 +372,65 @@ the six-engine layout, fed at 77 VDD and 66 VSS points that follow its
 outline, the worst drop at SS is 1.64% (10.3 mV) on each rail, at a
 short-bar index bank (``runs/closure_six.rst``). It rests on the stated
 macro power and the typical-only memory views, so it is an estimate.
+
+Speed grade of 1,188 MHz
+------------------------
+
+A head with the CTA-861 timing of televisions at 3840x2160 and 60 Hz has a
+594 MHz pixel clock, so its slice runs ``core_clk`` at 1,188.0 MHz (841.75
+ps) and the register port at 594.0 MHz (1,683.5 ps). The grade is the RTL of
+commit ``ccc063a`` laid out again at these periods on the updated kit, in
+the outline, pins, macro places and grid of the released ECO layout, so that
+the chip can put either grade in the same slot. Its flow runs in
+``build/cce_slice_1188`` (``make grade``) with the settings of
+``flow/cce_slice_1188/config.tcl``, which take the released ones and change
+the following:
+
+- Synthesis bars the 99 cells of the kit update along with the released
+  ones, and estimates wires with the updated layer RC, as does every later
+  stage through the kit copy in ``build/kit``.
+- The floorplan takes the die, every macro's place and orientation and every
+  pin shape from the released ECO's routed layout, and builds the released
+  grid on the same core, which gives the same 77 VDD and 66 VSS feed points.
+- The functional constraints are the released ones at 841.75 ps
+  (``constraints/cce_slice_1188.func.sdc``, written by ``make
+  grade-constraints``). The shift constraints are the released ones.
+
+Every budget follows the period as the released constraints derive it:
+
+=============================== ============ ============
+port budget                     released     grade
+=============================== ============ ============
+pixel stream                    420 ps       420 ps
+encoded stream                  375 ps       375 ps
+register port, at ``axil_aclk`` 940 ps       940 ps
+``core_rst_n`` and test ports   468.8 ps     420.9 ps
+``axil_aresetn``                937.6 ps     841.75 ps
+reset pins to synchronizers     1,875.2 ps   1,683.5 ps
+every port in scan shift        4,000 ps     4,000 ps
+=============================== ============ ============
+
+The grade's netlist has 71,419 cells (71,348 at 1.0 by the same count) and
+places at 35,202 um2 of design area against 35,160 um2. Its standard cells
+cover 10,402.0 um2 with each flop at its scan size, and the macros 23,876.2
+um2, so in the released core of 55,283.9 um2 it starts at 62.00%
+utilization, the released target, which ``make grade-check-route`` holds it
+to within a point.
+
+The tree keeps the released structure and its balancing step. The grade's
+closure differs from the release in three places, each from a path that
+sign-off or the flow reported (``runs/grade_first.rst``):
+
+- The clock stage repairs on the global routes that the balancing step
+  makes, not on the placement estimate. The estimate put each memory's clock
+  pin about 40 ps late at FF, because it times the wire from the memory's
+  leaf buffer to the pin at the clock-wire RC, and hold repair then padded
+  the memories' inputs, including the address pins on the longest paths.
+- Hold repair keeps 20 ps of setup slack on every path that it delays, so
+  that a hold delay goes on the short branch of a path where the long one
+  cannot pay for it.
+- The route stage reads the constraints once the wires are estimated, and
+  again on the extracted wires for its report, so that the port budgets'
+  reference pin is the one nearest the mean arrival, as sign-off chooses it.
+  Its hold repair aims 20 ps past zero, since sign-off reads some scan input
+  paths at FF up to 6 ps worse than the flow.

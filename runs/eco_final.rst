@@ -111,8 +111,12 @@ Other checks of the same ECO
 at SS (frozen 311.1 and 32.5), ``axil_clk`` 307.8 and 1.5 ps, SLVT share
 6.97% (frozen 7.15%). ``make eco-check-banned``, ``make eco-compare-macros``,
 ``make eco-equivalence``, ``make eco-scan-shift`` and ``make
-eco-check-routed`` pass in CI. Sign-off's ``ir`` on the ECO
-(``signoff run signoff/cce_slice_eco.toml --only ir``): @ECO_IR@.
+eco-check-routed`` pass in CI. Sign-off's ``ir`` on the ECO (``signoff run
+signoff/cce_slice_eco.toml --only ir --out build/signoff/eco_ir``, 517 s)
+gave 1.64% (10.3 mV) on VDD and 1.64% on VSS at SS, both at the short-bar
+index bank ``u_bar_index.g_short_bank[0]``, against the limit of 3%, fed at
+the 77 VDD and 66 VSS points of the frozen layout. The figure rests on the
+stated macro power and is an estimate.
 
 ``scripts/check_banned.py`` on the frozen netlist of the same layout
 (``build/cce_slice/final/cce_slice.v``) failed with exit 1, as it should:

@@ -74,3 +74,16 @@ eco_final,ccc063a layout of 7acce15,eco,,,,10.8,0.0,10.8,,0,eco_final.rst
 signoff_slack_eco_final,ccc063a ECO of the layout of 7acce15,signoff,,,,28.6,0.0,10.7,,,eco_final.rst
 release_signoff_frozen,ccc063a layout of 7acce15 at 0e45ee6,signoff,,,,67.9,0.0,10.0,,0,release.rst
 release_signoff_eco,ccc063a ECO of the layout of 7acce15 at 0e45ee6,signoff,,,,28.6,0.0,10.7,,0,release.rst
+synth_grade,ccc063a at 841.75 ps on the updated kit,synth,71419,32781.2,,,,,,,grade_closure.rst
+place_grade,ccc063a at 841.75 ps on the updated kit,place,,35202,64,43.1,0.0,,0,,grade_closure.rst
+cts_grade_released_stage,ccc063a at 841.75 ps with the released clock stage,cts,,35417,64,5.2,0.0,6.8,,,grade_closure.rst
+route_grade_a1,ccc063a at 841.75 ps,route,92780,35559,64,32.2,0.0,7.6,0,0,grade_closure.rst
+signoff_slack_grade_a1,ccc063a at 841.75 ps,signoff,,,,42.7,0.0,7.5,,,grade_closure.rst
+route_grade_a2,ccc063a at 841.75 ps,route,93031,35587,64,27.9,0.0,10.6,0,0,grade_closure.rst
+signoff_slack_grade_a2,ccc063a at 841.75 ps,signoff,,,,37.9,0.0,8.6,,,grade_closure.rst
+route_grade_a3,ccc063a at 841.75 ps,route,93561,35598,64,33.8,0.0,9.6,0,0,grade_closure.rst
+signoff_slack_grade_a3,ccc063a at 841.75 ps,signoff,,,,36.3,0.0,8.7,,,grade_closure.rst
+route_grade_a4,ccc063a at 841.75 ps,route,94381,35559,64,38.8,0.0,18.8,0,0,grade_closure.rst
+signoff_slack_grade_a4,ccc063a at 841.75 ps,signoff,,,,42.1,0.0,18.4,,,grade_closure.rst
+check_route_grade_a4,ccc063a at 841.75 ps,check,94381,,62.0,,,,,,grade_closure.rst
+signoff_grade,ccc063a at 841.75 ps layout of 2b69a92,signoff,84067,,64.5,42.1,0.0,18.4,0,0,grade_closure.rst
