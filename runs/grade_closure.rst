@@ -40,6 +40,14 @@ wire from the memory's leaf buffer to its clock pin at the clock-wire RC
 25.4 ps with a 58.9 ps slew, and the memory's clock arrives at 227.0 ps.
 Sign-off read 14.8 ps on such a wire at SS in 1.0.
 
+On 1.0's own path the same holds. In the released frozen route, extracted
+in the router's session, the short path to ``u_tile_buffer.g_buffer[1].g_bank[0]``'s
+``addr_in[1]`` starts at ``g_engine[5].u_bar_engine.group[1]`` and enters the
+long path's last gate (``_130155_``, an ``OAI211xp5``), whose buffer then
+drives the ``HB1xp67`` at the pin. At FF that buffer adds 39.4 ps and leaves
++39.6 ps of hold, so the pin needed almost none of it on the routed wires,
+while it costs the long path 101 ps at SS.
+
 The grade's clock stage therefore repairs on the global routes that its
 balancing step builds, and hold repair keeps 20 ps of setup on every path
 it delays (``-setup_margin``), so that a delay goes on the short branch

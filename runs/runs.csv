@@ -87,3 +87,6 @@ route_grade_a4,ccc063a at 841.75 ps,route,94381,35559,64,38.8,0.0,18.8,0,0,grade
 signoff_slack_grade_a4,ccc063a at 841.75 ps,signoff,,,,42.1,0.0,18.4,,,grade_closure.rst
 check_route_grade_a4,ccc063a at 841.75 ps,check,94381,,62.0,,,,,,grade_closure.rst
 signoff_grade,ccc063a at 841.75 ps layout of 2b69a92,signoff,84067,,64.5,42.1,0.0,18.4,0,0,grade_closure.rst
+release_1_1_signoff_frozen,ccc063a layout of 7acce15 at 5fbf178,signoff,,,,67.9,0.0,10.0,,0,release_1_1.rst
+release_1_1_signoff_eco,ccc063a ECO of the layout of 7acce15 at 5fbf178,signoff,,,,28.6,0.0,10.7,,0,release_1_1.rst
+release_1_1_signoff_grade,ccc063a at 841.75 ps at 5fbf178,signoff,84067,,,42.1,0.0,18.4,,0,release_1_1.rst
