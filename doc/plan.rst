@@ -419,7 +419,7 @@ to within a point.
 
 The tree keeps the released structure and its balancing step. The grade's
 closure differs from the release in three places, each from a path that
-sign-off or the flow reported (``runs/grade_first.rst``):
+sign-off or the flow reported (``runs/grade_closure.rst``):
 
 - The clock stage repairs on the global routes that the balancing step
   makes, not on the placement estimate. The estimate put each memory's clock
@@ -432,5 +432,6 @@ sign-off or the flow reported (``runs/grade_first.rst``):
 - The route stage reads the constraints once the wires are estimated, and
   again on the extracted wires for its report, so that the port budgets'
   reference pin is the one nearest the mean arrival, as sign-off chooses it.
-  Its hold repair aims 20 ps past zero, since sign-off reads some scan input
-  paths at FF up to 6 ps worse than the flow.
+  Its hold repair aims 10 ps past zero on the global routes, as released,
+  and 16 ps past zero once the route is extracted, since sign-off reads some
+  scan input paths at FF up to 6 ps worse than the flow.
