@@ -18,7 +18,7 @@ cases:
 check-cases:
 	rm -rf build/cases_check
 	python3 model/gen_cases.py build/cases_check
-	diff -r -x README.rst tests/cases build/cases_check
+	diff -r -x README.rst -x rev2 tests/cases build/cases_check
 	python3 model/cce_model.py --selftest
 
 # Lint the RTL
@@ -69,6 +69,12 @@ include flow/flow.mk
 
 # Late kit update by ECO on the routed layout
 include eco/eco.mk
+
+# Revision 2 as a metal-only change on the spare base
+include eco/rev2.mk
+
+# Spare base
+include eco/spare.mk
 
 # The 1,188 MHz grade
 include flow/grade.mk

@@ -1,0 +1,100 @@
+# Revision 2, a metal-only change on the spare base
+
+REV2_BUILD ?= build/$(FLOW_TOP)_rev2
+rev2_sources = $(REV2_BUILD)/src
+rev2_files = $(rev2_sources)/rtl/files.f
+rev2_bench = $(rev2_sources)/tb/cce_slice_tb.sv
+rev2_synth = $(REV2_BUILD)/synth/$(FLOW_TOP).v
+rev2_flow = $(MAKE) -s FLOW_BUILD=$(REV2_BUILD) FLOW_FILES=$(rev2_files)
+
+# Patch copies of the released RTL and testbench
+# The file list of the copy names its files from the repository root, as
+# the released one does.
+$(rev2_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch
+	rm -rf $(rev2_sources)/rtl
+	mkdir -p $(rev2_sources)
+	cp -r rtl $(rev2_sources)/rtl
+	patch -s -p1 -d $(rev2_sources) < eco/rev2/rtl.patch
+	sed -i 's#^rtl/#$(rev2_sources)/rtl/#' $@
+
+$(rev2_bench): $(wildcard tb/*.sv tb/*.sh tb/models/*.sv) eco/rev2/tb.patch
+	rm -rf $(rev2_sources)/tb
+	mkdir -p $(rev2_sources)
+	cp -r tb $(rev2_sources)/tb
+	patch -s -p1 -d $(rev2_sources) < eco/rev2/tb.patch
+
+.PHONY: rev2-sources rev2-synth
+rev2-sources: $(rev2_files) $(rev2_bench)
+
+# Synthesis of the patched RTL with the released settings
+rev2-synth: $(rev2_files)
+	$(rev2_flow) synth
+
+# Compare the synthesized netlists of the two revisions
+# Three registers are new and five change their next state: rdata bits 1
+# and 0, both response errors and the glyph matcher's eligibility.
+rev2_changes = $(REV2_BUILD)/synth/changed_registers.tsv
+$(rev2_changes): $(rev2_synth) $(synth_product) scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --before $(synth_product) --after $(rev2_synth) --expect 8 --out $@
+
+# Find the released signals that the change reads in the spare base's netlist
+SPARE_BUILD ?= build/$(FLOW_TOP)_spare
+spare_route = $(SPARE_BUILD)/route/$(FLOW_TOP).odb
+spare_final_netlist = $(SPARE_BUILD)/final/$(FLOW_TOP).v
+spare_final_layout = $(SPARE_BUILD)/final/$(FLOW_TOP).def
+rev2_candidates = $(REV2_BUILD)/route/candidates.tcl
+$(rev2_candidates): $(spare_final_netlist) eco/rev2/signals.txt scripts/find_nets.py scripts/compare_netlists.py
+	@mkdir -p $(REV2_BUILD)/route
+	python3 scripts/find_nets.py --netlist $(spare_final_netlist) --signals eco/rev2/signals.txt --out $@
+
+# Connect spares into the change and route it, changing no cell
+rev2_route = $(REV2_BUILD)/route/$(FLOW_TOP).odb
+rev2_layout = $(REV2_BUILD)/final/$(FLOW_TOP).def
+rev2_netlist = $(REV2_BUILD)/final/$(FLOW_TOP).v
+rev2_gds = $(REV2_BUILD)/final/$(FLOW_TOP).gds
+rev2_environment = FLOW_BUILD_DIR=$(REV2_BUILD) ECO_KIT_DIR=$(KIT_DIR) REV2_START=$(spare_route) \
+  REV2_CANDIDATES=$(rev2_candidates)
+$(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(flow_common) \
+  flow/setup_corners.tcl
+	$(call run_stage,rev2,$(rev2_environment) $(call lay_out,eco/rev2.tcl),$(REV2_BUILD)/route)
+
+$(rev2_layout) $(rev2_netlist) $(rev2_gds) &: $(rev2_route) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
+	@mkdir -p $(REV2_BUILD)/final
+	$(call run_stage,final,FLOW_BUILD_DIR=$(REV2_BUILD) $(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
+	  klayout -zz -rd def_file=$(rev2_layout) -rd views=$(REV2_BUILD)/final/views.txt \
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(rev2_gds) -r flow/merge_gds.py,$(REV2_BUILD)/final)
+
+.PHONY: rev2 rev2-check-routed rev2-check-banned rev2-compare-macros rev2-check-route rev2-equivalence rev2-scan-shift
+rev2: $(rev2_gds)
+
+# Router markers and slack of the revision against signoff/pending
+rev2-check-routed: $(rev2_route)
+	python3 scripts/check_routed.py --summary $(REV2_BUILD)/route/summary.txt --pending signoff/pending
+
+rev2-check-banned: $(rev2_netlist) $(kit_products)
+	python3 scripts/check_banned.py --netlist $(rev2_netlist) --ban-list $(KIT_DIR)/ban_list.txt
+
+# Every macro where the spare base has it
+rev2-compare-macros: $(rev2_layout) $(spare_final_layout)
+	python3 scripts/compare_macros.py --frozen $(spare_final_layout) --layout $(rev2_layout)
+
+# Equivalence of the revision's netlist with the patched RTL, against its synthesis
+rev2-equivalence: $(rev2_netlist) $(rev2_files)
+	$(rev2_flow) equivalence EQUIVALENCE_NETLIST=$(rev2_netlist) EQUIVALENCE_DIR=$(REV2_BUILD)/equivalence
+
+# Scan shift of the revision's netlist through the spare base's chains
+rev2-scan-shift: $(rev2_netlist)
+	$(MAKE) -s scan-shift SCAN_SHIFT_NETLIST=$(rev2_netlist) SCAN_SHIFT_DIR=$(REV2_BUILD)/scan_shift \
+	  scan_chains=$(SPARE_BUILD)/route/scan_chains.txt
+
+# Clock and flavour checks of the revision under the updated RC
+rev2_check_log = $(REV2_BUILD)/final/check_$(1).log
+rev2_check_verdict = > $(call rev2_check_log,$(1)) 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(call rev2_check_log,$(1))
+rev2-check-route: $(rev2_layout) $(kit_products)
+	@status=0; \
+	for corner in SS TT FF; do \
+	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(REV2_BUILD) CLOCK_CORNER=$$corner \
+	    $(call lay_out,scripts/clock_report.tcl) $(call rev2_check_verdict,clock_$$corner); \
+	done; \
+	FLOW_BUILD_DIR=$(REV2_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call rev2_check_verdict,slvt_share); \
+	echo "rev2-check-route: exit $$status"; exit $$status
