@@ -15,6 +15,8 @@ cases:
 	python3 model/gen_cases.py
 
 # Check that the committed cases equal what the model writes
+# The cases of revision 2 in tests/cases/rev2 have their own check,
+# check-rev2-cases.
 check-cases:
 	rm -rf build/cases_check
 	python3 model/gen_cases.py build/cases_check
@@ -70,11 +72,11 @@ include flow/flow.mk
 # Late kit update by ECO on the routed layout
 include eco/eco.mk
 
+# Spare cells on the ECO's route
+include eco/spare.mk
+
 # Revision 2 as a metal-only change on the spare base
 include eco/rev2.mk
-
-# Spare base
-include eco/spare.mk
 
 # The 1,188 MHz grade
 include flow/grade.mk

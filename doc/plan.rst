@@ -435,3 +435,146 @@ sign-off or the flow reported (``runs/grade_closure.rst``):
   Its hold repair aims 10 ps past zero on the global routes, as released,
   and 16 ps past zero once the route is extracted, since sign-off reads some
   scan input paths at FF up to 6 ps worse than the flow.
+
+Spare cells
+-----------
+
+The spare base (``cce_slice-spare``) is the released ECO layout with 64
+clusters of spare cells added, ready for metal-only changes. ``make spare``
+builds it in ``build/cce_slice_spare`` from the ECO's routed database
+(``eco/spare.tcl``), and ``signoff/cce_slice_spare.toml`` signs it off with
+the locked limits, the updated kit at every corner and the ECO's feed
+points. Every released instance keeps its master, place and orientation,
+only fill is taken out where a cluster goes, and the routing is
+incremental.
+
+Each cluster holds one cell of each kind below, all LVT except the flops,
+which are the design's own scan flop: 12,799 of its 12,966 ``SDFHx1`` are
+RVT.
+
+======= ========================= =========================================
+kind    master                    note
+======= ========================= =========================================
+inv1    ``INVx1_ASAP7_75t_L``
+inv2    ``INVx2_ASAP7_75t_L``
+buf1    ``HB1xp67_ASAP7_75t_L``   the kit's smallest buffer
+buf2    ``BUFx2_ASAP7_75t_L``
+nand2   ``NAND2xp5_ASAP7_75t_L``
+nor2    ``NOR2x1_ASAP7_75t_L``    no xp5, and xp33 is banned
+and2    ``AND2x2_ASAP7_75t_L``    the smallest AND2
+or2     ``OR2x2_ASAP7_75t_L``     the smallest OR2
+aoi22   ``AOI22xp5_ASAP7_75t_L``
+oai22   ``OAI22xp5_ASAP7_75t_L``
+xor2    ``XOR2xp5_ASAP7_75t_L``
+xnor2   ``XNOR2xp5_ASAP7_75t_L``
+flop0   ``SDFHx1_ASAP7_75t_R``    scan flop, only ``QN``
+flop1   ``SDFHx1_ASAP7_75t_R``
+tielo   ``TIELOx1_ASAP7_75t_L``   drives ``spare_cNN_lo``
+tiehi   ``TIEHIx1_ASAP7_75t_L``   drives ``spare_cNN_hi``
+======= ========================= =========================================
+
+An instance is named ``spare_cNN_<kind>``, with the cluster index ``NN``
+from 00. Every gate input and each flop's ``D`` are on the cluster's
+``spare_cNN_lo``, so every spare output is a defined constant (0 for the
+buffers, AND2, OR2 and XOR2, 1 for the others), and the outputs are left
+open. The clusters whose flops stand apart (below) tie their gates to
+``spare_cNN_hi`` instead. A spare is free while all its inputs are on its
+cluster's tie nets.
+
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/spare_grid.tcl`` finds the zones by query: the macro columns, the
+halo as the row-free margin around each macro (1.03 um beside, 1.02 um
+above and below), and as a macro channel each gap whose macros on both
+sides face it with their pins. The four channels run the full height of the
+stacks, from 12.96 to 183.12 um:
+
+================ ============== ============
+channel          x (um)         width (um)
+================ ============== ============
+tile buffer A    31.0 to 45.4   14.4
+tile buffer B    79.8 to 94.2   14.4
+bar indexes      183.5 to 197.9 14.4
+glyph index      232.3 to 241.5 9.2
+================ ============== ============
+
+A column of clusters runs down each channel at no more than 50 um, so the
+170.2 um of the stacks take 4 clusters at a pitch of 42.5 um, at y = 34.2,
+76.8, 119.3 and 161.9 um. Every other zone gets a grid of at most 30 um,
+each cluster in the middle of an equal share of its zone:
+
+============================== ================ ================ ========
+zone                           x (um)           y (um)           clusters
+============================== ================ ================ ========
+four channels                                                    4 x 4
+input zone                     2.2 to 14.3      13.0 to 183.1    1 x 6
+centre                         110.9 to 166.8   13.0 to 183.1    2 x 6
+output zone                    258.2 to 273.0   13.0 to 183.1    1 x 6
+south of the staging stack     273.0 to 289.7   13.0 to 54.0     1 x 2
+north of the staging stack     273.0 to 289.7   140.2 to 183.1   1 x 2
+south strip                    2.2 to 290.1     2.2 to 13.0      10 x 1
+north strip                    2.2 to 290.1     183.1 to 194.1   10 x 1
+total                                                            64
+============================== ================ ================ ========
+
+A cell in a channel lies at most half a pitch (21.3 um) above or below a
+cluster and half the channel's width (7.2 um) beside it, so at most 22.5 um
+from it. In the centre's shares of 28.0 x 28.4 um the figure is 19.9 um,
+and in the strips' 28.8 x 10.8 um it is 15.4 um. The cells of a cluster
+take the free sites nearest its point, largest first, and lie at most
+1.8 um from its centre. The bound that the check holds is therefore 25 um
+from every placed standard cell to the nearest free spare of each kind, the
+channels' 22.5 um and 2.5 um for the cluster's own size.
+
+The 64 clusters hold 1,024 cells, 1.2% of the released 85,867 placed cells.
+The estimate of 1.5 to 2% counted about 20 cells a cluster, and the
+clusters hold 16.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is clocked only from an ungated ``core_clk`` leaf, a clock net
+whose driver reaches the ``core_clk`` port through buffers and an even
+number of inverters alone, so a register written while its unit idles
+still sees the edge. The layout has 136 such leaves with scan flops on
+them. Both flops of a cluster share a leaf, the nearest one with room. A
+leaf within 10 um of the cluster always has room. A farther leaf takes one
+cluster at most, and only while its clock slew at SS is within 35 ps,
+because each branch delays and slows every register on the leaf: with the
+nearest leaf alone, seven leaves took 76 of the 128 flops and arrived up to
+21 ps later.
+
+The ungated leaves lie up to 86 um from a cluster, and clock branches of
+45 to 110 um gave the spare flops 62 to 96 ps of clock slew at TT, against
+the limit of 60 ps. A flop pair therefore stays in its cluster only where a
+flop of its leaf lies within 15 um, and otherwise stands 15 um from that
+flop on the way to the cluster. The cluster's TIELO goes with the pair,
+since a tie wire as long as the move left 0.35 ns of slew at the flops'
+``D``, and the gate inputs of such a cluster are tied to its TIEHI instead
+(outputs 1 for the buffers, AND2, OR2 and XNOR2, 0 for the others). This
+moves 35 of the 64 pairs, so the flops and the TIELO miss the 25 um bound:
+a cell in the southeast corner is up to 81 um from the nearest one. The
+other 13 kinds keep it.
+
+Each spare flop is stitched into one of the eight chains after a flop of
+its own leaf where one is near, and the chain list gains it with the parity
+of its ``QN`` (the parity of every later element flips). It takes the place
+of the next flop's scan input on its net, so a link whose scan input is on
+a functional net is used only where the spare stands within 5 um of it. A
+scan input on a new link that lies more than 25 um from its driver gets a
+buffer beside the driver, since the released hold buffers that drive some
+links left up to 0.43 ns of slew at the end of such a link, against 0.32 ns.
+The new links are then padded for hold to 15 ps on the global routes. The
+buffers on the new links are named ``spare_hold_N`` and are counted apart
+from the spares. A spare flop's ``SE`` joins the scan enable net of one of
+the eight nearest design flops, the one whose half-perimeter it grows
+least among those whose slew is under 200 ps and that hold no other
+cluster's flops, because four spare flops on one ``INVx1`` net took its
+slew to 0.36 ns.
+
+``make spare-check`` (``scripts/check_spares.py``) holds a layout to this
+section: 60 to 80 clusters numbered from 00, every kind in every cluster,
+the flavours, none banned, the ties, each spare flop's leaf and chain, and
+the 25 um reach for each kind. ``--allow-used`` counts spares that a
+metal-only change wired into logic instead of failing them.
