@@ -41,8 +41,8 @@ check_inputs = $(place_layout) $(flow_common) scripts/check_floorplan.tcl
 define stage_stamp
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(firstword $($(1)_inputs)) flow_always
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	@{ sha256sum $$($(1)_inputs); $(tool_versions); } > $$@.new 2>&1
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $$($(1)_inputs); $(tool_versions); } > $$$$new 2>&1; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 $(foreach stage,synth floorplan place picture check,$(eval $(call stage_stamp,$(stage))))
 
