@@ -8,6 +8,12 @@ divided clock gives you configuration and status. This document specifies
 what you see at the ports and registers, fully enough to verify the slice
 from it. The plan (``doc/plan.rst``) covers floorplan, clocks and budgets.
 
+Two revisions of the RTL exist. Revision 1 is the released design. Revision 2
+is the same design with one more register, ``GLYPH_CONTROL``, which lets the
+host turn glyph caching off, and a new ``ID``. Its RTL is made from revision 1
+by the patches in ``eco/rev2``. Everything below holds for both revisions
+unless a rule names one of them.
+
 Ports
 -----
 
@@ -142,7 +148,7 @@ Every signal is on ``core_clk`` except the register group, which is on
      - 8
      - scan chain outputs, 0 until the chains are stitched
 
-The parameter ``NUM_BAR_ENGINES`` (2 to 7, default 5) sets the number of bar
+The parameter ``NUM_BAR_ENGINES`` (2 to 7, default 6) sets the number of bar
 engines. It changes the slice's size and speed, never a message.
 
 Every output of the three interfaces comes from a register. The only gate
@@ -336,7 +342,8 @@ Signatures
    ================= =============================== ====================
 
 Glyphs
-   A tile with ``W * H <= 1024`` is a glyph. Its glyph index set is
+   A tile with ``W * H <= 1024`` is a glyph, unless it is taken with
+   ``GLYPH_OFF`` set (revision 2, see Glyph control). Its glyph index set is
    ``(G[9:0] * 1000) >> 10`` (0 to 999) and its tag is ``G[40:10]``. If a
    valid way of the set holds the tag (the lowest such way), the message is
    a glyph hit with ``glyphIndex = 4 * set + way``. Otherwise the tag is
@@ -410,7 +417,9 @@ Registers
 
 The register port is an AXI4-Lite slave on ``axil_aclk`` with 12-bit byte
 addresses. Address bits [1:0] are ignored. An address not in the table
-answers SLVERR, with read data 0, and a write there changes nothing.
+answers SLVERR, with read data 0, and a write there changes nothing. In
+revision 1 that includes 0x01C, so the first unmapped address is 0x01C in
+revision 1 and 0x020 in revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +432,8 @@ answers SLVERR, with read data 0, and a write there changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4343_4501
-     - identification
+     - 0x4343_4501 (revision 1), 0x4343_4502 (revision 2)
+     - identification, ``ID[7:0]`` gives the revision
    * - 0x004
      - ``CONFIG``
      - RO
@@ -458,11 +467,18 @@ answers SLVERR, with read data 0, and a write there changes nothing.
      - RW
      - 0
      - 32 bits with byte strobes, no effect
+   * - 0x01C
+     - ``GLYPH_CONTROL``
+     - RW, revision 2 only
+     - 0
+     - [0] ``GLYPH_OFF``: 1 turns glyph caching off for later tiles (see
+       Glyph control). Bits [31:1] read 0 and ignore writes.
 
-``CONTROL``, ``STATUS`` and the counters live in the core domain and are reset
-by ``core_rst_n``. ``SCRATCH`` and the slave's own state are reset by
-``axil_aresetn``. Byte strobes apply to ``SCRATCH``. ``CONTROL`` and
-``STATUS`` act on a write only if ``wstrb[0]`` is 1.
+``CONTROL``, ``STATUS``, ``GLYPH_CONTROL`` and the counters live in the core
+domain and are reset by ``core_rst_n``. ``SCRATCH`` and the slave's own state
+are reset by ``axil_aresetn``. Byte strobes apply to ``SCRATCH``.
+``CONTROL``, ``STATUS`` and ``GLYPH_CONTROL`` act on a write only if
+``wstrb[0]`` is 1, and ``GLYPH_CONTROL`` then takes ``wdata[0]``.
 
 Handshakes
    ``awready``, ``wready`` and ``arready`` are 1 while the slave is idle on
@@ -488,7 +504,54 @@ Requests that meet
    ``SCRATCH`` written during traffic   No effect on traffic.
    ``FRAMING_ERROR`` cleared in the     The error is set again (the set
    cycle an error is found              wins).
+   ``GLYPH_OFF`` written while tiles    Each tile keeps the value of the
+   arrive (revision 2)                  edge that accepts its first pixel
+                                        (see Glyph control).
+   ``CACHE_RESET`` requested with       ``GLYPH_OFF`` keeps its value, and
+   ``GLYPH_OFF`` at 1 (revision 2)      tiles after the reset are encoded
+                                        without glyph caching.
+   ``GLYPH_CONTROL`` written while a    The cache reset goes on as
+   cache reset waits (revision 2)       requested. No write to
+                                        ``GLYPH_CONTROL`` requests one.
    ==================================== =====================================
+
+Glyph control
+-------------
+
+In revision 2 the host can turn glyph caching off, for example for a client
+that cannot accept the false-hit rate given under Encoding rules. While
+``GLYPH_CONTROL.GLYPH_OFF`` is 1, a tile of at most 1,024 pixels is encoded
+as a larger tile is. There is no glyph lookup and no insert, the message
+carries neither ``GLYPH_INDEX`` nor ``GLYPH_HIT`` and has no ``glyphIndex``
+field, and its layers are chosen by the layer rule. The glyph index, its
+replacement counter and ``GLYPH_HIT_COUNT`` do not change. Once
+``GLYPH_OFF`` returns to 0, a glyph hits only if the index held it before,
+so a glyph first sent while it was 1 misses and is inserted.
+
+A tile keeps the ``GLYPH_OFF`` value of the clock edge that accepts its
+first pixel. Every tile whose first pixel is accepted at or before the edge
+where the write's ``bvalid`` rises is encoded with the old value, and every
+later tile with the new one, as for a cache reset. A write does not stall
+the pixel input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pixel accepted
+     - value used
+   * - one edge before the edge where ``bvalid`` rises
+     - old
+   * - at the edge where ``bvalid`` rises
+     - old
+   * - one edge after it
+     - new
+
+Reads follow the rules of Requests that meet, so a read accepted at the edge
+where the write is performed returns the old value. ``GLYPH_OFF`` has its
+own address, so that a cache reset never changes it and setting it never
+requests a cache reset. ``core_rst_n`` clears it. ``axil_aresetn`` alone does
+not, and a write cut by ``axil_aresetn`` either took effect at its write edge
+or not at all.
 
 Cache reset
 -----------
@@ -517,12 +580,13 @@ Resets
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
      - every core register: tile buffers' owners, engines, cursors,
-       counters, ``CONTROL``, ``STATUS``; then the indexes (256 cycles)
+       counters, ``CONTROL``, ``STATUS``, ``GLYPH_CONTROL`` (revision 2);
+       then the indexes (256 cycles)
      - the register port's state and ``SCRATCH``, frozen
    * - ``axil_aresetn`` alone
      - 16 ``core_clk`` cycles
      - the register port's state and ``SCRATCH``
-     - every core register and all traffic
+     - every core register (``GLYPH_CONTROL`` included) and all traffic
    * - both
      - 16 ``core_clk`` cycles
      - everything

@@ -219,6 +219,7 @@ class TileReport:
         self.glyph = None
         self.glyph_index = None
         self.glyph_evicted = False
+        self.glyph_off = False
         self.layer = None
         self.sizes = None
         self.bars = []
@@ -299,6 +300,7 @@ class Encoder:
 
     def reset(self):
         self.sequence = 0
+        self.glyph_off = False
         self.clear_caches()
 
     def cache_reset(self):
@@ -390,8 +392,9 @@ class Encoder:
         report.bar_cursor_before = self.bar_index.cursor
         report.short_cursor_before = self.short_index.cursor
 
-        # Look up the glyph
-        is_glyph = width * height <= GLYPH_LIMIT
+        # Look up the glyph, unless revision 2's GLYPH_OFF is set
+        report.glyph_off = self.glyph_off
+        is_glyph = width * height <= GLYPH_LIMIT and not self.glyph_off
         glyph_signature = None
         glyph_way = None
         if is_glyph:
@@ -832,6 +835,45 @@ def replay(tiles, messages, corrupted_number, corrupted):
             raise DecodeError(f"tile {number} decodes to other pixels")
 
 
+def check_glyph_off():
+    encoder = Encoder()
+    held = [0x102030 + row for row in range(8) for _ in range(8)]
+    fresh = [0x405060 + column for _ in range(8) for column in range(8)]
+    encoder.encode_tile(0, 0, 8, 8, held)
+
+    # Send a held glyph and a new one with GLYPH_OFF set
+    encoder.glyph_off = True
+    index_before = ([list(ways) for ways in encoder.glyphs.sets], encoder.glyphs.counter)
+    off_flags = []
+    for pixels in (held, fresh):
+        message = encoder.encode_tile(0, 0, 8, 8, pixels)
+        off_flags.append(message[0] & (GLYPH_INDEX | GLYPH_HIT))
+    index_after = ([list(ways) for ways in encoder.glyphs.sets], encoder.glyphs.counter)
+
+    # Clear it and send both again
+    encoder.glyph_off = False
+    looked_up = []
+    for pixels in (held, fresh):
+        encoder.encode_tile(0, 0, 8, 8, pixels)
+        looked_up.append(encoder.last.glyph)
+
+    # Reset with GLYPH_OFF set
+    encoder.glyph_off = True
+    encoder.cache_reset()
+    kept_by_cache_reset = encoder.glyph_off
+    encoder.reset()
+    checks = [
+        ("no glyph flags with GLYPH_OFF", off_flags == [0, 0]),
+        ("glyph index and counter unchanged with GLYPH_OFF", index_before == index_after),
+        ("hits only on glyphs held before GLYPH_OFF", looked_up == ["hit", "miss"]),
+        ("a cache reset keeps GLYPH_OFF", kept_by_cache_reset),
+        ("a core reset clears GLYPH_OFF", not encoder.glyph_off),
+    ]
+    for name, good in checks:
+        print(f"selftest: {name}: {'yes' if good else 'NO'}")
+    return all(good for _, good in checks)
+
+
 def selftest():
     passed = check_signatures()
     print(f"selftest: signatures {'agree' if passed else 'DISAGREE'}")
@@ -881,6 +923,9 @@ def selftest():
         passed = False
     except ModelError as error:
         print(f"selftest: wrapped short-bar age caught: {error}")
+
+    if not check_glyph_off():
+        passed = False
 
     print("selftest: PASS" if passed else "selftest: FAIL")
     return passed

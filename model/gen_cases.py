@@ -9,7 +9,7 @@ from collections import Counter
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cce_model import (BAR_SLOTS, CACHE_RESET, GLYPH_SLOTS, SHORT_SLOTS, SHORT_VBAR_CACHE_HIT,
+from cce_model import (BAR_SLOTS, CACHE_RESET, GLYPH_HIT, GLYPH_INDEX, GLYPH_SLOTS, SHORT_SLOTS, SHORT_VBAR_CACHE_HIT,
                        SHORT_VBAR_CACHE_MISS, VBAR_CACHE_HIT, DecodeError, Decoder, Encoder,
                        glyph_length, glyph_set, glyph_tag, pack_message, signature, unpack_message)
 
@@ -98,6 +98,9 @@ class Case:
 
     def cache_reset(self):
         self.encoder.cache_reset()
+
+    def set_glyph_off(self, value):
+        self.encoder.glyph_off = value
 
     def write(self, folder):
         for suffix, lines, digits in (("pix", self.pixel_lines, 18), ("enc", self.beat_lines, 20),
@@ -1094,6 +1097,201 @@ def build_latency():
     return case
 
 
+# Revision 2: GLYPH_CONTROL
+
+def one_set_glyphs(case, count):
+    """Fresh 1x1 glyphs that all fall in the glyph set of the first one."""
+    colors = []
+    target = None
+    while len(colors) < count:
+        color = case.unique_color()
+        index_set = glyph_set(signature([color], glyph_length(1, 1)))
+        if target is None:
+            target = index_set
+        if index_set == target:
+            colors.append(color)
+    return target, colors
+
+
+def glyph_flags(report):
+    return report.flags & (GLYPH_INDEX | GLYPH_HIT)
+
+
+# Tile numbers of the register events in glyph_control, which the revision's
+# testbench applies at the same tiles
+CONTROL_EVENTS = {
+    11: "GLYPH_OFF set during tile 10, first pixel held until bvalid",
+    19: "GLYPH_OFF cleared with the slice idle",
+    28: "set, bvalid at the first-pixel edge",
+    30: "cleared, bvalid one edge before the first pixel",
+    31: "set, bvalid one edge after the first pixel",
+    33: "cleared, bvalid at the first-pixel edge",
+    35: "set, bvalid one edge before the first pixel",
+    36: "cleared, bvalid one edge after the first pixel",
+    38: "set while the slice idles with its clock gates closed",
+    40: "cache reset requested with GLYPH_OFF set",
+    42: "cleared during tile 41",
+    44: "set with the slice idle, register port reset during tile 44",
+    47: "core reset in tile 48 and message 47",
+}
+
+# Tiles and the GLYPH_OFF value of each, in groups between the events
+CONTROL_PLAN = [
+    (0, ["A", "B", "C", "D", "s1", "s2", "s3", "s4", "s5", "text", "A"]),
+    (1, ["A", "B", "C", "D", "s6", "E", "noise", "A"]),
+    (0, ["A", "B", "C", "D", "E", "s7", "s6", "s5", "E"]),
+    (0, ["A"]),
+    (1, ["A"]),
+    (0, ["B"]),
+    (0, ["B"]),
+    (1, ["B"]),
+    (1, ["C"]),
+    (0, ["C"]),
+    (1, ["D"]),
+    (1, ["D"]),
+    (0, ["D"]),
+    (1, ["A", "F"]),
+    (1, ["A", "spotted"]),
+    (0, ["A", "A"]),
+    (1, ["noise", "A", "text"]),
+    (1, ["noise", "noise", "noise"]),
+]
+
+
+def build_glyph_control():
+    case = Case("glyph_control", 21)
+    font = make_font(case.random, 12)
+    glyph_set_number, singles = one_set_glyphs(case, 7)
+    tiles = {
+        "A": (16, 16, text_tile(case, 16, 16, font, 0xFFFFFF, 0x000000, line_top=3)),
+        "B": (32, 32, text_tile(case, 32, 32, font, 0xFFFFFF, 0x000000)),
+        "C": (64, 16, text_tile(case, 64, 16, font, 0xF0F0F0, 0x203040, line_top=3)),
+        "D": (33, 31, noise(case, 33, 31)),
+        "E": (24, 24, text_tile(case, 24, 24, font, 0xFFFFFF, 0x800000, line_top=5)),
+        "F": (12, 20, text_tile(case, 12, 20, font, 0xFFFFFF, 0x000000, line_top=5)),
+        "text": (64, 64, text_tile(case, 64, 64, font, 0xEEEEEE, 0x101010)),
+        "noise": (64, 64, noise(case, 64, 64)),
+        "spotted": (64, 64, spotted_tile(case, 64, 64)),
+    }
+    for number, color in enumerate(singles, start=1):
+        tiles[f"s{number}"] = (1, 1, [color])
+
+    # Send the plan, with the cache reset before tile 40
+    names = []
+    for value, group in CONTROL_PLAN:
+        case.set_glyph_off(value == 1)
+        for name in group:
+            if len(names) == 40:
+                case.cache_reset()
+            names.append(name)
+            case.send(*tiles[name])
+    reports = case.reports
+
+    def looked_up(first, last):
+        return [reports[number].glyph for number in range(first, last + 1)]
+
+    expect(set(CONTROL_EVENTS) <= set(range(len(reports))), case, "every event falls on a tile of the case")
+    expect(all(report.width * report.height <= 1024 for name, report in zip(names, reports) if len(name) < 3), case,
+           "glyph-sized tiles up to 32x32, 64x16 and 33x31")
+    expect(all(glyph_flags(report) == 0 and report.glyph is None for report in reports if report.glyph_off), case,
+           "no glyph flag on any tile encoded with GLYPH_OFF")
+    expect(looked_up(0, 10) == ["miss"] * 4 + ["miss"] * 5 + [None, "hit"], case, "glyphs inserted before GLYPH_OFF")
+    expect(reports[8].glyph_evicted and reports[8].glyph_index == 4 * glyph_set_number, case,
+           "a full set replaces way 0 and moves its counter to 1")
+    expect(looked_up(19, 27) == ["hit"] * 4 + ["miss", "miss", "miss", "hit", "hit"], case,
+           "after GLYPH_OFF clears, hits only on glyphs held before it was set")
+    expect(reports[24].glyph_index == 4 * glyph_set_number + 1 and reports[25].glyph_index == 4 * glyph_set_number + 2,
+           case, "the replacement counter did not move while GLYPH_OFF was set")
+    expect([glyph_flags(reports[number]) != 0 for number in range(28, 38)]
+           == [True, False, True, True, False, False, True, False, False, True], case,
+           "tiles at the write's edges take the old value at and before bvalid, the new one after")
+    expect(reports[40].flags & CACHE_RESET and reports[40].glyph is None, case,
+           "GLYPH_OFF holds through a cache reset")
+    expect(looked_up(42, 43) == ["miss", "hit"] and not reports[42].flags & CACHE_RESET, case,
+           "the cache reset emptied the glyph index, and clearing GLYPH_OFF requests no cache reset")
+    expect(reports[45].glyph is None and reports[44].layer == "raw", case, "GLYPH_OFF holds through a register port reset")
+    return case, tiles
+
+
+def build_glyph_restart(control_tiles):
+    case = Case("glyph_restart", 22)
+    first = case.send(*control_tiles["A"])
+    again = case.send(*control_tiles["A"])
+    case.send(*control_tiles["text"])
+    case.send(*control_tiles["E"])
+    expect(first.glyph == "miss" and first.flags & CACHE_RESET and first.sequence == 0 and again.glyph == "hit", case,
+           "a core reset cleared GLYPH_OFF and the glyph index")
+    return case
+
+
+WORKLOAD_GLYPH_PLAN = ["raw", "g0", "g1", "text", "g2", "g3", "g0", "raw", "g4", "g5", "palette", "g6", "g1", "g7",
+                       "spotted", "g2", "g3", "raw", "g4", "g0", "residual", "g5", "g6", "text", "g7", "g1",
+                       "spotted", "g2", "g3", "g4", "raw", "g5", "g6", "g7", "raw"]
+
+
+def build_glyph_workload():
+    case = Case("glyph_workload", 23)
+    font = make_font(case.random, 24)
+    sizes = [(16, 16), (24, 24), (32, 32), (32, 16), (16, 32), (20, 12), (8, 8), (28, 28)]
+    glyphs = [(width, height, text_tile(case, width, height, font, 0xF4F4F0, 0x202830, line_top=max(0, min(5, height - 9))))
+              for width, height in sizes]
+
+    # Draw the large tiles once, so that both halves send the same pixels
+    plan = []
+    for kind in WORKLOAD_GLYPH_PLAN:
+        if kind.startswith("g"):
+            plan.append(glyphs[int(kind[1:])])
+        elif kind == "raw":
+            plan.append((64, 64, noise(case, 64, 64)))
+        elif kind == "text":
+            plan.append((64, 64, text_tile(case, 64, 64, font, 0xF4F4F0, 0x202830)))
+        elif kind == "palette":
+            plan.append((64, 64, palette_tile(case, 64, 64, 64)))
+        elif kind == "residual":
+            plan.append((64, 64, residual_tile(case, 64, 64)))
+        else:
+            plan.append((64, 64, spotted_tile(case, 64, 64)))
+    for value in (False, True):
+        case.set_glyph_off(value)
+        for tile in plan:
+            case.send(*tile)
+
+    half = len(plan)
+    first, second = case.reports[:half], case.reports[half:]
+    expect(plan[-1][0] == 64 and plan[0][0] == 64, case, "each half starts and ends with a 64x64 tile")
+    expect(sum(report.glyph == "hit" for report in first) >= 12, case, "glyph hits in the first half")
+    expect(all(report.glyph is None for report in second), case, "no glyph lookup in the second half")
+    for layer in ("raw", "rlex", "residual", "bands"):
+        expect(all(any(report.layer == layer for report in reports) for reports in (first, second)), case,
+               f"{layer} tiles in both halves")
+    return case
+
+
+def main_revision_2(arguments):
+    folder = arguments[0] if arguments else os.path.join(CASE_FOLDER, "rev2")
+    os.makedirs(folder, exist_ok=True)
+    print("gen_cases: building glyph_control", flush=True)
+    control, control_tiles = build_glyph_control()
+    print("gen_cases: building glyph_restart", flush=True)
+    restart = build_glyph_restart(control_tiles)
+    print("gen_cases: building glyph_workload", flush=True)
+    workload = build_glyph_workload()
+    cases = {case.name: case for case in (control, restart, workload)}
+
+    for case in cases.values():
+        case.write(folder)
+        count = verify_files(folder, case.name)
+        print(f"gen_cases: read back {case.name}, {count} tiles decode to their pixels", flush=True)
+
+    # Report
+    print()
+    for case in cases.values():
+        print(summary_line(case))
+        off = sum(report.glyph_off for report in case.reports)
+        print(f"{'':12s} {off} of {len(case.reports)} tiles with GLYPH_OFF")
+    print(f"gen_cases: wrote {3 * len(cases)} files to {folder}")
+
+
 # File check
 
 def read_hex(path):
@@ -1179,6 +1377,9 @@ RUNS = [
 
 
 def main():
+    if sys.argv[1:2] == ["--rev2"]:
+        main_revision_2(sys.argv[2:])
+        return
     folder = sys.argv[1] if len(sys.argv) > 1 else CASE_FOLDER
     os.makedirs(folder, exist_ok=True)
     builders = [
