@@ -27,8 +27,12 @@ $(rev2_bench): $(wildcard tb/*.sv tb/*.sh tb/models/*.sv) eco/rev2/tb.patch
 rev2-sources: $(rev2_files) $(rev2_bench)
 
 # Synthesis of the patched RTL with the released settings
-rev2-synth: $(rev2_files)
+# The inner make, whose flow folder is the revision's, reruns synthesis only
+# when the copy's content changed.
+ifneq ($(FLOW_BUILD),$(REV2_BUILD))
+$(rev2_synth): $(rev2_files) flow_always
 	$(rev2_flow) synth
+rev2-synth: $(rev2_synth)
 
 # Compare the synthesized netlists of the two revisions
 # Three registers are new and five change their next state: rdata bits 1
@@ -38,14 +42,10 @@ $(rev2_changes): $(rev2_synth) $(synth_product) scripts/compare_netlists.py
 	python3 scripts/compare_netlists.py --before $(synth_product) --after $(rev2_synth) --expect 8 --out $@
 
 # Find the released signals that the change reads in the spare base's netlist
-SPARE_BUILD ?= build/$(FLOW_TOP)_spare
-spare_route = $(SPARE_BUILD)/route/$(FLOW_TOP).odb
-spare_final_netlist = $(SPARE_BUILD)/final/$(FLOW_TOP).v
-spare_final_layout = $(SPARE_BUILD)/final/$(FLOW_TOP).def
 rev2_candidates = $(REV2_BUILD)/route/candidates.tcl
-$(rev2_candidates): $(spare_final_netlist) eco/rev2/signals.txt scripts/find_nets.py scripts/compare_netlists.py
+$(rev2_candidates): $(spare_netlist) eco/rev2/signals.txt scripts/find_nets.py scripts/compare_netlists.py
 	@mkdir -p $(REV2_BUILD)/route
-	python3 scripts/find_nets.py --netlist $(spare_final_netlist) --signals eco/rev2/signals.txt --out $@
+	python3 scripts/find_nets.py --netlist $(spare_netlist) --signals eco/rev2/signals.txt --out $@
 
 # Connect spares into the change and route it, changing no cell
 rev2_route = $(REV2_BUILD)/route/$(FLOW_TOP).odb
@@ -64,7 +64,8 @@ $(rev2_layout) $(rev2_netlist) $(rev2_gds) &: $(rev2_route) flow/$(FLOW_TOP)/fin
 	  klayout -zz -rd def_file=$(rev2_layout) -rd views=$(REV2_BUILD)/final/views.txt \
 	    -rd top_name=$(FLOW_TOP) -rd out_file=$(rev2_gds) -r flow/merge_gds.py,$(REV2_BUILD)/final)
 
-.PHONY: rev2 rev2-check-routed rev2-check-banned rev2-compare-macros rev2-check-route rev2-equivalence rev2-scan-shift
+.PHONY: rev2 rev2-check-routed rev2-check-banned rev2-compare-macros rev2-check-route rev2-equivalence rev2-scan-shift \
+  rev2-compare
 rev2: $(rev2_gds)
 
 # Router markers and slack of the revision against signoff/pending
@@ -75,17 +76,30 @@ rev2-check-banned: $(rev2_netlist) $(kit_products)
 	python3 scripts/check_banned.py --netlist $(rev2_netlist) --ban-list $(KIT_DIR)/ban_list.txt
 
 # Every macro where the spare base has it
-rev2-compare-macros: $(rev2_layout) $(spare_final_layout)
-	python3 scripts/compare_macros.py --frozen $(spare_final_layout) --layout $(rev2_layout)
+rev2-compare-macros: $(rev2_layout) $(spare_layout)
+	python3 scripts/compare_macros.py --frozen $(spare_layout) --layout $(rev2_layout)
 
 # Equivalence of the revision's netlist with the patched RTL, against its synthesis
-rev2-equivalence: $(rev2_netlist) $(rev2_files)
-	$(rev2_flow) equivalence EQUIVALENCE_NETLIST=$(rev2_netlist) EQUIVALENCE_DIR=$(REV2_BUILD)/equivalence
+# The checker pairs registers by name, so it reads a copy of the netlist in
+# which each spare flop that the change uses is named as the register it became.
+rev2_spares = $(REV2_BUILD)/route/spares_used.tsv
+rev2_named_netlist = $(REV2_BUILD)/final/$(FLOW_TOP).named.v
+$(rev2_named_netlist): $(rev2_netlist) $(rev2_route) scripts/name_spare_flops.py
+	python3 scripts/name_spare_flops.py --netlist $(rev2_netlist) --table $(rev2_spares) --out $@
+
+rev2-equivalence: $(rev2_named_netlist) $(rev2_files)
+	$(rev2_flow) equivalence EQUIVALENCE_NETLIST=$(rev2_named_netlist) EQUIVALENCE_DIR=$(REV2_BUILD)/equivalence
+
+# Next state of every register of the revision's netlist against the patched
+# RTL's synthesis, on the same random values, in functional mode
+rev2-compare: $(rev2_netlist) $(rev2_synth)
+	python3 scripts/compare_netlists.py --before $(rev2_netlist) --after $(rev2_synth) --rename-table $(rev2_spares) \
+	  --constant scan_en=0 --constant scan_mode=0 --pins D --ignore-removed --expect 0 --out $(REV2_BUILD)/final/compare.tsv
 
 # Scan shift of the revision's netlist through the spare base's chains
 rev2-scan-shift: $(rev2_netlist)
 	$(MAKE) -s scan-shift SCAN_SHIFT_NETLIST=$(rev2_netlist) SCAN_SHIFT_DIR=$(REV2_BUILD)/scan_shift \
-	  scan_chains=$(SPARE_BUILD)/route/scan_chains.txt
+	  scan_chains=$(spare_chains)
 
 # Clock and flavour checks of the revision under the updated RC
 rev2_check_log = $(REV2_BUILD)/final/check_$(1).log
@@ -98,3 +112,30 @@ rev2-check-route: $(rev2_layout) $(kit_products)
 	done; \
 	FLOW_BUILD_DIR=$(REV2_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call rev2_check_verdict,slvt_share); \
 	echo "rev2-check-route: exit $$status"; exit $$status
+
+endif
+
+# ---------------------------------------------------------------------------
+# Verification of revision 2: cases, testbench runs and four-state check
+
+rev2_cases_check = $(REV2_BUILD)/cases_check
+
+.PHONY: rev2-cases check-rev2-cases rev2-bench rev2-four-state
+
+# Regenerate tests/cases/rev2 from the model
+rev2-cases:
+	python3 model/gen_cases.py --rev2
+
+# Check that the committed cases of the revision equal what the model writes
+check-rev2-cases:
+	rm -rf $(rev2_cases_check)
+	python3 model/gen_cases.py --rev2 $(rev2_cases_check)
+	diff -r -x README.rst tests/cases/rev2 $(rev2_cases_check)
+
+# Every run of the patched bench on the patched RTL, in Verilator
+rev2-bench: $(rev2_files) $(rev2_bench)
+	bash $(rev2_sources)/tb/run.sh verilator
+
+# Control outputs of the patched RTL after reset, in four states
+rev2-four-state: $(rev2_files)
+	RTL_FILES=$(rev2_files) FOUR_STATE_BUILD=$(REV2_BUILD)/four_state bash scripts/four_state.sh

@@ -1,6 +1,7 @@
 # cce_slice hand-off views
 
-# Design to hand off: eco (the late kit update), frozen or 1188 (the 1,188 MHz grade)
+# Design to hand off: eco (the late kit update), frozen, 1188 (the 1,188 MHz grade),
+# spare (the spare base) or rev2 (revision 2)
 HANDOFF_DESIGN ?= eco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -19,8 +20,16 @@ HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
 HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_1188.func.sdc
 HANDOFF_CORE_PERIOD ?= 841.75
+else ifeq ($(HANDOFF_DESIGN),spare)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_spare
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/route/scan_chains.txt
+else ifeq ($(HANDOFF_DESIGN),rev2)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_rev2
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= build/$(FLOW_TOP)_spare/route/scan_chains.txt
 else
-$(error HANDOFF_DESIGN is eco, frozen or 1188, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is eco, frozen, 1188, spare or rev2, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/route/$(FLOW_TOP).odb
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).gds
@@ -83,6 +92,8 @@ $(handoff_inputs): handoff_always
 handoff_design_target_frozen = gds
 handoff_design_target_eco = eco
 handoff_design_target_1188 = grade GRADE=1188
+handoff_design_target_spare = spare
+handoff_design_target_rev2 = rev2
 handoff_design_target = $(handoff_design_target_$(HANDOFF_DESIGN))
 handoff:
 	@start=$$(date +%s); \

@@ -83,6 +83,7 @@ def read_functions(folder):
                 if match and cell:
                     expression = match.group(1).replace("!", " ~").replace("*", "&").replace("+", "|")
                     expression = re.sub(r"\b([A-Z]\w*)\b", r"v['\1']", expression)
+                    expression = re.sub(r"(?<![\w'])1(?![\w'])", "ONE", expression)
                     functions[(cell, pin)] = compile(expression.strip(), f"{cell}.{pin}", "eval")
     return functions
 
@@ -92,8 +93,10 @@ def base_name(master):
 
 
 class Netlist:
-    def __init__(self, path, functions, width):
+    def __init__(self, path, functions, width, renames=None, constants=None):
         self.cells, self.aliases = read_netlist(path)
+        self.renames = renames or {}
+        self.constants = constants or {}
         self.functions = functions
         self.width = width
         self.mask = (1 << width) - 1
@@ -159,10 +162,13 @@ class Netlist:
             driver = self.driver.get(top)
             if top in self.values:
                 pass
+            elif driver is None and top in self.constants:
+                self.values[top] = self.mask if self.constants[top] else 0
             elif driver is None:
                 self.values[top] = self.leaf_value("port " + self.macro_pins.get(top, top))
             elif driver[0] in self.registers:
-                self.values[top] = self.leaf_value(f"register {driver[0]} {driver[1]}")
+                register = self.renames.get(driver[0], driver[0])
+                self.values[top] = self.leaf_value(f"register {register} {driver[1]}")
             else:
                 name, out_pin = driver
                 master, pins = self.cells[name]
@@ -179,14 +185,14 @@ class Netlist:
                         stack.extend(pending)
                         continue
                     v = {pin: self.values[value] for pin, value in inputs.items()}
-                    self.values[top] = eval(function, {}, {"v": v}) & self.mask
+                    self.values[top] = eval(function, {}, {"v": v, "ONE": self.mask}) & self.mask
             stack.pop()
         return self.values[net]
 
-    def next_state(self, name):
+    def next_state(self, name, only=None):
         pins = self.registers[name]
         return tuple((pin, self.value(net)) for pin, net in sorted(pins.items())
-                     if pin not in OUTPUT_PINS and pin not in CLOCK_PINS)
+                     if pin not in OUTPUT_PINS and pin not in CLOCK_PINS and (only is None or pin in only))
 
     def leaves(self, name):
         """Name the registers and ports that a register's cone reads."""
@@ -221,23 +227,48 @@ def main():
     parser.add_argument("--liberty", default="/opt/orfs/flow/platforms/asap7/lib/NLDM",
                         help="folder of the kit's Liberty, for the cells' functions")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns, a multiple of 8")
+    parser.add_argument("--rename", action="append", default=[], metavar="BEFORE=AFTER",
+                        help="a register of the first netlist that the second names otherwise")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                        help="an input held in both netlists, such as a scan enable")
+    parser.add_argument("--pins", help="compare only these input pins of the registers, such as D")
+    parser.add_argument("--rename-table", help="spare table of an ECO: each flop row names the RTL register it became")
+    parser.add_argument("--ignore-removed", action="store_true",
+                        help="count no register that only the first netlist has, such as a free spare flop")
     arguments = parser.parse_args()
 
     print(f"compare_netlists: reading {arguments.before} and {arguments.after}")
     functions = read_functions(arguments.liberty)
-    before = Netlist(arguments.before, functions, arguments.patterns)
-    after = Netlist(arguments.after, functions, arguments.patterns)
+    renames = dict(item.split("=", 1) for item in arguments.rename)
+    if arguments.rename_table:
+        with open(arguments.rename_table) as handle:
+            for line in handle.read().splitlines()[1:]:
+                fields = line.split("\t")
+                if len(fields) >= 5 and fields[2] == "flop":
+                    renames[fields[0]] = fields[4]
+    constants = {port: int(value) for port, value in (item.split("=", 1) for item in arguments.constant)}
+    only = set(arguments.pins.split(",")) if arguments.pins else None
+    before = Netlist(arguments.before, functions, arguments.patterns, renames, constants)
+    after = Netlist(arguments.after, functions, arguments.patterns, {}, constants)
+    for name, new_name in renames.items():
+        if name not in before.registers or new_name not in after.registers:
+            print(f"compare_netlists: FAIL, {name} or {new_name} is not a register")
+            return 1
+    before_name = {new_name: name for name, new_name in renames.items()}
+    before_names = {before_name.get(name, name) for name in after.registers} & set(before.registers)
+
     print(f"compare_netlists: {len(before.registers)} and {len(after.registers)} registers")
     if not before.registers or not after.registers:
         print("compare_netlists: FAIL, a netlist has no registers")
         return 1
 
     lines = []
-    added = sorted(set(after.registers) - set(before.registers))
-    removed = sorted(set(before.registers) - set(after.registers))
+    added = sorted(name for name in after.registers if before_name.get(name, name) not in before.registers)
+    removed = sorted(set(before.registers) - before_names)
     changed = []
-    for name in sorted(set(after.registers) & set(before.registers)):
-        if before.next_state(name) != after.next_state(name):
+    for name in sorted(after.registers):
+        old_name = before_name.get(name, name)
+        if old_name in before.registers and before.next_state(old_name, only) != after.next_state(name, only):
             changed.append(name)
 
     # Describe each difference by its leaves and the size of its new cone
@@ -251,7 +282,7 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    total = len(added) + len(removed) + len(changed)
+    total = len(added) + len(changed) + (0 if arguments.ignore_removed else len(removed))
     print(f"compare_netlists: {len(added)} added, {len(removed)} removed, {len(changed)} changed")
     if arguments.expect is not None and total != arguments.expect:
         print(f"compare_netlists: FAIL, {total} registers differ, {arguments.expect} expected")
