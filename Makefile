@@ -41,8 +41,8 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
-# Rebuild the frozen layout, its ECO and the 1,188 MHz grade, sign all three
-# off and run the project's checks
+# Rebuild the frozen layout, its ECO, the 1,188 MHz grade, the spare base and
+# revision 2, sign all five off and run the project's checks
 # Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
 # holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
@@ -50,13 +50,20 @@ signoff_frozen_checks = check-floorplan check-routed check-route equivalence-rou
 signoff_eco_checks = eco-check-routed eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
 signoff_grade_checks = check-grade-constraints grade-check-floorplan grade-check-routed grade-check-route \
   grade-check-banned grade-compare-macros grade-equivalence grade-scan-shift
+signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-check-banned spare-compare-macros \
+  spare-equivalence spare-scan-shift
+signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
+  rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
 
-signoff: gds eco grade
+signoff: gds eco grade spare rev2 rev2-sources
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_1188.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks); do \
+	signoff run signoff/cce_slice_spare.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cce_slice_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks) \
+	  $(signoff_spare_checks) $(signoff_rev2_checks); do \
 	  echo "=== $$check"; \
 	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \

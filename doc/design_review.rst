@@ -320,3 +320,94 @@ excerpts) against the requirements, without running the flow.
        buffers or routing, and a 55% density target lost 42 ps of setup.
        The zones and stacks stay, and the plan says why.
      - ``runs/closure_six.rst``
+
+Revision 2 and the spare base
+-----------------------------
+
+The first five cases were found by reading the plan of revision 2 and its
+spare cells against the requirements, the released specification and the
+register port and glyph matcher RTL, before any of it was built. The last
+two came from the runs that built it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - The slice idles, so the glyph matcher's clock gate is closed, and the
+       host writes ``GLYPH_OFF`` = 1. A register flop on the matcher's gated
+       leaf sees no edge in the write's cycle, the write answers OKAY and
+       glyph-sized tiles are still looked up.
+     - high
+     - Spare flops are clocked only from ungated ``core_clk`` leaves, and
+       each flop's leaf is recorded. The RTL clocks the tile's copy from the
+       free clock.
+     - run ``glyph_control`` (a write while the slice idles with its gates
+       closed, then glyph-sized tiles); ``make spare-check`` (leaves)
+   * - DR-34
+     - A 30 um grid of about 35 clusters puts no cluster in at least one of
+       the four macro channels at any offset. At an offset of 1.5 um a cell
+       of the glyph channel lies 46 um from the nearest cluster.
+     - medium
+     - A column of clusters down each channel at most 50 um apart, then a
+       grid over the open zones and the strips: 64 clusters.
+     - ``make spare-check`` (reach of each kind), seen failing with a
+       cluster removed (``runs/spare_base.rst``)
+   * - DR-35
+     - A spare flop stitched between two chain flops makes two new
+       ``QN`` to ``SI`` links, which can miss hold at FF in shift mode by
+       the skew between their leaves, and spare cells alone cannot mend it.
+     - medium
+     - Spare flops go between flops of their own leaf where one is near, and
+       hold buffers may be added on the new chain links alone, counted apart
+       from the spares (65 were).
+     - sign-off ``slack`` of the spare base in ``shift`` at FF;
+       ``make spare-scan-shift``
+   * - DR-36
+     - The matcher decides eligibility at a tile's end, up to 1,024 cycles
+       after its first pixel, so a write two edges after the first pixel
+       would still turn the tile off, and a read at the write's edge would
+       see the new value.
+     - medium
+     - Three flops: the register, a read copy taken at register port edges,
+       and the tile's copy taken at its first pixel.
+     - run ``glyph_control`` (a write's ``bvalid`` edge at, one before and
+       one after a first-pixel edge; a read at the write's edge); the
+       planted fault ``glyph_off_one_tile_late``
+   * - DR-37
+     - With ``GLYPH_OFF`` in ``CONTROL[1]``, a host that requests a cache
+       reset by writing 1 clears it, and a read-modify-write while a reset
+       is pending requests a second one.
+     - medium
+     - ``GLYPH_OFF`` has its own register, ``GLYPH_CONTROL`` at 0x01C.
+     - run ``glyph_control`` (a cache reset with ``GLYPH_OFF`` at 1, then
+       reads of 0x01C and 0x020)
+   * - DR-38
+     - The ungated leaves lie up to 86 um from the clusters in the east, and
+       a clock branch of 45 to 110 um gives a spare flop 62 to 96 ps of clock
+       slew at TT, over the 60 ps limit. A flop kept in every cluster breaks
+       sign-off's clock slew, and a flop kept near its leaf leaves cells of
+       the southeast corner up to 81 um from the nearest spare flop.
+     - medium
+     - Open. A far cluster's flop pair and TIELO stand 15 um from a flop of
+       their leaf, which keeps the clock slew within the limit (49.4 ps at
+       TT) and misses the 25 um reach for the flops and the TIELO.
+     - ``make spare-check`` (reach of flop0, flop1 and tielo, a listed miss)
+   * - DR-39
+     - Spares taken one gate at a time, each the nearest free one of its
+       kind, scattered the revision's logic over seven clusters, and
+       ``xp5`` gates drove 20 to 30 fF of wire: the first wiring missed
+       setup by up to 383 ps into the tile's copy and 291 ps into
+       ``GLYPH_OFF``.
+     - medium
+     - The registers' own gates take their spares first, released decodes
+       and strobes are found by function and read once, and the tile's copy
+       stands beside the pixel input. Every new path then met setup with
+       75 ps or more.
+     - the new-path report of ``make rev2`` (``runs/rev2_eco.rst``);
+       sign-off ``slack``

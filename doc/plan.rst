@@ -578,3 +578,71 @@ section: 60 to 80 clusters numbered from 00, every kind in every cluster,
 the flavours, none banned, the ties, each spare flop's leaf and chain, and
 the 25 um reach for each kind. ``--allow-used`` counts spares that a
 metal-only change wired into logic instead of failing them.
+
+Revision 2
+----------
+
+Revision 2 (``cce_slice-rev2``) adds ``GLYPH_CONTROL`` at 0x01C and moves
+``ID`` to 0x4343_4502 (``doc/interface.rst``). Its RTL is the released one
+with ``eco/rev2/rtl.patch``, and its layout is a metal-only change on the
+spare base (``make rev2``, ``eco/rev2.tcl``), signed off by
+``signoff/cce_slice_rev2.toml`` against the spare base's base layers.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The patch adds three flops and changes the next state of five released
+registers, which the comparison of the two synthesized netlists confirms
+(``scripts/compare_netlists.py``, ``runs/rev2_eco.rst``).
+
+- ``GLYPH_OFF`` (``u_glyph_control.glyph_off``) is on the core clock. It
+  takes ``wdata[0]`` at the register port edge that performs a write to
+  0x01C with ``wstrb[0]`` set, which is the core edge with ``axil_phase``
+  high, as the cache reset request is taken. A core reset clears it.
+- Its read copy (``glyph_off_before``) takes ``GLYPH_OFF`` at every register
+  port edge, so a read answered at the next edge returns the value from
+  before a write performed at its own address handshake. A core reset
+  clears it too.
+- The tile's copy (``u_glyph_matcher.tile_glyph_off``) is loaded when the
+  matcher sees a first pixel, one edge after the pixel input accepted it.
+  It takes ``GLYPH_OFF`` as it was before that accepting edge: the read copy
+  if that edge was a register port edge, where a write may have landed,
+  and ``GLYPH_OFF`` itself otherwise. The matcher's eligibility at the
+  tile's end is then ``pixel_count <= 1024`` and not the tile's copy.
+- The read data bits 1 and 0 flip at address 0x000, bit 0 takes the read
+  copy at 0x01C, and 0x01C is mapped for both responses.
+
+On spare cells this is 61 gates and flops: ``GLYPH_OFF`` and its read copy
+are the two flops of cluster 45 beside the register port, and the tile's
+copy is a flop of cluster 57 beside the pixel input. The gates are:
+
+================================================= =====
+part                                              gates
+================================================= =====
+write decode into ``GLYPH_OFF``                   12
+write response at 0x01C                           7
+read decode of 0x000 and 0x01C                    5
+read data bits 1 and 0, read response             6
+three multiplexers and two reset gates            5
+eligibility in the matcher                        2
+inverters                                         4
+buffers carrying ``GLYPH_OFF`` and the tile copy  5
+buffer of the read copy for the read path         1
+buffers for slew and load                         11
+================================================= =====
+
+The buffers carry ``GLYPH_OFF`` 220 um north to the tile's copy and the
+copy 75 um east to the matcher. A net that misses a slew or load limit on
+the global routes, held to 250 ps of slew where the cells allow 320 ps,
+keeps its own loads, and the change's loads move to a spare buffer beside
+its driver. Where a released net already carries a signal
+that the change needs, such as ``read_addr == 0`` or the performed write,
+the script finds it by function in the spare base's netlist
+(``scripts/find_nets.py``, ``eco/rev2/signals.txt``) and reads it there.
+
+Each gate takes the nearest free spare of a kind that serves it, and a
+four-input gate with one pair tied stands in for a two-input one when it
+lies 15 um nearer than a free two-input gate. The gates of the three
+registers reserve their spares first, since they sit on the paths with
+the least slack. A path that missed would be mended by other spares or a
+repeated net, never by a new cell.

@@ -305,6 +305,7 @@ reserve_gate glyph_write_n nand2 $here
 reserve_gate glyph_off_last aoi22 [point_of $glyph_off_before]
 reserve_gate glyph_off_before_next and2 [point_of $glyph_off_before]
 reserve_gate glyph_off_sent buf [point_of $glyph_off_before]
+reserve_gate glyph_off_before_copy_n buf [point_of $glyph_off_before]
 make_gate axil_phase_copy_n inv {axil_phase} [point_of $glyph_off_before]
 
 # Decode a write to 0x01C: bits 9 to 3 clear, 2 to 0 set, strobe 0 set
@@ -339,23 +340,23 @@ make_gate glyph_off_sent buf {glyph_off_last} $register_port
 set glyph_off_far [deliver glyph_off_sent [point_of $tile_glyph_off]]
 
 # Answer a write to 0x01C with OKAY
-make_gate write_bit_7_okay nand2 {write_addr7_n axil_reset_n} $register_port
-make_gate write_bits_789_okay nor2 {write_bit_7_okay write_clear_89_n} $register_port
-make_gate write_high_okay_n nand2 {write_bits_3456 write_bits_789_okay} $register_port
-make_gate write_bit_2_perform nor2 {write_addr2_n write_perform_n} $register_port
-make_gate write_low_n nand2 {write_bits_01 write_bit_2_perform} $register_port
-make_gate write_okay nor2 {write_high_okay_n write_low_n} $register_port
+make_gate write_bit_7_okay nand2 {write_addr7_n axil_reset_n}
+make_gate write_bits_789_okay nor2 {write_bit_7_okay write_clear_89_n}
+make_gate write_high_okay_n nand2 {write_bits_3456 write_bits_789_okay}
+make_gate write_bit_2_perform nor2 {write_addr2_n write_perform_n}
+make_gate write_low_n nand2 {write_bits_01 write_bit_2_perform}
+make_gate write_okay nor2 {write_high_okay_n write_low_n}
 set write_error [$block findInst {u_axil_regs.write_error$_SDFFE_PP0P_}]
 dict set signals write_error_released [[$write_error findITerm D] getNet]
 make_gate write_error_next xor2 {write_error_released write_okay} [point_of $write_error]
 drive_register $write_error write_error_next
 
 # Decode reads of 0x000 and 0x01C, held for the read data
-make_gate read_id nor2 {read_zero_n read_held_n} $register_port
-make_gate read_low_3456 nor2 {read_clear_3456_n read_low_seven_n} $register_port
-make_gate read_bits_789_n nand2 {read_clear_89 read_addr7_n} $register_port
-make_gate read_bits_789_held nor2 {read_bits_789_n read_held_n} $register_port
-make_gate read_control_held_n nand2 {read_low_3456 read_bits_789_held} $register_port
+make_gate read_id nor2 {read_zero_n read_held_n}
+make_gate read_low_3456 nor2 {read_clear_3456_n read_low_seven_n}
+make_gate read_bits_789_n nand2 {read_clear_89 read_addr7_n}
+make_gate read_bits_789_held nor2 {read_bits_789_n read_held_n}
+make_gate read_control_held_n nand2 {read_low_3456 read_bits_789_held}
 
 # Read ID 0x4343_4502: flip bits 1 and 0 of revision 1's value
 set read_data_1 [$block findInst {u_axil_regs.s_axil_rdata[1]$_DFFE_PP_}]
@@ -364,15 +365,16 @@ make_gate read_data_1_next xor2 {read_data_1_released read_id} [point_of $read_d
 drive_register $read_data_1 read_data_1_next
 
 # Read GLYPH_CONTROL from the copy, where revision 1 read 0
-make_gate read_glyph_off nor2 {read_control_held_n glyph_off_before_n} $register_port
-make_gate read_data_0_change or2 {read_id read_glyph_off} $register_port
+make_gate glyph_off_before_copy_n buf {glyph_off_before_n}
+make_gate read_glyph_off nor2 {read_control_held_n glyph_off_before_copy_n}
+make_gate read_data_0_change or2 {read_id read_glyph_off}
 set read_data_0 [$block findInst {u_axil_regs.s_axil_rdata[0]$_DFFE_PP_}]
 dict set signals read_data_0_released [[$read_data_0 findITerm D] getNet]
 make_gate read_data_0_next xor2 {read_data_0_released read_data_0_change} [point_of $read_data_0]
 drive_register $read_data_0 read_data_0_next
 
 # Answer a read of 0x01C with OKAY
-make_gate read_okay nor2 {read_control_held_n axil_reset} $register_port
+make_gate read_okay nor2 {read_control_held_n axil_reset}
 set read_error [$block findInst {u_axil_regs.read_error$_SDFFE_PP0P_}]
 dict set signals read_error_released [[$read_error findITerm D] getNet]
 make_gate read_error_next xor2 {read_error_released read_okay} [point_of $read_error]
@@ -433,6 +435,87 @@ proc report_endpoints {label} {
   }
 }
 report_endpoints global_route
+
+# Mend slew and load on the nets that the change loads
+# A net that misses either limit at any scene keeps its driver and its loads
+# outside the change, and the change's loads move to a spare buffer beside
+# the driver. Scan inputs stay on a spare flop's output. The round repeats
+# on the global routes until no such net is left.
+proc electrical_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net eq "NULL"} continue
+    foreach terminal [$net getITerms] {
+      if {[dict exists $::used [[$terminal getInst] getName]]} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set splits 0
+set split_nets [dict create]
+proc split_loads {net} {
+  if {[dict exists $::split_nets [$net getName]]} {
+    return 0
+  }
+  dict set ::split_nets [$net getName] 1
+  set moved {}
+  foreach terminal [$net getITerms] {
+    if {[$terminal isOutputSignal]} continue
+    set name [[$terminal getInst] getName]
+    if {[dict exists $::used $name] && [[$terminal getMTerm] getName] ne "SI"} {
+      lappend moved $terminal
+    }
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+  incr ::splits
+  dict set ::signals split_source_$::splits $net
+  make_gate split_$::splits buf [list split_source_$::splits] [driver_point $net]
+  foreach terminal $moved {
+    connect [$terminal getInst] [[$terminal getMTerm] getName] [signal split_$::splits]
+  }
+  return 1
+}
+
+proc reroute_touched {} {
+  foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# The global routes read slews up to 60 ps lower than the extracted route,
+# so the rounds hold the nets to 250 ps where the cells allow 320 ps.
+set_max_transition 250 [current_design]
+for {set round 1} {$round <= 4} {incr round} {
+  set missed [electrical_nets]
+  if {[llength $missed] == 0} break
+  global_route -start_incremental
+  set touched [dict create]
+  set split 0
+  foreach net $missed {
+    incr split [split_loads $net]
+  }
+  reroute_touched
+  progress "electrical round $round: [llength $missed] nets over a limit, $split split"
+  if {$split == 0} break
+}
+set missed [electrical_nets]
+progress "[llength $missed] nets of the change over 250 ps of slew or a load limit on the global routes"
+set_max_transition 320 [current_design]
+report_endpoints electrical
 
 # Pad new short paths with spare buffers
 # A register whose new D path misses hold by the margin at any scene gets
@@ -506,6 +589,11 @@ close $log
 # Time the result on the updated wires
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_endpoints extracted
+set missed [electrical_nets]
+progress "[llength $missed] nets of the change over a slew or load limit on the extracted route"
+foreach net $missed {
+  puts "  over a limit: [$net getName]"
+}
 report_tns
 report_wns
 report_worst_slack -max
@@ -528,4 +616,10 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts $summary "drc_markers $markers"
 close $summary
+set figures [open $stage_dir/rev2_figures.txt w]
+puts $figures "spares_used [llength $spare_log]"
+puts $figures "hold_pads $pads"
+puts $figures "load_splits $splits"
+puts $figures "electrical_nets [llength $missed]"
+close $figures
 progress "[llength $spare_log] spares used, $pads hold pads, $markers router markers"

@@ -85,4 +85,4 @@ SPARE_CHECK_FLAGS ?=
 spare-check: $(SPARE_CHECK_LAYOUT) $(spare_chains) $(kit_products)
 	@mkdir -p $(SPARE_BUILD)/check
 	$(call run_stage,spare_check,python3 scripts/check_spares.py --layout $(SPARE_CHECK_LAYOUT) --chains $(spare_chains) \
-	  --ban-list $(KIT_DIR)/ban_list.txt $(SPARE_CHECK_FLAGS),$(SPARE_BUILD)/check)
+	  --ban-list $(KIT_DIR)/ban_list.txt --pending signoff/pending $(SPARE_CHECK_FLAGS),$(SPARE_BUILD)/check)

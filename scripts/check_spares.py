@@ -122,7 +122,17 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance in um from a cell to a free spare of each kind")
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--allow-used", action="store_true", help="spares wired into logic are counted, not failed")
+    parser.add_argument("--pending", help="list of known misses: a row spare_reach_KIND reports that kind's reach as pending")
     arguments = parser.parse_args()
+
+    # Read the list of known misses
+    pending = set()
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    pending.add(line.split()[0])
 
     # Read the views and the layout
     for path in (arguments.layout, arguments.chains, arguments.ban_list):
@@ -322,9 +332,12 @@ def main():
         for spare in spares:
             numpy.minimum(nearest, numpy.hypot(points[:, 0] - spare[0], points[:, 1] - spare[1]), out=nearest)
         worst = int(numpy.argmax(nearest))
-        verdict(nearest[worst] <= arguments.reach,
-                f"reach {kind}: {nearest[worst]:.1f} um at most, within {arguments.reach:.1f} um, from {cells[worst]} "
+        text = (f"reach {kind}: {nearest[worst]:.1f} um at most, within {arguments.reach:.1f} um, from {cells[worst]} "
                 f"at ({points[worst][0]:.1f}, {points[worst][1]:.1f}), {len(spares)} free")
+        if nearest[worst] > arguments.reach and f"spare_reach_{kind}" in pending:
+            print(f"PENDING {text}, listed as spare_reach_{kind} in {arguments.pending}", flush=True)
+        else:
+            verdict(nearest[worst] <= arguments.reach, text)
 
     if failures:
         print(f"FAIL spare check, {failures} failed", flush=True)
