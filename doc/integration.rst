@@ -462,6 +462,54 @@ the ECO into ``build/handoff/1188`` in about 75 s (functional constraints
 112 kB). Its scan chains have the released lengths and ports, with the
 grade's own order of instances, so read them from its chain list.
 
+Spare cells and revision 2
+--------------------------
+
+The tape-out database of the ECO design carries spare cells, so that a later
+fix can be made in the metal masks alone. The spare base (``make spare``,
+``signoff/cce_slice_spare.toml``) is the ECO design with 64 clusters of
+spare cells added. Every released instance keeps its master, place and
+orientation, and the outline, pins, macros, grid and feed points are the
+ECO's (sign-off ``frozen`` keeps the placement, and ``make
+spare-compare-macros`` the macros). Use its views in place of the ECO's if
+your chip takes the spare base.
+
+Each cluster holds 16 cells, named ``spare_cNN_<kind>`` with ``NN`` from 00
+to 63: ``INVx1``, ``INVx2``, ``HB1xp67``, ``BUFx2``, ``NAND2xp5``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+and ``XNOR2xp5`` in LVT, two ``SDFHx1`` scan flops of the design's RVT,
+a ``TIELOx1`` and a ``TIEHIx1``. A column of four clusters runs down each of
+the four macro channels, and a grid covers the input and output zones, the
+centre and the north and south strips (``doc/plan.rst`` section Spare
+cells, with the table of zones). Each cell's place is in
+``build/cce_slice_spare/route/spares.tsv``.
+
+- A spare is free while every input is on its cluster's tie net
+  (``spare_cNN_lo``, or ``spare_cNN_hi`` in the clusters whose flops stand
+  apart), and its output is open.
+- The spare flops are clocked from ungated ``core_clk`` leaves, never from a
+  leaf behind a unit's clock gate, so a register made of them sees every
+  core edge. They are stitched into the eight scan chains by location
+  (``scan_chains.txt`` of the spare base; the chain count stays eight), with
+  ``D`` low and ``SE`` on the scan enable net of a neighbouring flop. 65
+  buffers (``spare_hold_N``) pad the new chain links for hold.
+- A metal-only change wires free spares into the logic and reroutes only the
+  nets that it touches. It adds, removes, moves and resizes no cell, fill
+  included, and its signal wires stay on M1 to M7. ``eco/rev2.tcl`` is such a
+  change: each gate takes the nearest free spare of a kind that serves it,
+  a four-input gate with one pair tied serves as a two-input one, long nets
+  are repeated with spare buffers, and the released signals that it reads
+  are found by function in the spare base's netlist.
+
+Revision 2 (``make rev2``, ``signoff/cce_slice_rev2.toml``) is the first
+such change. It adds ``GLYPH_CONTROL`` at 0x01C, whose bit 0 (``GLYPH_OFF``)
+turns glyph lookups off for the tiles that start after the write, and
+``ID`` reads 0x4343_4502. Software tells the revisions apart by ``ID[7:0]``:
+0x01 in revision 1, 0x02 in revision 2, which also answers OKAY at 0x01C
+where revision 1 answers SLVERR. Ports, pins, outline, timing budgets and
+clocks are those of the spare base, and its views come from ``make handoff
+HANDOFF_DESIGN=rev2`` (``HANDOFF_DESIGN=spare`` for the spare base).
+
 Known limits and open items
 ---------------------------
 
