@@ -396,7 +396,10 @@ two came from the runs that built it.
      - medium
      - Open. A far cluster's flop pair and TIELO stand 15 um from a flop of
        their leaf, which keeps the clock slew within the limit (49.4 ps at
-       TT) and misses the 25 um reach for the flops and the TIELO.
+       TT) and misses the 25 um reach for the flops and the TIELO. Four
+       runs that kept the flops in their clusters, with wide wires or upper
+       layers on the long leaves, left 75 to 86 ps at TT: the east's
+       ``BUFx6f`` leaf buffers cannot drive the branches.
      - ``make spare-check`` (reach of flop0, flop1 and tielo, a listed miss)
    * - DR-39
      - Spares taken one gate at a time, each the nearest free one of its

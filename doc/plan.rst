@@ -612,7 +612,7 @@ registers, which the comparison of the two synthesized netlists confirms
 - The read data bits 1 and 0 flip at address 0x000, bit 0 takes the read
   copy at 0x01C, and 0x01C is mapped for both responses.
 
-On spare cells this is 61 gates and flops: ``GLYPH_OFF`` and its read copy
+On spare cells this is 63 gates and flops: ``GLYPH_OFF`` and its read copy
 are the two flops of cluster 45 beside the register port, and the tile's
 copy is a flop of cluster 57 beside the pixel input. The gates are:
 
@@ -628,7 +628,7 @@ eligibility in the matcher                        2
 inverters                                         4
 buffers carrying ``GLYPH_OFF`` and the tile copy  5
 buffer of the read copy for the read path         1
-buffers for slew and load                         11
+buffers for slew and load                         13
 ================================================= =====
 
 The buffers carry ``GLYPH_OFF`` 220 um north to the tile's copy and the
@@ -642,7 +642,8 @@ the script finds it by function in the spare base's netlist
 
 Each gate takes the nearest free spare of a kind that serves it, and a
 four-input gate with one pair tied stands in for a two-input one when it
-lies 15 um nearer than a free two-input gate. The gates of the three
+lies 15 um nearer than a free two-input gate and the tie cells it needs lie
+within 10 um of it. The gates of the three
 registers reserve their spares first, since they sit on the paths with
 the least slack. A path that missed would be mended by other spares or a
 repeated net, never by a new cell.

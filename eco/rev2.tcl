@@ -116,6 +116,21 @@ proc cluster_tie {inst value} {
   return $net
 }
 
+# Check that the tie cells a stand-in needs lie beside it
+# Some clusters keep their TIELO beside their flops, away from the gates, and
+# a tie wire that long leaves its pins over the slew limit.
+set tie_reach [expr {10 * $dbu}]
+proc ties_near {inst ties} {
+  regexp {^spare_c(\d+)_} [$inst getName] -> cluster
+  foreach {pin value} $ties {
+    set tie [$::block findInst spare_c${cluster}_tie$value]
+    if {$tie eq "NULL" || [distance [point_of $tie] [point_of $inst]] > $::tie_reach} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Take the nearest free spare that can serve a function
 # A kind that stands in for another counts as 15 um farther, so that the
 # four-input gates stay free for the functions that need them.
@@ -127,7 +142,7 @@ proc take_spare {function point} {
     set kind [lindex $option 0]
     if {![dict exists $::spares $kind]} continue
     foreach inst [dict get $::spares $kind] {
-      if {[dict exists $::used [$inst getName]]} continue
+      if {[dict exists $::used [$inst getName]] || ![ties_near $inst [lindex $option 2]]} continue
       set gap [expr {[distance [point_of $inst] $point] + $penalty}]
       if {$best eq "" || $gap < [lindex $best 0]} {
         set best [list $gap $inst $option]

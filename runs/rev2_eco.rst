@@ -82,12 +82,18 @@ cluster, and the read copy's output reaches the read path through a buffer
 reserved beside it. On the extracted route no net of the change is then
 over a limit.
 
-The final wiring (``make rev2`` on the final spare base) uses 61 spares: 3
-flops, 17 buffers (12 ``BUFx2`` and ``AND2`` or ``OR2`` with one input
-tied), 13 ``NOR2`` (6 of them ``OAI22`` with one pair tied high), 10
-``NAND2`` (3 of them ``AOI22`` with one pair tied low), 5 ``AND2``, 4
-``XOR2``, 4 inverters, 3 ``AOI22`` and 2 ``OR2``, from 14 clusters, 12 of
-them in cluster 45 beside the register port. 11 nets were split for slew or
+A second whole sign-off of that wiring failed ``electrical`` on two pins
+alone: the tied inputs of an ``AOI22`` standing in for a ``NAND2``, at
+0.372 ns, since cluster 16 keeps its TIELO beside its flops, away from its
+gates. A stand-in is now taken only where the tie cells that it needs lie
+within 10 um of it.
+
+The final wiring (``make rev2`` on the final spare base) uses 63 spares: 3
+flops, 19 buffers (13 ``BUFx2``, and 4 ``AND2`` and 2 ``OR2`` with one
+input tied), 13 ``NOR2`` (6 of them ``OAI22`` with one pair tied high), 10
+``NAND2``, 5 ``AND2``, 4 ``XOR2``, 4 inverters (one a ``NAND2`` with one
+input tied high), 3 ``AOI22`` and 2 ``OR2``, from 16 clusters, 12 of them
+in cluster 45 beside the register port. 13 nets were split for slew or
 load, and no hold pad was needed. ``build/cce_slice_rev2/route/spares_used.tsv``
 lists each spare and what it became, and ``rev2_figures.txt`` the counts.
 The script counts every cell of the spare base before and after and stops
@@ -95,14 +101,14 @@ if one is added, moved or resized.
 
 New paths on the extracted route (``rev2.log``)::
 
-   new path extracted spare_c45_flop1/D (GLYPH_OFF)                  setup  139.8 hold  44.6
-   new path extracted spare_c45_flop0/D (read copy)                  setup  467.6 hold  57.3
-   new path extracted spare_c57_flop1/D (tile's copy)                setup  187.9 hold  79.8
-   new path extracted u_axil_regs.write_error$_SDFFE_PP0P_/D         setup  871.5 hold  61.8
-   new path extracted u_axil_regs.read_error$_SDFFE_PP0P_/D          setup 1198.1 hold  86.0
-   new path extracted u_axil_regs.s_axil_rdata\[0\]$_DFFE_PP_/D      setup  306.0 hold 111.2
-   new path extracted u_axil_regs.s_axil_rdata\[1\]$_DFFE_PP_/D      setup  499.8 hold  80.0
-   new path extracted u_glyph_matcher.glyph_eligible_q$_DFFE_PP_/D   setup  108.2 hold  44.9
+   new path extracted spare_c45_flop1/D (GLYPH_OFF)                  setup  173.9 hold  44.7
+   new path extracted spare_c45_flop0/D (read copy)                  setup  345.9 hold  57.2
+   new path extracted spare_c57_flop1/D (tile's copy)                setup   65.9 hold  77.5
+   new path extracted u_axil_regs.write_error$_SDFFE_PP0P_/D         setup  948.9 hold  61.5
+   new path extracted u_axil_regs.read_error$_SDFFE_PP0P_/D          setup 1140.3 hold  91.7
+   new path extracted u_axil_regs.s_axil_rdata\[0\]$_DFFE_PP_/D      setup  332.9 hold 108.1
+   new path extracted u_axil_regs.s_axil_rdata\[1\]$_DFFE_PP_/D      setup  499.6 hold  80.2
+   new path extracted u_glyph_matcher.glyph_eligible_q$_DFFE_PP_/D   setup  108.7 hold  44.9
 
 Checks of the result:
 

@@ -164,3 +164,41 @@ On 8 threads, ``eco/spare.tcl`` took 2 minutes (most of it reading slews
 while the scan enable nets are chosen), the final views and GDS 15 s, the
 checks 1 to 2 minutes each, the equivalence 2 minutes and a whole sign-off
 21 minutes.
+
+Spare flops kept in their clusters
+----------------------------------
+
+The flops of the far clusters stand beside a flop of their leaf, so the
+flops and the TIELO miss the 25 um reach in the east (``make spare-check``
+lists them as pending, ``signoff/pending``, DR-38). Four runs tried to keep
+every flop pair and its TIELO in its cluster, each with a leaf chosen
+within a set detour of the nearest one, and judged the spare flops' clock
+slew on the extracted route (TT is the corner that sign-off limits, at 60
+ps):
+
+======= ============================================ ========== =============
+run     rule on the leaves with a branch over 15 um  worst TT   spare pins
+                                                                over 60 ps
+======= ============================================ ========== =============
+1       M4 to M7, double width and spacing           77.7 ps    27
+2       M6 to M7, triple width, double spacing       84.0 ps    34
+3       M6 to M7, double spacing only                85.7 ps    29
+control no rule and no layer range                   75.5 ps    30
+======= ============================================ ========== =============
+
+Run 1 passed the spare check with every reach within 25 um (flops 23.1 and
+24.3 um, TIELO 23.1 um) and sign-off's ``electrical``, and failed
+``clocks``: 77.071 ps at ``spare_c53_flop0/CLK`` at TT, 29 of 14,012 clock
+pins over (``signoff run ... --only clocks,electrical``). The routing rules
+move single pins by a few ps either way, and wider wires add capacitance.
+The limit is the leaf buffer: every leaf in the east is a ``BUFx6f``, and a
+branch of 60 to 140 um adds 12 to 22 fF, about doubling its load. Its
+output slew at TT rose from 30.7 to 55.5 ps on the leaf of cluster 53, from
+35.4 to 53.4 ps on the leaf of clusters 22, 48 and 49, and from 30.5 to
+57.2 ps on that of clusters 34 and 41, before any wire resistance. The
+strong leaf buffers (``BUFx12f``, ``BUFx16f``) all lie at x up to 196 um,
+so no choice of leaf serves the southeast. Meeting both the reach and the
+clock slew there takes a clock buffer or a larger leaf buffer, which the
+spare base may not add, so the layout keeps the flops beside their leaves
+and the miss stands. These runs were built outside the repository from a
+copy of ``eco/spare.tcl`` and are not part of ``make spare``.
