@@ -510,6 +510,23 @@ where revision 1 answers SLVERR. Ports, pins, outline, timing budgets and
 clocks are those of the spare base, and its views come from ``make handoff
 HANDOFF_DESIGN=rev2`` (``HANDOFF_DESIGN=spare`` for the spare base).
 
+================================ ================= =================== ==========================
+figure                           spare base        revision 2          source
+================================ ================= =================== ==========================
+setup slack at SS, ``func``      +28.6 ps          +28.6 ps            sign-off ``slack``
+hold slack at FF                 +10.7 ps          +10.7 ps            sign-off ``slack``
+``core_clk`` insertion, skew, SS 317.9 ps, 33.1 ps 318.8 ps, 33.7 ps   ``scripts/clock_report.tcl``
+clock slew at TT                 49.4 ps           49.8 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.73%             1.68%               sign-off ``ir``
+power at TT (estimate)           207.8 mW          204.7 mW            sign-off ``power``
+placed cells                     86,956            86,956              sign-off ``placement``
+================================ ================= =================== ==========================
+
+The figures come from the runs recorded in ``runs/signoff.csv``
+(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). Revision 2's power is that
+of the glyph workload's half with ``GLYPH_OFF`` at 0; the half at 1 reads
+205.1 mW.
+
 Known limits and open items
 ---------------------------
 
@@ -536,3 +553,7 @@ Known limits and open items
   of section Resets gives it a known phase before ``axil_aresetn`` is
   released; a chip simulation must follow it.
 - The ECO repairs timing at SS and FF. TT is judged by sign-off alone.
+- In the spare base, the spare flops and the TIELO of 35 east clusters stand
+  beside an ungated clock leaf, so a cell of the southeast corner lies up to
+  81 um from the nearest spare flop (DR-38). A fix there that needs a new
+  register takes a longer route to it.

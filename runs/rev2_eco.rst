@@ -128,3 +128,25 @@ Checks of the result:
 - Sign-off's ``frozen`` check keeps the spare base's base layers (every
   cell, fill included, in its place) and ``equiv`` proves the netlist equal
   to the patched RTL's synthesis with the spare flops under their own names.
+
+Sign-off
+--------
+
+The final wiring passed every group of ``signoff run
+signoff/cce_slice_rev2.toml -j 6 --record`` (41 minutes, partly beside
+another sign-off run), which wrote its figures into ``runs/signoff.csv``::
+
+   PASS  frozen       5 of 5 items passed, 281 s
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  electrical   13 of 13 items passed, 576 s
+   PASS  slack        45 of 45 items passed, 580 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cce_slice-rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup is +28.6 ps at SS and hold +10.7 ps at FF, as in the spare base, IR
+drop 1.68% and clock slew 49.8 ps at TT. ``frozen`` found no cell added,
+moved, removed or resized and 528 nets rerouted. Power on the glyph
+workload's first half, with ``GLYPH_OFF`` at 0, is 204.7 mW, and on its
+second half, with ``GLYPH_OFF`` at 1, 205.1 mW (``--only power -D
+POWER_HALF=glyph_off``). Both rest on the memories' typical-only view and
+are estimates.

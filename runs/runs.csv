@@ -90,3 +90,8 @@ signoff_grade,ccc063a at 841.75 ps layout of 2b69a92,signoff,84067,,64.5,42.1,0.
 release_1_1_signoff_frozen,ccc063a layout of 7acce15 at 5fbf178,signoff,,,,67.9,0.0,10.0,,0,release_1_1.rst
 release_1_1_signoff_eco,ccc063a ECO of the layout of 7acce15 at 5fbf178,signoff,,,,28.6,0.0,10.7,,0,release_1_1.rst
 release_1_1_signoff_grade,ccc063a at 841.75 ps at 5fbf178,signoff,84067,,,42.1,0.0,18.4,,0,release_1_1.rst
+spare_base,ccc063a spare cells on the ECO route,signoff,86956,35575.0,64.35,28.6,0.0,10.7,0,0,spare_base.rst
+spare_flops_in_clusters_1,ccc063a spare flops kept in clusters (M4 to M7 double width),signoff clocks,,,,,,,,0,spare_base.rst
+rev2_attempt_1,rev2 nearest spare per gate,route,,,,-302.8,,,,0,rev2_eco.rst
+rev2_attempt_10,rev2 released read decodes by function,signoff,86956,,,28.6,0.0,10.7,0,0,rev2_eco.rst
+rev2_final,rev2 with slew and load mended on spare buffers,signoff,86956,,64.89,28.6,0.0,10.7,0,0,rev2_eco.rst
