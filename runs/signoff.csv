@@ -41,3 +41,37 @@ cce_slice-eco,setup_slack_ns,0.028615
 cce_slice-eco,synth_cells,71330
 cce_slice-eco,timed_endpoints,60372
 cce_slice-eco,wire_length_um,766049
+cce_slice-rev2,bench_glyph_off_from_ns,61822.2
+cce_slice-rev2,bench_glyph_off_tile_latency_cycles,6008
+cce_slice-rev2,bench_glyph_off_to_ns,125173
+cce_slice-rev2,bench_glyph_on_from_ns,264.985
+cce_slice-rev2,bench_glyph_on_tile_latency_cycles,6008
+cce_slice-rev2,bench_glyph_on_to_ns,61822.2
+cce_slice-rev2,bench_tile_latency_cycles,6008
+cce_slice-rev2,cell_area_um2,11698.8
+cce_slice-rev2,core_area_um2,55283.9
+cce_slice-rev2,die_area_um2,57376
+cce_slice-rev2,excepted_endpoints,12
+cce_slice-rev2,exceptions,6
+cce_slice-rev2,hold_slack_ns,0.010701
+cce_slice-rev2,max_delays_ns,1.8752
+cce_slice-rev2,period_ns,0.9376
+cce_slice-rev2,power_mw,204.679
+cce_slice-rev2,setup_slack_ns,0.028585
+cce_slice-rev2,synth_cells,71634
+cce_slice-rev2,timed_endpoints,60634
+cce_slice-rev2,wire_length_um,773365
+cce_slice-spare,bench_tile_latency_cycles,6008
+cce_slice-spare,cell_area_um2,11698.8
+cce_slice-spare,core_area_um2,55283.9
+cce_slice-spare,die_area_um2,57376
+cce_slice-spare,excepted_endpoints,12
+cce_slice-spare,exceptions,6
+cce_slice-spare,hold_slack_ns,0.010701
+cce_slice-spare,max_delays_ns,1.8752
+cce_slice-spare,period_ns,0.9376
+cce_slice-spare,power_mw,207.84
+cce_slice-spare,setup_slack_ns,0.028583
+cce_slice-spare,synth_cells,71330
+cce_slice-spare,timed_endpoints,60628
+cce_slice-spare,wire_length_um,769683

@@ -52,12 +52,15 @@ layout's, which the released ECO already misses, so ``spare-check-route``
 leaves it out as ``eco-check-route`` does. The flow's figures are the
 ECO-style report of ``eco/spare.tcl`` (``route/spare_figures.txt``).
 
-The last whole sign-off (19.6 minutes) passed 30 groups, among them
-``frozen``, ``equiv``, ``rtl``, ``slack``, ``clocks``, ``electrical``,
-``ir``, ``drc`` and ``lvs``, and failed ``record`` alone, since
-``runs/signoff.csv`` has no row for ``cce_slice-spare`` yet::
+A whole sign-off (19.6 minutes) passed 30 groups, among them ``frozen``,
+``equiv``, ``rtl``, ``slack``, ``clocks``, ``electrical``, ``ir``, ``drc``
+and ``lvs``, and failed ``record`` alone, since ``runs/signoff.csv`` had no
+row for ``cce_slice-spare`` yet. The next one, ``signoff run
+signoff/cce_slice_spare.toml -j 6 --record``, gave the same figures and
+wrote the row::
 
-    ERROR record       0 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cce_slice-spare: 30 passed; not applicable: antenna, rebuilt, levels, record
             error run: runs/signoff.csv has no row for cce_slice-spare: run once with --record, and commit it
 
 Its ``frozen`` figures are 1,089 cells added (the spares and the link
