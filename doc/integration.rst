@@ -523,7 +523,11 @@ placed cells                     86,956            86,956              sign-off 
 ================================ ================= =================== ==========================
 
 The figures come from the runs recorded in ``runs/signoff.csv``
-(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). Revision 2's power is that
+(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). The release runs of commit
+``6171683`` (``runs/release_1_2.rst``) gave the same figures, and built and
+checked the hand-off views of both designs. Release 1.2 is not declared,
+since the spare flops and TIELO of the east clusters miss the 25 um reach
+(up to 80.7 um, DR-38 of ``doc/design_review.rst``). Revision 2's power is that
 of the glyph workload's half with ``GLYPH_OFF`` at 0; the half at 1 reads
 205.1 mW.
 

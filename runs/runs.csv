@@ -95,3 +95,8 @@ spare_flops_in_clusters_1,ccc063a spare flops kept in clusters (M4 to M7 double 
 rev2_attempt_1,rev2 nearest spare per gate,route,,,,-302.8,,,,0,rev2_eco.rst
 rev2_attempt_10,rev2 released read decodes by function,signoff,86956,,,28.6,0.0,10.7,0,0,rev2_eco.rst
 rev2_final,rev2 with slew and load mended on spare buffers,signoff,86956,,64.89,28.6,0.0,10.7,0,0,rev2_eco.rst
+release_1_2_signoff_frozen,ccc063a layout of 7acce15 at 6171683,signoff,82015,,,67.9,0.0,10.0,,0,release_1_2.rst
+release_1_2_signoff_eco,ccc063a ECO of the layout of 7acce15 at 6171683,signoff,85867,,,28.6,0.0,10.7,,0,release_1_2.rst
+release_1_2_signoff_grade,ccc063a at 841.75 ps at 6171683,signoff,84067,,,42.1,0.0,18.4,,0,release_1_2.rst
+release_1_2_signoff_spare,ccc063a spare base at 6171683,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
+release_1_2_signoff_rev2,rev2 metal-only ECO at 6171683,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
