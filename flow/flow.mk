@@ -51,7 +51,7 @@ $(foreach stage,synth floorplan place picture check,$(eval $(call stage_stamp,$(
 stage_folder = $(if $(2),$(2),$(FLOW_BUILD)/$(1))
 run_stage = @echo "$(1): running, log in $(call stage_folder,$(1),$(3))/$(1).log"; \
   { $(2); echo $$? > $(call stage_folder,$(1),$(3))/status; } 2>&1 | tee $(call stage_folder,$(1),$(3))/$(1).log | \
-  grep --line-buffered -E '^\[[0-9]+ s\]|^(PASS|FAIL|ERROR|Error)|floorplan check|$(tool_progress)'; \
+  grep --line-buffered -E '^\[[0-9]+ s\]|^(PASS|FAIL|PENDING|ERROR|Error)|floorplan check|$(tool_progress)'; \
   status=$$(cat $(call stage_folder,$(1),$(3))/status); echo "$(1): exit $$status"; exit $$status
 
 $(synth_product): $(FLOW_BUILD)/synth/inputs.sha256

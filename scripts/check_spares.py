@@ -22,6 +22,8 @@ KINDS = {
 FLOPS = ("flop0", "flop1")
 TIES = ("tielo", "tiehi")
 SPARE = re.compile(r"spare_c(\d\d)_(\w+)$")
+CLOCK_BUFFER = re.compile(r"spare_clkbuf_(\d+)$")
+CLOCK_KINDS = re.compile(r"BUFx(4|6f|8|12f|16f)_ASAP7_75t_\w+$")
 failures = 0
 
 
@@ -263,6 +265,56 @@ def main():
     verdict(not clock_faults and flops, f"leaves: {len(flops)} spare flops on {len(leaves)} ungated core_clk leaves "
             f"(at most {max(leaves.values(), default=0)} on one), SE on the design's scan enable nets, "
             f"{len(clock_faults)} faults")
+
+    # Spare-flop clock buffers: tree kinds, on ungated core_clk, spare flops alone
+    def trace_clock(net):
+        inversions = 0
+        while net is not None:
+            if any(instance == "PIN" and pin == "core_clk" for instance, pin in nets.get(net, [])):
+                return None if inversions % 2 == 0 else f"{net} reaches core_clk inverted"
+            source = driver(net)
+            if source is None:
+                return f"{net} has no driver"
+            master = components[source[0]][0]
+            if re.match(r"(BUF|HB)", master):
+                net = pin_of[source[0]].get("A")
+            elif re.match(r"INV", master):
+                net = pin_of[source[0]].get("A")
+                inversions += 1
+            else:
+                return f"{source[0]} ({master}) stands between it and core_clk"
+        return "no net on its input"
+
+    buffers = sorted((int(CLOCK_BUFFER.match(name).group(1)), name) for name in components if CLOCK_BUFFER.match(name))
+    buffer_faults = []
+    parents = collections.Counter()
+    served = 0
+    for number, name in buffers:
+        master = components[name][0]
+        if not CLOCK_KINDS.match(master) or master in banned:
+            buffer_faults.append(f"{name} is a {master}, not a clock tree kind free of the ban")
+        parent = pin_of[name].get("A")
+        reason = trace_clock(parent)
+        if reason:
+            buffer_faults.append(f"{name}/A on {parent}: {reason}")
+        parents[parent] += 1
+        output = pin_of[name].get("Y")
+        loads = [(instance, pin) for instance, pin in nets.get(output, []) if (instance, pin) != (name, "Y")]
+        others = [f"{instance}/{pin}" for instance, pin in loads
+                  if instance == "PIN" or pin != "CLK" or not (SPARE.match(instance) and SPARE.match(instance).group(2) in FLOPS)]
+        if others or not loads:
+            buffer_faults.append(f"{name}/Y drives {', '.join(others[:3]) if others else 'nothing'} beside spare flop clocks")
+        served += len(loads) - len(others)
+    for parent, count in parents.items():
+        if count > 1:
+            buffer_faults.append(f"{parent} feeds {count} spare-flop clock buffers")
+    gaps = [number for index, (number, _) in enumerate(buffers) if number != index]
+    if gaps:
+        buffer_faults.append(f"numbered with a gap at spare_clkbuf_{gaps[0]}")
+    for line in buffer_faults[:10]:
+        print(f"     {line}")
+    verdict(not buffer_faults, f"clock buffers: {len(buffers)} spare-flop clock buffers on {len(parents)} ungated core_clk "
+            f"parent nets, clocking {served} spare flops, {len(buffer_faults)} faults")
 
     # Chains: every spare flop in the list once, linked in the netlist as listed
     chains = collections.defaultdict(list)

@@ -13,6 +13,7 @@ proc setting {name default} {
 }
 set corner [setting CLOCK_CORNER SS]
 set layout [setting CLOCK_LAYOUT $build_dir/route/$design_top.odb]
+set leaf_table [setting CLOCK_LEAF_TABLE ""]
 set limits [dict create \
   core_clk [list [setting CLOCK_INSERTION_MAX 380] [setting CLOCK_SKEW_MAX 60]] \
   axil_clk [list [setting CLOCK_DIVIDED_INSERTION_MAX 450] [setting CLOCK_SKEW_MAX 60]]]
@@ -85,5 +86,48 @@ dict for {clock bounds} $limits {
   } else {
     puts [format "PASS %s %s skew %.1f ps within %.1f ps" $corner $clock $skew $skew_max]
   }
+}
+# Write each leaf's sinks, arrival range and worst slew on request
+# A leaf is the net on a register or memory clock pin, with its driver and
+# the net above that driver.
+if {$leaf_table ne ""} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\((\w+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    set slew [get_property $pin slew_max]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] - sinks earliest latest worst
+      dict set leaves $name [list $clock [incr sinks] [expr {min($earliest, $late)}] [expr {max($latest, $late)}] [expr {max($worst, $slew)}]]
+    } else {
+      dict set leaves $name [list $clock 1 $late $late $slew]
+    }
+  }
+  set file [open $leaf_table w]
+  puts $file [join {leaf clock driver parent sinks earliest_ps latest_ps worst_slew_ps} "\t"]
+  dict for {name record} $leaves {
+    lassign $record clock sinks earliest latest worst
+    set driver ""
+    set parent ""
+    set net [$block findNet $name]
+    set output NULL
+    if {$net ne "NULL"} {
+      set output [$net getFirstOutput]
+    }
+    if {$output ne "NULL"} {
+      set driver [[$output getInst] getName]
+      set input [[$output getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set parent [[$input getNet] getName]
+      }
+    }
+    puts $file [join [list $name $clock $driver $parent $sinks [format %.2f $earliest] [format %.2f $latest] [format %.2f $worst]] "\t"]
+  }
+  close $file
+  puts "leaf table of [dict size $leaves] leaves written to $leaf_table"
 }
 exit [expr {$failed > 0}]
