@@ -98,6 +98,10 @@ ci:
 doc/layout.png: $(final_picture_product)
 	convert $(final_picture_product) -resize 1000x $@
 
+# Shrink the spare base picture for the documents
+doc/layout_spare.png: $(spare_picture)
+	convert $(spare_picture) -resize 1000x $@
+
 # Control outputs after reset, in four states
 four-state:
 	bash scripts/four_state.sh

@@ -5,6 +5,7 @@ SPARE_FROM ?= $(ECO_BUILD)
 SPARE_START ?= $(SPARE_FROM)/route/$(FLOW_TOP).odb
 SPARE_CHAINS_FROM ?= $(ECO_FROM)/place/scan_chains.txt
 SPARE_BUILD ?= build/$(FLOW_TOP)_spare
+SPARE_SCRIPT ?= eco/spare.tcl
 
 spare_route = $(SPARE_BUILD)/route/$(FLOW_TOP).odb
 spare_chains = $(SPARE_BUILD)/route/scan_chains.txt
@@ -15,7 +16,7 @@ spare_environment = FLOW_BUILD_DIR=$(SPARE_BUILD) SPARE_KIT_DIR=$(KIT_DIR) SPARE
   SPARE_CHAINS=$(SPARE_CHAINS_FROM)
 
 # Inputs of each stage, the upstream product first
-spare_route_inputs = $(SPARE_START) $(SPARE_CHAINS_FROM) $(kit_products) eco/spare.tcl eco/spare_grid.tcl \
+spare_route_inputs = $(SPARE_START) $(SPARE_CHAINS_FROM) $(kit_products) $(SPARE_SCRIPT) eco/spare_grid.tcl tools/clock_tree.tcl \
   $(flow_common) flow/setup_corners.tcl
 spare_final_inputs = $(spare_route) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 
@@ -30,7 +31,7 @@ $(foreach stage,route final,$(eval $(call spare_stamp,$(stage))))
 
 # Place the clusters, stitch their flops and route on the released ECO database
 $(spare_route) $(spare_chains) &: $(SPARE_BUILD)/route/inputs.sha256
-	$(call run_stage,spare,$(spare_environment) $(call lay_out,eco/spare.tcl),$(SPARE_BUILD)/route)
+	$(call run_stage,spare,$(spare_environment) $(call lay_out,$(SPARE_SCRIPT)),$(SPARE_BUILD)/route)
 
 # Write the layout, the netlist and the GDS as the frozen flow does
 $(spare_layout) $(spare_netlist) $(spare_gds) &: $(SPARE_BUILD)/final/inputs.sha256
@@ -86,3 +87,51 @@ spare-check: $(SPARE_CHECK_LAYOUT) $(spare_chains) $(kit_products)
 	@mkdir -p $(SPARE_BUILD)/check
 	$(call run_stage,spare_check,python3 scripts/check_spares.py --layout $(SPARE_CHECK_LAYOUT) --chains $(spare_chains) \
 	  --ban-list $(KIT_DIR)/ban_list.txt --pending signoff/pending $(SPARE_CHECK_FLAGS),$(SPARE_BUILD)/check)
+
+# Picture of the spare base with its clusters and clock buffers marked
+spare_picture = $(SPARE_BUILD)/final_picture/$(FLOW_TOP).png
+
+$(spare_picture): $(spare_layout) flow/pictures_spare.tcl
+	@mkdir -p $(SPARE_BUILD)/final_picture
+	$(call run_stage,final_picture,FLOW_BUILD_DIR=$(SPARE_BUILD) FLOW_PICTURE_STAGE=final FLOW_PICTURE_DIR=final_picture \
+	  $(call open_layout,flow/pictures_spare.tcl),$(SPARE_BUILD)/final_picture)
+
+.PHONY: spare-picture
+spare-picture: $(spare_picture)
+
+# Trial of spare-flop clock buffers, in a folder of its own
+# make spare-buffers runs eco/spare_buffers.tcl and the checks that judge
+# it: the spare check, each corner's clock leaves against the released ECO
+# (a leaf below a tapped parent may move by 2 ps, the spare flops must
+# arrive inside the released spread, with sign-off's clock slew limit at
+# TT) and the tapped parents' routes.
+SPARE_BUFFERS_BUILD ?= build/$(FLOW_TOP)_spare_buffers
+SPARE_CLOCK_SLEW_TT ?= 60
+spare_trial = SPARE_SCRIPT=eco/spare_buffers.tcl SPARE_BUILD=$(SPARE_BUFFERS_BUILD)
+
+.PHONY: spare-buffers spare-check-leaves spare-check-parents
+spare-buffers:
+	@status=0; \
+	for target in spare spare-check spare-check-leaves spare-check-parents; do \
+	  $(MAKE) -s $$target $(spare_trial) || status=1; \
+	done; \
+	echo "spare-buffers: exit $$status"; exit $$status
+
+spare-check-leaves: $(spare_layout) $(kit_products)
+	@status=0; \
+	for corner in SS TT FF; do \
+	  for layout in spare released; do \
+	    if [ $$layout = spare ]; then odb=$(spare_route); else odb=$(SPARE_START); fi; \
+	    FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(SPARE_BUILD) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$$odb \
+	      CLOCK_LEAF_TABLE=$(SPARE_BUILD)/final/clock_leaves_$${layout}_$$corner.tsv \
+	      $(call lay_out,scripts/clock_report.tcl) > $(call spare_check_log,clock_$${layout}_$$corner) 2>&1 || status=1; \
+	  done; \
+	  python3 scripts/compare_clock_leaves.py --corner $$corner --buffers $(SPARE_BUILD)/route/clock_buffers.tsv \
+	    --before $(SPARE_BUILD)/final/clock_leaves_released_$$corner.tsv --after $(SPARE_BUILD)/final/clock_leaves_spare_$$corner.tsv \
+	    $$(if [ $$corner = TT ]; then echo --slew $(SPARE_CLOCK_SLEW_TT); fi) $(call spare_check_verdict,clock_leaves_$$corner); \
+	done; \
+	echo "spare-check-leaves: exit $$status"; exit $$status
+
+spare-check-parents: $(spare_layout) $(SPARE_FROM)/final/$(FLOW_TOP).def
+	python3 scripts/compare_net_routes.py --before $(SPARE_FROM)/final/$(FLOW_TOP).def --after $(spare_layout) \
+	  --buffers $(SPARE_BUILD)/route/clock_buffers.tsv

@@ -100,3 +100,8 @@ release_1_2_signoff_eco,ccc063a ECO of the layout of 7acce15 at 6171683,signoff,
 release_1_2_signoff_grade,ccc063a at 841.75 ps at 6171683,signoff,84067,,,42.1,0.0,18.4,,0,release_1_2.rst
 release_1_2_signoff_spare,ccc063a spare base at 6171683,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
 release_1_2_signoff_rev2,rev2 metal-only ECO at 6171683,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
+spare_buffers_a,ccc063a spare base with spare-flop clock buffers: attempt A,route,,,,,,-8.6,,0,spare_buffers.rst
+spare_buffers_b,ccc063a spare base with spare-flop clock buffers: attempt B,route,,,,,,,,0,spare_buffers.rst
+spare_buffers_c,ccc063a spare base with spare-flop clock buffers: attempt C,route,,,,,,6.9,,0,spare_buffers.rst
+spare_buffers_d,ccc063a spare base with spare-flop clock buffers: attempt D (make spare-buffers),signoff,87037,,,28.6,0.0,8.7,,,spare_buffers.rst
+spare_buffers_e,ccc063a spare base with spare-flop clock buffers: attempt E (SPARE_BUFFERS_STRICT=1),route,,,,,,,,,spare_buffers.rst
