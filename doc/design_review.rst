@@ -326,8 +326,9 @@ Revision 2 and the spare base
 
 The first five cases were found by reading the plan of revision 2 and its
 spare cells against the requirements, the released specification and the
-register port and glyph matcher RTL, before any of it was built. The last
-two came from the runs that built it.
+register port and glyph matcher RTL, before any of it was built. DR-38 and
+DR-39 came from the runs that built it, and DR-40 and DR-41 from a reading
+of the plan's spare-flop clock buffers.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +400,13 @@ two came from the runs that built it.
        TT) and misses the 25 um reach for the flops and the TIELO. Four
        runs that kept the flops in their clusters, with wide wires or upper
        layers on the long leaves, left 75 to 86 ps at TT: the east's
-       ``BUFx6f`` leaf buffers cannot drive the branches.
-     - ``make spare-check`` (reach of flop0, flop1 and tielo, a listed miss)
+       ``BUFx6f`` leaf buffers cannot drive the branches. Five attempts
+       with spare-flop clock buffers (DR-40, DR-41) met the reach (22.8 um
+       at most) and broke the clock slew limit (87.3 ps at TT) and the
+       released leaves' arrival (up to 15.7 ps later at SS), so the base
+       is unchanged.
+     - ``make spare-check`` (reach of flop0, flop1 and tielo, a listed
+       miss); ``make spare-buffers`` (``runs/spare_buffers.rst``)
    * - DR-39
      - Spares taken one gate at a time, each the nearest free one of its
        kind, scattered the revision's logic over seven clusters, and
@@ -414,3 +420,35 @@ two came from the runs that built it.
        75 ps or more.
      - the new-path report of ``make rev2`` (``runs/rev2_eco.rst``);
        sign-off ``slack``
+   * - DR-40
+     - A spare-flop clock buffer placed in a far cluster, its input on the
+       parent net of the nearest ungated leaf, hangs up to 86 um of clock
+       wire on that parent. The spare flops then arrive about 30 ps late at
+       SS, or every released leaf below the parent arrives 9 to 13 ps later
+       at FF and takes the +10.7 ps hold margin of the paths it captures.
+     - high
+     - Not adopted. The buffer stands beside the leaf buffer of a leaf
+       chosen by the arrival at its input, joined to the parent by a stub,
+       and drives the wire to up to three clusters, one buffer to a parent.
+       The trial placed the spare flops inside the released spread at
+       every corner, but the buffer's input and the rerouted leaves moved
+       100 of the 131 leaves below the 16 tapped parents by more than 2 ps
+       at SS (15.7 ps at most), and wires of 90 to 166 um left up to 87.3
+       ps of clock slew at TT. Parents that move their leaves least cannot
+       cover the far clusters.
+     - ``make spare-buffers``: ``spare-check-leaves`` (leaf-by-leaf table
+       of ``scripts/clock_report.tcl`` against the released ECO at SS, TT
+       and FF, spare flops' arrival and slew); sign-off ``clocks`` and
+       ``slack`` on the trial (``runs/spare_buffers.rst``)
+   * - DR-41
+     - The tapped parent is a clock trunk net, which the incremental route
+       may move off M6 and M7 once the buffer's input joins it: a 60 um
+       trunk on M3 would make every leaf below it about 7 ps later at
+       every corner, and sign-off's ``frozen`` keeps placement, not
+       routes.
+     - medium
+     - The trial holds each tapped parent to M6 and M7, as the clock stage
+       holds its trunk. Its 16 parents kept their layers and grew by 0 to
+       3.6 um. Not in the spare base, which taps no parent.
+     - ``make spare-buffers``: ``spare-check-parents`` (routed length and
+       layers of each tapped parent in the released and trial DEF)

@@ -484,6 +484,16 @@ centre and the north and south strips (``doc/plan.rst`` section Spare
 cells, with the table of zones). Each cell's place is in
 ``build/cce_slice_spare/route/spares.tsv``.
 
+.. image:: layout_spare.png
+   :width: 100%
+
+The picture (``make doc/layout_spare.png``, from the routed spare base)
+rings each group of spare cells in magenta and marks the chain-link hold
+buffers in cyan. The 64 clusters stand in the channels, the zones and the
+strips; the 13 extra rings are the flop pairs and
+TIELOs of far clusters, which stand beside their clock leaves (DR-38). The
+base has no spare-flop clock buffer, the legend's yellow mark.
+
 - A spare is free while every input is on its cluster's tie net
   (``spare_cNN_lo``, or ``spare_cNN_hi`` in the clusters whose flops stand
   apart), and its output is open.
@@ -525,9 +535,11 @@ placed cells                     86,956            86,956              sign-off 
 The figures come from the runs recorded in ``runs/signoff.csv``
 (``runs/spare_base.rst``, ``runs/rev2_eco.rst``). The release runs of commit
 ``6171683`` (``runs/release_1_2.rst``) gave the same figures, and built and
-checked the hand-off views of both designs. Release 1.2 is not declared,
-since the spare flops and TIELO of the east clusters miss the 25 um reach
-(up to 80.7 um, DR-38 of ``doc/design_review.rst``). Revision 2's power is that
+checked the hand-off views of both designs. The spare flops and TIELO of
+the east clusters miss the 25 um reach (up to 80.7 um, DR-38 of
+``doc/design_review.rst``), an open item of release 1.2: a change there
+that needs a register takes a spare flop up to 81 um away. Revision 2's
+power is that
 of the glyph workload's half with ``GLYPH_OFF`` at 0; the half at 1 reads
 205.1 mW.
 

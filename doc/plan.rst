@@ -527,9 +527,14 @@ take the free sites nearest its point, largest first, and lie at most
 from every placed standard cell to the nearest free spare of each kind, the
 channels' 22.5 um and 2.5 um for the cluster's own size.
 
-The 64 clusters hold 1,024 cells, 1.2% of the released 85,867 placed cells.
-The estimate of 1.5 to 2% counted about 20 cells a cluster, and the
-clusters hold 16.
+The base holds 64 clusters of 16 cells, one of each kind, so 1,024 spare
+cells. Against the released ECO's 85,867 placed cells (fill and tap cells
+not counted, as sign-off counts them) that is 1,024 / 85,867 = 1.19%, and
+1,024 / 86,956 = 1.18% of the spare base's own placed cells, which also
+count the 65 buffers on the new chain links. The share of 1.5 to 2% that
+was planned assumed about 20 cells a cluster: 64 clusters of 20 would hold
+1,280 cells, 1.49%. The cluster holds one cell of each kind that a small
+logic fix needs, so the base keeps 1.2%.
 
 Clock and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,6 +561,15 @@ since a tie wire as long as the move left 0.35 ns of slew at the flops'
 moves 35 of the 64 pairs, so the flops and the TIELO miss the 25 um bound:
 a cell in the southeast corner is up to 81 um from the nearest one. The
 other 13 kinds keep it.
+
+A clock buffer for the far clusters' flops, beside a leaf buffer and on its
+parent net, was tried as well (``make spare-buffers``,
+``runs/spare_buffers.rst``). The 35 far clusters share the 20 ungated
+parent nets, at most three to a buffer and one buffer to a parent, so the
+wires run 90 to 166 um. The trial met the reach for every kind and put the
+spare flops inside the released clock spread, but left up to 87 ps of
+clock slew at TT and moved released leaves below the tapped parents by up
+to 15.7 ps, against 2 ps. The base therefore has no such buffer.
 
 Each spare flop is stitched into one of the eight chains after a flop of
 its own leaf where one is near, and the chain list gains it with the parity

@@ -103,16 +103,22 @@ slew at TT went from 96 to 52 ps, and no pin is over its slew limit.
 Spare check
 -----------
 
-``make spare-check`` on the final DEF::
+``make spare-check`` on the final DEF, which prints every ``PASS``,
+``FAIL`` and ``PENDING`` line to make's own output::
 
     PASS count: 64 clusters numbered 00 to 63, 60 to 80 wanted, numbered from 00 without a gap
     PASS ties: 896 spares free, 0 in use, 0 faults
     PASS leaves: 128 spare flops on 35 ungated core_clk leaves (at most 18 on one), SE on the design's scan enable nets, 0 faults
+    PASS clock buffers: 0 spare-flop clock buffers on 0 ungated core_clk parent nets, clocking 0 spare flops, 0 faults
     PASS chains: 8 chains, 128 of 128 spare flops stitched as listed, 0 faults
     PASS reach buf2: 23.0 um at most, within 25.0 um, from _079746_ at (196.6, 55.5), 64 free
-    FAIL reach flop0: 79.5 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free
-    FAIL reach flop1: 80.7 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free
-    FAIL reach tielo: 79.6 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free
+    PENDING reach flop0: 79.5 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_flop0 in signoff/pending
+    PENDING reach flop1: 80.7 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_flop1 in signoff/pending
+    PENDING reach tielo: 79.6 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_tielo in signoff/pending
+    PASS spare check
+
+Without the rows of ``signoff/pending`` the three reach lines are ``FAIL``
+and the check fails.
 
 The 13 other kinds reach every cell within 22.1 to 23.0 um. The flops and
 the TIELO of the 35 clusters that lie more than 15 um from an ungated leaf
@@ -152,13 +158,56 @@ Failed or unchecked
   cells.
 - Sign-off's ``record`` fails until a run with ``--record`` adds the
   configuration's row to ``runs/signoff.csv``.
-- The IR drop is 1.73% against the 1.64% recorded for the ECO. The ECO was
-  not signed off again with the same sign-off version to tell the spares'
-  part from any other.
+- The IR drop is 1.73% against the 1.64% of the released ECO. Its cause
+  is found, as below, and the base keeps it.
 - ``make spare-equivalence``, like ``eco-equivalence``, calls make again
   without the caller's options, and in a fresh work tree, whose sources are
   newer than the build, it rebuilt the kit copy and the released ECO. The
   rebuilt ECO's DEF and netlist were identical to the released ones.
+
+IR drop
+-------
+
+Sign-off reads 1.73% of static drop on VDD for the spare base and 1.64% for
+the released ECO, in the same release run and in two earlier runs of the
+same sign-off version with the same feed points, supply and total power
+(0.208 W). ``scripts/ir_hotspot.py`` reads a sign-off IR folder and the
+DEF, and gives the worst node of each rail, the straps and feeds around it
+and the current of the instances near it::
+
+    python3 scripts/ir_hotspot.py build/signoff/spare_full/ir build/cce_slice_spare/final/cce_slice.def \
+      --against build/signoff/eco_ir/ir build/cce_slice_eco/final/cce_slice.def
+
+====================== ============================== ================================
+                       released ECO                   spare base
+====================== ============================== ================================
+worst VDD drop         10.315 mV (1.637%)             10.871 mV (1.726%)
+where                  pin of the short-bar bank 0    (44.0, 180.6), beside
+                       memory, (206.2, 54.9)          ``clkbuf_leaf_10_core_clk``
+drop at (44.0, 180.6)  10.189 mV                      10.871 mV
+drop at the memory     10.315 mV                      10.317 mV
+====================== ============================== ================================
+
+The VDD rails at y = 180.63 um run from x = 32.0 to 44.3 um and end at the
+halo of a tile buffer bank, so they are fed from the west alone, through
+the stacks at x = 40.43 and 35.05 um. The supply wiring is the same in both
+layouts. On that rail stand ``memory_clock_buffer_11`` and the leaf buffer
+``clkbuf_leaf_10_core_clk`` (``BUFx16f``), which in the spare base clocks
+the eight spare flops of clusters 48, 51, 54 and 55. Its net went from 22
+to 30 sinks and from about 46 to 103 um of wire, and its power from 13.24
+to 18.83 uW, 8.9 uA more on that rail: the feed at x = 40.43 um went from
+59.0 to 66.7 uA. Solving VDD again with only this buffer's power swapped
+moved the worst node back to the memory at 1.638% in the spare base, and
+to the rail at 1.723% in the ECO, so the buffer gives 0.664 of the 0.682 mV.
+Fill is not the cause: decaps draw no static current, and the spare cells'
+inputs are tied. The cause is the spare flops on the clock, not a weak
+strap.
+
+The check fails on a missing file or an unread line: a copy of the ECO's
+folder without ``VSS.current.csv`` gave ``FAIL ir hotspot: missing file
+.../VSS.current.csv``, and one with a voltage of ``0.62x`` on line 1000 of
+``VDD.voltage.csv`` gave ``FAIL ir hotspot: ...:1000: cannot parse``, both
+with exit 1.
 
 Run times
 ---------
@@ -204,4 +253,6 @@ so no choice of leaf serves the southeast. Meeting both the reach and the
 clock slew there takes a clock buffer or a larger leaf buffer, which the
 spare base may not add, so the layout keeps the flops beside their leaves
 and the miss stands. These runs were built outside the repository from a
-copy of ``eco/spare.tcl`` and are not part of ``make spare``.
+copy of ``eco/spare.tcl`` and are not part of ``make spare``. A later
+trial with spare-flop clock buffers met the reach and broke the clock slew
+limit and the released leaves' arrival (``runs/spare_buffers.rst``).
