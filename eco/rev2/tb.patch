@@ -115,8 +115,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - none
  
  The register values are checked where the run reads them: ``ID`` is
--0x4343_4501, ``CONFIG`` is 0x0000_2005 (five engines, band height 32, other
-+0x4343_4502, ``CONFIG`` is 0x0000_2005 (five engines, band height 32, other
+-0x4343_4501, ``CONFIG`` is 0x0000_2006 (six engines, band height 32, other
++0x4343_4502, ``CONFIG`` is 0x0000_2006 (six engines, band height 32, other
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
