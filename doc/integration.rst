@@ -533,9 +533,9 @@ placed cells                     86,956            86,956              sign-off 
 ================================ ================= =================== ==========================
 
 The figures come from the runs recorded in ``runs/signoff.csv``
-(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). The release runs of commit
-``6171683`` (``runs/release_1_2.rst``) gave the same figures, and built and
-checked the hand-off views of both designs. The spare flops and TIELO of
+(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). The release runs of
+release 1.2, commit ``dc00e5c`` (``runs/release_1_2.rst``), gave the same
+figures, and built and checked the hand-off views of both designs. The spare flops and TIELO of
 the east clusters miss the 25 um reach (up to 80.7 um, DR-38 of
 ``doc/design_review.rst``), an open item of release 1.2: a change there
 that needs a register takes a spare flop up to 81 um away. Revision 2's

@@ -1,17 +1,78 @@
 Release 1.2 runs
 ================
 
+Release 1.2 is commit ``dc00e5c``, tagged ``v1.2``. Its runs start from a
+fresh ``git clone`` of that commit with no ``build/`` folder, CI and sign-off
+each in its own clone, side by side on one machine, with an empty home
+folder. The clones stood beside the locked limits and testbench, so
+sign-off's ``lock`` compared them and passed. The release is declared with
+one project requirement open, the 25 um reach of the spare flops and TIELO
+(DR-38, the three rows of ``signoff/pending``): five recorded attempts with
+spare-flop clock buffers met the reach only by breaking sign-off's clock
+slew limit and the 2 ps bound on the released clock leaves
+(``runs/spare_buffers.rst``).
+
+Runs of ``dc00e5c``
+-------------------
+
+``bash .ci/run``: 60 steps passed, 0 failed, in 1,277 s.
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the frozen layout, its ECO,
+the grade, the spare base and revision 2, ran ``signoff run --release`` on
+all five, then the project's checks of all five designs, and ended with
+``signoff: exit 0`` after 7,732 s (128 minutes 52 seconds, ``make`` exit 0).
+Each report says ``"release": true`` with ``not_run`` empty, and ``record``
+passed in all five, so every design rebuilt to its row of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cce_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cce_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS cce_slice-1188: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS cce_slice-spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS cce_slice-rev2: 31 passed; not applicable: antenna, rebuilt, levels
+
+No project check printed a ``FAIL`` line. The spare check printed its three
+pending items to make's own output:
+
+.. code-block:: text
+
+   PENDING reach flop0: 79.5 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_flop0 in signoff/pending
+   PENDING reach flop1: 80.7 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_flop1 in signoff/pending
+   PENDING reach tielo: 79.6 um at most, within 25.0 um, from rebuffer3909 at (272.1, 4.7), 64 free, listed as spare_reach_tielo in signoff/pending
+
+The figures of all five designs equal those of the runs of ``6171683``
+below: setup +67.9, +28.6, +42.1, +28.6 and +28.6 ps and hold +10.0, +10.7,
++18.4, +10.7 and +10.7 ps (frozen, ECO, grade, spare base, revision 2); IR
+drop 1.64%, 1.64%, 1.77%, 1.73% and 1.68% on VDD (estimates); clock slew at
+TT 34.0, 34.8, 36.4, 49.4 and 49.8 ps; the spare base 1,089 cells added and
+679 nets rerouted, revision 2 no cell changed and 528 nets rerouted.
+
+In the same clone afterwards, ``make handoff HANDOFF_DESIGN=spare`` (75 s)
+and ``make handoff HANDOFF_DESIGN=rev2`` (73 s) wrote every view and passed
+every read-back, with no ``FAIL`` line in either log.
+
+An earlier pair of runs of ``662ac00`` stopped: CI passed 59 of 60 steps,
+and ``make signoff`` stopped after 819 s, both where revision 2's testbench
+patch no longer applied to the corrected ``tb/README.rst``
+(``1 out of 6 hunks FAILED``). Commit ``dc00e5c`` carries the corrected line
+into the patch.
+
+Runs of ``6171683``
+-------------------
+
 Both runs start from a fresh ``git clone`` of commit ``6171683`` with no
 ``build/`` folder, each in its own clone, side by side on one machine, with
 an empty home folder. The clones stood beside the locked limits and
 testbench, so sign-off's ``lock`` compared them and passed in every run.
 
-Release 1.2 is not declared: its bars ask for an empty ``signoff/pending``,
-and the three rows of DR-38 stand there (below). Every other bar of the
+Release 1.2 was not declared from these runs: its bars ask for an empty
+``signoff/pending``, and the three rows of DR-38 stood there (below). Every other bar of the
 release passed in these runs.
 
 CI
---
+~~
 
 ``bash .ci/run``: 60 steps passed, 0 failed, in 1,406 s (``CI took 1406
 s``; the function and layout chains, then the ECO, grade and spare base
@@ -19,7 +80,7 @@ with revision 2 chains side by side, as the README lists them). The CI of
 the project's stop on the same commit also passed, in 1,152 s.
 
 ``make signoff SIGNOFF_FLAGS=--release``
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The target rebuilt the frozen layout, its ECO, the grade, the spare base and
 revision 2, ran ``signoff run --release`` on all five configurations, then
@@ -118,7 +179,7 @@ so the release bar that they break is the project's: ``signoff/pending``
 must be empty.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 In the same clone after ``make signoff``: ``make handoff
 HANDOFF_DESIGN=spare`` (70 s) and ``make handoff HANDOFF_DESIGN=rev2`` (64
@@ -133,7 +194,7 @@ reset slacks, and the eight chains traced as listed. None of the views is
 committed.
 
 What stands open
-----------------
+~~~~~~~~~~~~~~~~
 
 - DR-38 (``signoff/pending``): the spare flops and TIELO of the east
   clusters stand beside their ungated leaves, up to 80.7 um from a cell of

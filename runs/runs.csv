@@ -105,3 +105,8 @@ spare_buffers_b,ccc063a spare base with spare-flop clock buffers: attempt B,rout
 spare_buffers_c,ccc063a spare base with spare-flop clock buffers: attempt C,route,,,,,,6.9,,0,spare_buffers.rst
 spare_buffers_d,ccc063a spare base with spare-flop clock buffers: attempt D (make spare-buffers),signoff,87037,,,28.6,0.0,8.7,,,spare_buffers.rst
 spare_buffers_e,ccc063a spare base with spare-flop clock buffers: attempt E (SPARE_BUFFERS_STRICT=1),route,,,,,,,,,spare_buffers.rst
+release_1_2_dc00e5c_signoff_frozen,ccc063a layout of 7acce15 at dc00e5c,signoff,82015,,,67.9,0.0,10.0,,0,release_1_2.rst
+release_1_2_dc00e5c_signoff_eco,ccc063a ECO of the layout of 7acce15 at dc00e5c,signoff,85867,,,28.6,0.0,10.7,,0,release_1_2.rst
+release_1_2_dc00e5c_signoff_grade,ccc063a at 841.75 ps at dc00e5c,signoff,84067,,,42.1,0.0,18.4,,0,release_1_2.rst
+release_1_2_dc00e5c_signoff_spare,ccc063a spare base at dc00e5c,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
+release_1_2_dc00e5c_signoff_rev2,rev2 metal-only ECO at dc00e5c,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
