@@ -488,11 +488,14 @@ cells, with the table of zones). Each cell's place is in
    :width: 100%
 
 The picture (``make doc/layout_spare.png``, from the routed spare base)
-rings each group of spare cells in magenta and marks the chain-link hold
-buffers in cyan. The 64 clusters stand in the channels, the zones and the
-strips; the 13 extra rings are the flop pairs and
-TIELOs of far clusters, which stand beside their clock leaves (DR-38). The
-base has no spare-flop clock buffer, the legend's yellow mark.
+rings each cluster's logic cells in magenta, marks in orange the flops and
+TIELOs that stand more than 10 um from their cluster's logic, and marks the
+chain-link hold buffers in cyan. The 64 clusters stand in the channels, the
+zones and the strips. The orange marks are the flop pairs and TIELOs of the
+far clusters, which stand beside their clock leaves (DR-38): 100 cells of 34
+clusters. DR-38 counts 35 clusters that lie more than 15 um from an
+ungated leaf, and the picture counts cells by their distance from their
+own cluster's logic instead.
 
 - A spare is free while every input is on its cluster's tie net
   (``spare_cNN_lo``, or ``spare_cNN_hi`` in the clusters whose flops stand

@@ -11,19 +11,26 @@ read_def $build_dir/$stage/$design_top.def
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Gather the spare cells into groups of cells that lie close together
-# A cluster's flops and TIELO may stand apart from its logic cells, so the
-# groups follow placement and not the cluster number.
+# Gather each cluster's logic cells into groups of cells that lie close together
+# A cluster's flops and TIELO may stand apart from its logic cells, beside
+# their clock leaf, so they are drawn on their own.
 set group_reach [expr {5 * $micron}]
 set spare_groups {}
 set spare_count 0
+set cluster_logic [dict create]
+set cluster_moved [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_c[0-9]+_} [$inst getName]]} {
+  if {![regexp {^spare_c([0-9]+)_(\w+)$} [$inst getName] -> cluster kind]} {
     continue
   }
   incr spare_count
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$kind in {flop0 flop1 tielo flop0_scan flop1_scan}} {
+    dict lappend cluster_moved $cluster $cell
+    continue
+  }
+  dict lappend cluster_logic $cluster $cell
   set merged {}
   foreach group $spare_groups {
     lassign $group x0 y0 x1 y1
@@ -38,7 +45,34 @@ foreach inst [$block getInsts] {
   }
   set spare_groups [lappend merged $cell]
 }
-progress "$spare_count spare cells in [llength $spare_groups] groups"
+progress "$spare_count spare cells, logic in [llength $spare_groups] groups"
+
+# Find the flops and TIELO that stand away from their cluster's logic
+# A cell farther than far_reach from every logic cell of its cluster is
+# marked at its own place.
+set far_reach [expr {10 * $micron}]
+set far_cells {}
+set far_clusters {}
+dict for {cluster cells} $cluster_moved {
+  set logic [expr {[dict exists $cluster_logic $cluster] ? [dict get $cluster_logic $cluster] : {}}]
+  foreach cell $cells {
+    lassign $cell cx0 cy0 cx1 cy1
+    set nearest 1e30
+    foreach other $logic {
+      lassign $other x0 y0 x1 y1
+      set dx [expr {max(0, max($x0 - $cx1, $cx0 - $x1))}]
+      set dy [expr {max(0, max($y0 - $cy1, $cy0 - $y1))}]
+      set nearest [expr {min($nearest, $dx + $dy)}]
+    }
+    if {$nearest > $far_reach} {
+      lappend far_cells [list [expr {($cx0 + $cx1) / 2.0 / $micron}] [expr {($cy0 + $cy1) / 2.0 / $micron}]]
+      if {$cluster ni $far_clusters} {
+        lappend far_clusters $cluster
+      }
+    }
+  }
+}
+progress "[llength $far_cells] flops and TIELO of [llength $far_clusters] clusters stand away from their logic"
 
 # Stop on a layout without spares, which is not a spare base
 if {$spare_count == 0} {
@@ -99,7 +133,7 @@ set die_left [expr {[$die xMin] / double($micron)}]
 set die_bottom [expr {[$die yMin] / double($micron)}]
 set die_right [expr {[$die xMax] / double($micron)}]
 set die_top [expr {[$die yMax] / double($micron)}]
-set view [list [expr {$die_left - 10}] [expr {$die_bottom - 30}] \
+set view [list [expr {$die_left - 10}] [expr {$die_bottom - 54}] \
   [expr {$die_right + 10}] [expr {$die_top + 10}]]
 
 # Highlight, mark and draw in the GUI without a window
@@ -129,14 +163,28 @@ gui::show {
     add_label -position $center -anchor center -color cyan -size 30 "\u25cf"
   }
 
-  # Write the legend
-  set legend_y [expr {$die_bottom - 15}]
-  add_label -position [list $die_left $legend_y] -anchor "left center" -color magenta -size 50 \
-    "\u25cb spare cluster"
-  add_label -position [list [expr {$die_left + 65}] $legend_y] -anchor "left center" -color yellow -size 50 \
-    "\u25c6 spare-flop clock buffer and its net"
-  add_label -position [list [expr {$die_left + 210}] $legend_y] -anchor "left center" -color cyan -size 50 \
-    "\u25cf hold buffer"
+  # Mark the flops and TIELO that stand away from their cluster
+  foreach center $far_cells {
+    add_label -position $center -anchor center -color orange -size 40 "\u25b2"
+  }
+
+  # Write the legend with the kinds of mark that the layout holds
+  set legend [list [list magenta "\u25cb spare cluster's logic"]]
+  if {[llength $far_cells]} {
+    lappend legend [list orange "\u25b2 flops and TIELO of [llength $far_clusters] far clusters"]
+  }
+  if {[llength $clock_buffers]} {
+    lappend legend [list yellow "\u25c6 spare-flop clock buffer and its net"]
+  }
+  if {[llength $hold_buffers]} {
+    lappend legend [list cyan "\u25cf hold buffer"]
+  }
+  set legend_y [expr {$die_bottom - 12}]
+  foreach entry $legend {
+    lassign $entry color text
+    add_label -position [list $die_left $legend_y] -anchor "left center" -color $color -size 50 $text
+    set legend_y [expr {$legend_y - 12}]
+  }
 
   # Draw cells, macros and markers without wires or names
   save_image -resolution 0.1 -area $view \
