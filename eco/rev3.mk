@@ -1,0 +1,36 @@
+# Revision 3, the low-power spin: patched sources and function checks
+
+REV3_BUILD ?= build/$(FLOW_TOP)_rev3
+rev3_sources = $(REV3_BUILD)/src
+rev3_files = $(rev3_sources)/rtl/files.f
+rev3_bench = $(rev3_sources)/tb/cce_slice_tb.sv
+
+# Patch copies of the released RTL and testbench, revision 2's patch first
+# The file list of the copy names its files from the repository root, as
+# the released one does.
+$(rev3_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.patch
+	rm -rf $(rev3_sources)/rtl
+	mkdir -p $(rev3_sources)
+	cp -r rtl $(rev3_sources)/rtl
+	patch -s -p1 -d $(rev3_sources) < eco/rev2/rtl.patch
+	patch -s -p1 -d $(rev3_sources) < eco/rev3/rtl.patch
+	sed -i 's#^rtl/#$(rev3_sources)/rtl/#' $@
+
+$(rev3_bench): $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.sv) eco/rev2/tb.patch eco/rev3/tb.patch
+	rm -rf $(rev3_sources)/tb
+	mkdir -p $(rev3_sources)
+	cp -r tb $(rev3_sources)/tb
+	patch -s -p1 -d $(rev3_sources) < eco/rev2/tb.patch
+	patch -s -p1 -d $(rev3_sources) < eco/rev3/tb.patch
+
+.PHONY: rev3-sources rev3-rtl-sources rev3-bench rev3-four-state
+rev3-sources: $(rev3_files) $(rev3_bench)
+rev3-rtl-sources: $(rev3_files)
+
+# Every run of the patched bench on the patched RTL, in Verilator
+rev3-bench: $(rev3_files) $(rev3_bench)
+	bash $(rev3_sources)/tb/run.sh verilator
+
+# Control outputs of the patched RTL after reset, in four states
+rev3-four-state: $(rev3_files)
+	RTL_FILES=$(rev3_files) FOUR_STATE_BUILD=$(REV3_BUILD)/four_state bash scripts/four_state.sh
