@@ -531,7 +531,7 @@ hold slack at FF                 +10.7 ps          +10.7 ps            sign-off 
 ``core_clk`` insertion, skew, SS 317.9 ps, 33.1 ps 318.8 ps, 33.7 ps   ``scripts/clock_report.tcl``
 clock slew at TT                 49.4 ps           49.8 ps             sign-off ``clocks``
 IR drop at SS (estimate)         1.73%             1.68%               sign-off ``ir``
-power at TT (estimate)           207.8 mW          204.7 mW            sign-off ``power``
+power at SS (estimate)           207.8 mW          204.7 mW            sign-off ``power``
 placed cells                     86,956            86,956              sign-off ``placement``
 ================================ ================= =================== ==========================
 

@@ -144,7 +144,7 @@ hold slack at FF, at SS        +10.7 ps, +26.9 ps          +10.7 ps, +26.9 ps
 clock slew at TT               49.4 ps                     49.8 ps
 clock skew (sign-off)          32.2 ps                     32.3 ps
 IR drop VDD, VSS (estimate)    1.73%, 1.64%                1.68%, 1.63%
-power at TT (estimate)         207.8 mW                    204.7 mW
+power at SS (estimate)         207.8 mW                    204.7 mW
 frozen                         ports, pins, pin_order,     ports, pins, pin_order,
                                outline, placement: 0       outline, base_layers: 0
                                changes                     changes
