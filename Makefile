@@ -88,6 +88,12 @@ include eco/rev2.mk
 # The 1,188 MHz grade
 include flow/grade.mk
 
+# Revision 3, the low-power spin: sources and function
+include eco/rev3.mk
+
+# Power breakdown and memory enable duty
+include flow/power.mk
+
 # Hand-off views
 include flow/handoff.mk
 
