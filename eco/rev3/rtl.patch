@@ -49,6 +49,44 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
        .write  (short_write[bank]),
        .addr   (short_addr),
        .wdata  (short_wdata[bank]),
+@@ -365,8 +370,17 @@
+   // Capture both sets in the cycle after the read
+   logic [1:0][127:0] bar_row;
+   logic [1:0][127:0] short_row;
++  logic              row_clk;
+ 
+-  always_ff @(posedge clk) begin
++  // Clock the set rows only in the cycle that captures them
++  cce_clock_gate u_row_gate (
++    .clk         (clk),
++    .enable      (op_phase == 2'd1),
++    .test_enable (test_enable),
++    .gated_clk   (row_clk)
++  );
++
++  always_ff @(posedge row_clk) begin
+     if (op_phase == 2'd1) begin
+       bar_row <= bar_rdata;
+       short_row <= short_rdata;
+@@ -566,7 +580,17 @@
+   end
+ 
+   // Store the result of each bar at band * 64 + column
+-  always_ff @(posedge clk) begin
++  // The table is clocked only in the cycle of a store.
++  logic result_clk;
++
++  cce_clock_gate u_result_gate (
++    .clk         (clk),
++    .enable      (result_valid),
++    .test_enable (test_enable),
++    .gated_clk   (result_clk)
++  );
++
++  always_ff @(posedge result_clk) begin
+     if (result_valid) begin
+       result_table[result_address] <= {result_kind, result_info};
+     end
 diff -ruN a/rtl/cce_glyph_index.sv b/rtl/cce_glyph_index.sv
 --- a/rtl/cce_glyph_index.sv
 +++ b/rtl/cce_glyph_index.sv
@@ -223,6 +261,46 @@ diff -ruN a/rtl/cce_stream_packer.sv b/rtl/cce_stream_packer.sv
        .write  (bank_write),
        .addr   (bank_write ? write_ptr[8:1] : read_ptr[8:1]),
        .wdata  (pack_bytes[63:0]),
+diff -ruN a/rtl/cce_subcodec_coder.sv b/rtl/cce_subcodec_coder.sv
+--- a/rtl/cce_subcodec_coder.sv
++++ b/rtl/cce_subcodec_coder.sv
+@@ -240,15 +240,33 @@
+     end
+   end
+ 
++  // Clock the palette only in the cycle that adds a color
++  // Its gate takes core_clk with the unit's enable folded in, since a gate
++  // behind the unit's gate would put the palette a gate delay late.
++  logic palette_write;
++  logic palette_clk;
++
++  assign palette_write = clock_enable && beat_valid_q && new_color && base_colors < 7'(PALETTE_SIZE);
++
++  cce_clock_gate u_palette_gate (
++    .clk         (clk),
++    .enable      (palette_write),
++    .test_enable (test_enable),
++    .gated_clk   (palette_clk)
++  );
++
++  always_ff @(posedge palette_clk) begin
++    if (palette_write) begin
++      palette_q[base_colors[5:0]] <= beat_q.color;
++    end
++  end
++
+   always_ff @(posedge gated_clk) begin
+     if (beat_valid_q) begin
+       idx_beat <= beat_q;
+       idx_index <= beat_index;
+       prev_beat_index_q <= beat_index;
+       final_buffer_q <= beat_q.buffer;
+-      if (new_color && base_colors < 7'(PALETTE_SIZE)) begin
+-        palette_q[base_colors[5:0]] <= beat_q.color;
+-      end
+       run_q <= run_start ? 13'd1 : run_q + 13'd1;
+       rlex_bytes_q <= (beat_q.first ? 14'd14 : rlex_bytes_q) + rlex_add;
+       raw_bytes_q <= (beat_q.first ? 14'd13 : raw_bytes_q) + 14'd3;
 diff -ruN a/rtl/cce_tile_buffer.sv b/rtl/cce_tile_buffer.sv
 --- a/rtl/cce_tile_buffer.sv
 +++ b/rtl/cce_tile_buffer.sv
