@@ -32,5 +32,9 @@ rev3-bench: $(rev3_files) $(rev3_bench)
 	bash $(rev3_sources)/tb/run.sh verilator
 
 # Control outputs of the patched RTL after reset, in four states
-rev3-four-state: $(rev3_files)
-	RTL_FILES=$(rev3_files) FOUR_STATE_BUILD=$(REV3_BUILD)/four_state bash scripts/four_state.sh
+# The memory gate's cell model comes from the patched bench.
+rev3_four_state_files = $(REV3_BUILD)/four_state/rtl_files.f
+rev3-four-state: $(rev3_files) $(rev3_bench)
+	mkdir -p $(REV3_BUILD)/four_state
+	{ cat $(rev3_files); echo $(rev3_sources)/tb/models/ICGx8DC_ASAP7_75t_L.sv; } > $(rev3_four_state_files)
+	RTL_FILES=$(rev3_four_state_files) FOUR_STATE_BUILD=$(REV3_BUILD)/four_state bash scripts/four_state.sh

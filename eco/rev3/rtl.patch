@@ -49,14 +49,20 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
        .write  (short_write[bank]),
        .addr   (short_addr),
        .wdata  (short_wdata[bank]),
-@@ -365,8 +370,17 @@
+@@ -365,12 +370,21 @@
    // Capture both sets in the cycle after the read
    logic [1:0][127:0] bar_row;
    logic [1:0][127:0] short_row;
 +  logic              row_clk;
  
 -  always_ff @(posedge clk) begin
+-    if (op_phase == 2'd1) begin
+-      bar_row <= bar_rdata;
+-      short_row <= short_rdata;
+-    end
 +  // Clock the set rows only in the cycle that captures them
++  // The gate is their load enable, so they take the read data at every edge
++  // that it passes.
 +  cce_clock_gate u_row_gate (
 +    .clk         (clk),
 +    .enable      (op_phase == 2'd1),
@@ -65,15 +71,21 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
 +  );
 +
 +  always_ff @(posedge row_clk) begin
-     if (op_phase == 2'd1) begin
-       bar_row <= bar_rdata;
-       short_row <= short_rdata;
-@@ -566,7 +580,17 @@
++    bar_row <= bar_rdata;
++    short_row <= short_rdata;
+   end
+ 
+   logic [15:0] bar_cursor;
+@@ -566,10 +580,19 @@
    end
  
    // Store the result of each bar at band * 64 + column
 -  always_ff @(posedge clk) begin
-+  // The table is clocked only in the cycle of a store.
+-    if (result_valid) begin
+-      result_table[result_address] <= {result_kind, result_info};
+-    end
++  // The table is clocked only in the cycle of a store, so its gate is the
++  // store's enable.
 +  logic result_clk;
 +
 +  cce_clock_gate u_result_gate (
@@ -84,9 +96,10 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
 +  );
 +
 +  always_ff @(posedge result_clk) begin
-     if (result_valid) begin
-       result_table[result_address] <= {result_kind, result_info};
-     end
++    result_table[result_address] <= {result_kind, result_info};
+   end
+ 
+   // Read the table for the band emitter
 diff -ruN a/rtl/cce_glyph_index.sv b/rtl/cce_glyph_index.sv
 --- a/rtl/cce_glyph_index.sv
 +++ b/rtl/cce_glyph_index.sv
@@ -264,13 +277,14 @@ diff -ruN a/rtl/cce_stream_packer.sv b/rtl/cce_stream_packer.sv
 diff -ruN a/rtl/cce_subcodec_coder.sv b/rtl/cce_subcodec_coder.sv
 --- a/rtl/cce_subcodec_coder.sv
 +++ b/rtl/cce_subcodec_coder.sv
-@@ -240,15 +240,33 @@
+@@ -240,15 +240,32 @@
      end
    end
  
 +  // Clock the palette only in the cycle that adds a color
-+  // Its gate takes core_clk with the unit's enable folded in, since a gate
-+  // behind the unit's gate would put the palette a gate delay late.
++  // The gate is the palette's write enable. It takes core_clk with the unit's
++  // enable folded in, since a gate behind the unit's gate would put the
++  // palette a gate delay late.
 +  logic palette_write;
 +  logic palette_clk;
 +
@@ -284,9 +298,7 @@ diff -ruN a/rtl/cce_subcodec_coder.sv b/rtl/cce_subcodec_coder.sv
 +  );
 +
 +  always_ff @(posedge palette_clk) begin
-+    if (palette_write) begin
-+      palette_q[base_colors[5:0]] <= beat_q.color;
-+    end
++    palette_q[base_colors[5:0]] <= beat_q.color;
 +  end
 +
    always_ff @(posedge gated_clk) begin
