@@ -90,6 +90,7 @@ include flow/grade.mk
 
 # Revision 3, the low-power spin: sources and function
 include eco/rev3.mk
+include eco/rev3_check.mk
 
 # Power breakdown and memory enable duty
 include flow/power.mk

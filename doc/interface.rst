@@ -8,11 +8,19 @@ divided clock gives you configuration and status. This document specifies
 what you see at the ports and registers, fully enough to verify the slice
 from it. The plan (``doc/plan.rst``) covers floorplan, clocks and budgets.
 
-Two revisions of the RTL exist. Revision 1 is the released design. Revision 2
-is the same design with one more register, ``GLYPH_CONTROL``, which lets the
+Three revisions of the RTL exist. Revision 1 is the released design. Revision
+2 is the same design with one more register, ``GLYPH_CONTROL``, which lets the
 host turn glyph caching off, and a new ``ID``. Its RTL is made from revision 1
-by the patches in ``eco/rev2``. Everything below holds for both revisions
-unless a rule names one of them.
+by the patches in ``eco/rev2``. Revision 3 has the function of revision 2 and
+changes only the clocking inside the slice, with a clock gate on each memory
+and on some register groups to save power. Its RTL is made from that of revision 2 by the
+patches in ``eco/rev3``. Everything below holds for every revision unless a
+rule names one of them, and a rule that names revision 2 holds for revision
+3 too.
+
+Revision 3 must give the same encoded-stream beats and the same register
+port responses as revision 2 on the same clock edges, for the same inputs
+from the same reset. Only the value that a read of ``ID`` returns differs.
 
 Ports
 -----
@@ -419,7 +427,7 @@ The register port is an AXI4-Lite slave on ``axil_aclk`` with 12-bit byte
 addresses. Address bits [1:0] are ignored. An address not in the table
 answers SLVERR, with read data 0, and a write there changes nothing. In
 revision 1 that includes 0x01C, so the first unmapped address is 0x01C in
-revision 1 and 0x020 in revision 2.
+revision 1 and 0x020 in revisions 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +440,8 @@ revision 1 and 0x020 in revision 2.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4343_4501 (revision 1), 0x4343_4502 (revision 2)
+     - 0x4343_4501 (revision 1), 0x4343_4502 (revision 2), 0x4343_4503
+       (revision 3)
      - identification, ``ID[7:0]`` gives the revision
    * - 0x004
      - ``CONFIG``
@@ -469,7 +478,7 @@ revision 1 and 0x020 in revision 2.
      - 32 bits with byte strobes, no effect
    * - 0x01C
      - ``GLYPH_CONTROL``
-     - RW, revision 2 only
+     - RW, revisions 2 and 3
      - 0
      - [0] ``GLYPH_OFF``: 1 turns glyph caching off for later tiles (see
        Glyph control). Bits [31:1] read 0 and ignore writes.

@@ -22,6 +22,10 @@ WAYS = 4
 SWEEP_SETS = 4
 CLIENT_BAND_LIMIT = 52
 
+# ID of each revision. Revision 3 changes only the slice's clocking, so its
+# messages are those of revision 2 and the model serves both.
+REVISION_ID = {1: 0x4343_4501, 2: 0x4343_4502, 3: 0x4343_4503}
+
 VBAR_CACHE_HIT = "vbar_hit"
 SHORT_VBAR_CACHE_HIT = "short_hit"
 SHORT_VBAR_CACHE_MISS = "short_miss"
@@ -874,6 +878,13 @@ def check_glyph_off():
     return all(good for _, good in checks)
 
 
+def check_revision_ids():
+    good = all(REVISION_ID[revision] & 0xFF == revision and REVISION_ID[revision] >> 8 == 0x43_4345
+               for revision in REVISION_ID)
+    print(f"selftest: ID[7:0] gives the revision in {sorted(REVISION_ID)}: {'yes' if good else 'NO'}")
+    return good
+
+
 def selftest():
     passed = check_signatures()
     print(f"selftest: signatures {'agree' if passed else 'DISAGREE'}")
@@ -925,6 +936,8 @@ def selftest():
         print(f"selftest: wrapped short-bar age caught: {error}")
 
     if not check_glyph_off():
+        passed = False
+    if not check_revision_ids():
         passed = False
 
     print("selftest: PASS" if passed else "selftest: FAIL")

@@ -87,3 +87,98 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axis_pix_tdata[24]", "s_axis_pix_tdata[25]", "s_axis_pix_tdata[26]", "s_axis_pix_tdata[27]", "s_axis_pix_tdata[28]", "s_axis_pix_tdata[29]", "s_axis_pix_tdata[30]", "s_axis_pix_tdata[31]"]
 reason = "registers are word-aligned and address bits [1:0] are ignored; pixel bits [31:24] are ignored, as ClearCodec codes B, G and R only (interface specification, ports and registers)"
 
+
+# ---------------------------------------------------------------------------
+# Planted RTL faults, in the patched copy of revision 3
+
+# DR-R10, a tile buffer gate whose enable misses the write cycle
+# Every run fails at the first write into that bank, on the wrapper's
+# assertion, which names the instance.
+[[fault]]
+patch = "eco/rev3/faults/tile_gate_misses_write.patch"
+fails = "bench:run/test=workload"
+
+# Revision 2's faults, carried over with the copy's paths
+
+# DR-12, clear before the last message leaves
+[[fault]]
+patch = "eco/rev3/faults/cache_clear_before_sent.patch"
+fails = "bench:run/test=axil,seed=2"
+
+# DR-12, clear before the emission
+[[fault]]
+patch = "eco/rev3/faults/cache_clear_before_emission.patch"
+fails = "bench:run/test=axil,seed=2"
+
+# DR-21, cache reset taken early
+[[fault]]
+patch = "eco/rev3/faults/cache_reset_first_cycle.patch"
+fails = "bench:run/test=axil,seed=2"
+
+# DR-15, lookups before the commit
+[[fault]]
+patch = "eco/rev3/faults/lookup_before_commit.patch"
+fails = "bench:run/test=lap"
+
+# DR-14, bar age limit
+[[fault]]
+patch = "eco/rev3/faults/bar_age_off_by_one.patch"
+fails = "bench:run/test=lap"
+
+# DR-14, no sweep after a commit
+[[fault]]
+patch = "eco/rev3/faults/no_sweep_after_commit.patch"
+fails = "bench:run/test=lap"
+
+# DR-16, raw pin at the divider hold
+[[fault]]
+patch = "eco/rev3/faults/divider_raw_pin.patch"
+fails = "bench:run/test=reset_both,seed=5"
+
+# DR-16, raw pin at the divider clock
+[[fault]]
+patch = "eco/rev3/faults/divider_gated_by_pin.patch"
+fails = "bench:run/test=reset_core,seed=3"
+
+# DR-17, divider held in both resets
+[[fault]]
+patch = "eco/rev3/faults/divider_held_in_both_resets.patch"
+fails = "bench:run/test=reset_both,seed=5"
+
+# Lookup decided in its fifth cycle
+[[fault]]
+patch = "eco/rev3/faults/bar_lookup_fifth_cycle.patch"
+fails = "bench:run/test=bars"
+
+# DR-13, glyph tag of 19 bits
+[[fault]]
+patch = "eco/rev3/faults/glyph_tag_19_bits.patch"
+fails = "bench:run/test=glyph"
+
+# DR-18, lookups in engine order
+[[fault]]
+patch = "eco/rev3/faults/lookup_first_ready.patch"
+fails = "bench:run/test=bars"
+
+# DR-19, lookups before the release
+[[fault]]
+patch = "eco/rev3/faults/lookup_before_release.patch"
+fails = "bench:run/test=backpressure,seed=1"
+
+# DR-1, cursors kept on a drop
+[[fault]]
+patch = "eco/rev3/faults/drop_keeps_cursor.patch"
+fails = "bench:run/test=bars"
+
+# DR-22, pixel ready without the reset gate
+[[fault]]
+patch = "eco/rev3/faults/pixel_ready_ungated.patch"
+fails = "bench:run/test=reset_core,seed=3"
+
+# Revision 2, GLYPH_OFF taken one tile late
+# The revision's case files of over 1 MB are named, since a sign-off copy
+# of a project this large keeps only small or committed files.
+[[fault]]
+patch = "eco/rev3/faults/glyph_off_one_tile_late.patch"
+needs = ["tests/cases/rev2/*.hex"]
+fails = "bench:run/test=glyph_control,seed=6"

@@ -1,0 +1,232 @@
+Revision 3: testbench expects ID 0x4343_4503 and models the memory clock gate
+
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -1,20 +1,35 @@
+ Testbench
+ =========
+ 
+-``cce_slice_tb`` drives one ``cce_slice`` of revision 2 with its default
++``cce_slice_tb`` drives one ``cce_slice`` of revision 3 with its default
+ parameters. It sends the pixels of a test case from ``tests/cases``, or from
+-``tests/cases/rev2`` in the runs of the revision, compares every beat of the
++``tests/cases/rev2`` in the runs of revision 2, compares every beat of the
+ encoded stream with the case's expected output, and checks the stream,
+ register and reset rules of ``doc/interface.rst`` at every clock edge. It was
+ written from that specification alone. Each run ends with ``BENCH PASS`` as
+ its last line, or prints ``BENCH FAIL:`` with the first mismatch and calls
+ ``$error``.
+ 
+-This copy of the released testbench is made by ``make rev2-sources`` in
+-``build/cce_slice_rev2/src/tb``, from ``eco/rev2/tb.patch``. It expects
+-``ID`` 0x4343_4502 and ``GLYPH_CONTROL`` at 0x01C, so the unmapped addresses
+-of the axil run start at 0x020. The released runs read the same cases as
+-before.
++This copy of the released testbench is made by ``make rev3-sources`` in
++``build/cce_slice_rev3/src/tb``, from ``eco/rev2/tb.patch`` and then
++``eco/rev3/tb.patch``. Revision 3 keeps the function of revision 2 and
++changes only its clocking, so the runs and cases are those of revision 2
++(``GLYPH_CONTROL`` at 0x01C, unmapped addresses of the axil run from 0x020),
++and the bench expects ``ID`` 0x4343_4503.
++
++Each of the 18 memory wrappers of revision 3 has its own clock gate and
++asserts at every ``core_clk`` edge that its macro is not enabled in a cycle
++whose edge the gate holds back. The bench is built with assertions on, so
++every run checks every wrapper. In Verilator the first failure ends the run
++with a line that names the wrapper, and the simulator prints the same
++message at every failing edge and fails the run::
++
++   %Error: cce_sram_256x128.sv:36: Assertion failed in cce_slice_tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram:
++   cce_slice_tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram: memory enabled in a cycle whose clock edge the gate holds back
++
++Sign-off's bench check builds the same sources in Verilator without
++``--no-assert``, and Verilator keeps assertions on unless it is given that
++option, so the wrappers are checked there too.
+ 
+ Running
+ -------
+@@ -26,14 +41,14 @@
+ 
+ .. code-block:: sh
+ 
+-   make rev2-bench                                             # every run in Verilator
+-   bash build/cce_slice_rev2/src/tb/run.sh verilator glyph_control
+-   bash build/cce_slice_rev2/src/tb/run.sh simulator            # every run in the simulator
++   make rev3-bench                                             # every run in Verilator
++   bash build/cce_slice_rev3/src/tb/run.sh verilator glyph_control
++   bash build/cce_slice_rev3/src/tb/run.sh simulator            # every run in the simulator
+ 
+ The script prints one line a run with the verdict and the time, and exits
+ non-zero if any run failed. A run passes only if it exits cleanly and its
+ last line is ``BENCH PASS``. Logs and build products go to
+-``build/cce_slice_rev2/tb/verilator`` or ``build/cce_slice_rev2/tb/simulator``.
++``build/cce_slice_rev3/bench/verilator`` or ``build/cce_slice_rev3/bench/simulator``.
+ 
+ The simulator's command line is kept with the other tool commands in
+ ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
+@@ -52,8 +67,12 @@
+      - 4
+      - Verilator build threads
+    * - ``RTL_FILES``
+-     - ``build/cce_slice_rev2/src/rtl/files.f``
++     - ``build/cce_slice_rev3/src/rtl/files.f``
+      - file list of the design
++   * - ``BENCH_BUILD``
++     - ``build/cce_slice_rev3/bench``
++     - folder of the logs and build products, for example of a run on a
++       copy with a planted fault
+    * - ``PLUSARGS``
+      - none
+      - plusargs added to every run
+@@ -277,9 +296,13 @@
+    * - Nothing moves for 40,000 core cycles: no pixel, beat, register
+        handshake or bench step. This ends the run as a failure.
+      - none
++   * - No memory macro is enabled in a cycle whose edge its clock gate holds
++       back, unless ``scan_en`` opens the gate. The wrappers assert this
++       themselves.
++     - none, a rule of the RTL's memory clock gating
+ 
+ The register values are checked where the run reads them: ``ID`` is
+-0x4343_4502, ``CONFIG`` is 0x0000_2006 (six engines, band height 32, other
++0x4343_4503, ``CONFIG`` is 0x0000_2006 (six engines, band height 32, other
+ bits 0), unmapped addresses answer SLVERR with data 0, and address bits
+ [1:0] are ignored. A counter read in traffic must lie between the messages
+ taken four cycles before the read address was taken and those taken by the
+@@ -296,13 +319,34 @@
+ tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
+ match the tile's ``tuser``.
+ 
++Comparison with revision 2
++--------------------------
++
++``make rev3-compare-bench`` runs every run of ``design_rev3.json`` on
++revision 2 (its RTL and bench) and on revision 3, in Verilator, with
++``eco/rev3/cce_port_trace.sv`` bound into ``cce_slice`` in both builds. For
++each run the trace holds every beat of the encoded stream (``tdata``,
++``tkeep``, ``tlast``) and every register port response (read data and
++``rresp``, or ``bresp``, with the address that it answers), each with the
++``core_clk`` edge that took it. ``scripts/compare_revisions.py`` compares
++the two traces of a run record by record and fails on any difference,
++printing the run, the cycle and the field. Only the data of a read of
++``ID`` is set aside, since each revision answers its own value. A run that
++fails its bench, or leaves no complete trace, fails the comparison too.
++
++``make rev3-compare-bench-planted`` compares revision 2 with a copy of
++revision 3 to which ``eco/rev3/faults/compare_one_cycle_late.patch`` is
++applied, which sends beats one cycle late from the second message after a
++reset on. It passes only when the comparison reports differences.
++
+ Models
+ ------
+ 
+ ``tb/models`` holds models of the kit cells that the RTL wrappers
+ instantiate, for simulator runs outside sign-off. ``ICGx1_ASAP7_75t_L`` is a
+ latch, open while ``CLK`` is low, holding ``ENA | SE`` and ANDed with
+-``CLK``. ``fakeram_256x128`` and ``fakeram_256x64`` are single-port memories
++``CLK``. ``ICGx8DC_ASAP7_75t_L``, the memory gate, has the same model.
++``fakeram_256x128`` and ``fakeram_256x64`` are single-port memories
+ that register the read data at the clock edge when ``ce_in`` is 1, replace
+ the word when ``we_in`` is 1, return the old word on a read during a write,
+ and hold ``rd_out`` while ``ce_in`` is 0.
+@@ -329,6 +373,19 @@
+ test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
+ the RTL that the mutant changes.
+ 
++In the draw on revision 3 the glyph tag bit, engine 1's ``any_off``, engine
++2's ``data_valid``, the band emitter's ``rd_req`` and ``clear_done`` survive
++as mutants 8, 25, 91, 106 and 108, and one mutant of the revision's own
++survives with them:
++
++Mutant 17, a memory gate's test pin inverted
++   ``cce_memory_gate.sv`` drives pin ``SE`` of the clock gate of tile
++   buffer 1, bank 0 with the inverse of ``scan_en``, so that gate passes
++   every edge in functional operation. The macro then also sees the edges of
++   cycles in which ``ce_in`` is 0, where it changes no word and holds its
++   read data, as the ungated macro of revision 2 does. Only the power
++   differs, and no port shows that.
++
+ Mutant 8, glyph tag bit inverted
+    ``cce_glyph_matcher.sv`` (``lookup_tag``) inverts bit 27 of the tag on
+    every lookup. The glyph index stores the tag that it is given and
+diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
+--- a/tb/cce_slice_tb.sv
++++ b/tb/cce_slice_tb.sv
+@@ -1,4 +1,4 @@
+-// Top-level testbench of cce_slice, revision 2
++// Top-level testbench of cce_slice, revision 3
+ `timescale 1ns/1ps
+ 
+ module cce_slice_tb #(
+@@ -21,7 +21,7 @@
+   localparam logic [11:0] REG_SCRATCH = 12'h018;
+   localparam logic [11:0] REG_GLYPH_CONTROL = 12'h01C;
+   localparam logic [11:0] REG_FIRST_UNMAPPED = 12'h020;
+-  localparam logic [31:0] ID_VALUE = 32'h4343_4502;
++  localparam logic [31:0] ID_VALUE = 32'h4343_4503;
+   localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd32, 4'h0, 4'(NUM_BAR_ENGINES)};
+   localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
+   localparam logic [31:0] STATUS_FRAMING_ERROR = 32'h0000_0001;
+diff -ruN a/tb/models/ICGx8DC_ASAP7_75t_L.sv b/tb/models/ICGx8DC_ASAP7_75t_L.sv
+--- a/tb/models/ICGx8DC_ASAP7_75t_L.sv
++++ b/tb/models/ICGx8DC_ASAP7_75t_L.sv
+@@ -0,0 +1,20 @@
++// Memory clock gate cell model
++module ICGx8DC_ASAP7_75t_L (
++  output logic GCLK,
++  input  logic ENA,
++  input  logic SE,
++  input  logic CLK
++);
++
++  logic enable_latched;
++
++  // Hold the enable while the clock is high
++  always_latch begin
++    if (!CLK) begin
++      enable_latched <= ENA | SE;
++    end
++  end
++
++  assign GCLK = CLK & enable_latched;
++
++endmodule
+diff -ruN a/tb/run.sh b/tb/run.sh
+--- a/tb/run.sh
++++ b/tb/run.sh
+@@ -1,5 +1,5 @@
+ #!/usr/bin/env bash
+-# Testbench runs of cce_slice, revision 2
++# Testbench runs of cce_slice, revision 3
+ set -u
+ 
+ # Run from the repository root, since the file lists and the cases are named from there
+@@ -41,7 +41,7 @@
+ done
+ 
+ period="+period_ns=${PERIOD_NS:-0.9376}"
+-build=build/cce_slice_rev2/tb/$simulator
++build=${BENCH_BUILD:-build/cce_slice_rev3/bench}/$simulator
+ threads=${THREADS:-4}
+ mkdir -p "$build"
+ 
+@@ -64,7 +64,8 @@
+ if [ "$simulator" = verilator ]; then
+   echo "building the bench in $build"
+   start=$(date +%s%N)
+-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
++  # Name --assert, which older Verilator releases need for the memory wrappers' gate checks
++  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --top-module cce_slice_tb -Mdir "$build/obj" -j "$threads" -f "$files" > "$build/build.log" 2>&1; then
+     grep -m 20 '%Error' "$build/build.log"
+     echo "build failed, see $build/build.log"
+@@ -105,7 +106,7 @@
+     failed=$((failed + 1))
+   fi
+   printf '%-14s %s %4d.%01d s  %s\n' "$name" "$verdict" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) \
+-    "$(grep -m 1 'BENCH FAIL\|FIGURE' "$log")"
++    "$(grep -m 1 'BENCH FAIL\|%Error\|FIGURE' "$log")"
+ done
+ printf 'total %d.%01d s, %d failed\n' $((total_ms / 1000)) $((total_ms % 1000 / 100)) "$failed"
+ [ $failed -eq 0 ]
