@@ -41,8 +41,8 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
-# Rebuild the frozen layout, its ECO, the 1,188 MHz grade, the spare base and
-# revision 2, sign all five off and run the project's checks
+# Rebuild the frozen layout, its ECO, the 1,188 MHz grade, the spare base,
+# revision 2 and revision 3, sign all six off and run the project's checks
 # Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
 # holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
@@ -54,16 +54,20 @@ signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-ch
   spare-equivalence spare-scan-shift
 signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
   rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
+signoff_rev3_checks = rev3-four-state rev3-compare-bench rev3-compare-bench-planted rev3-check-floorplan \
+  rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
+  rev3-scan-shift
 
-signoff: gds eco grade spare rev2 rev2-sources
+signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_1188.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_spare.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cce_slice_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks) \
-	  $(signoff_spare_checks) $(signoff_rev2_checks); do \
+	  $(signoff_spare_checks) $(signoff_rev2_checks) $(signoff_rev3_checks); do \
 	  echo "=== $$check"; \
 	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
@@ -88,9 +92,10 @@ include eco/rev2.mk
 # The 1,188 MHz grade
 include flow/grade.mk
 
-# Revision 3, the low-power spin: sources and function
+# Revision 3, the low-power spin: sources, function and layout
 include eco/rev3.mk
 include eco/rev3_check.mk
+include flow/rev3.mk
 
 # Power breakdown and memory enable duty
 include flow/power.mk

@@ -1,7 +1,7 @@
 # cce_slice hand-off views
 
 # Design to hand off: eco (the late kit update), frozen, 1188 (the 1,188 MHz grade),
-# spare (the spare base) or rev2 (revision 2)
+# spare (the spare base), rev2 (revision 2) or rev3 (revision 3)
 HANDOFF_DESIGN ?= eco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -28,8 +28,12 @@ else ifeq ($(HANDOFF_DESIGN),rev2)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_rev2
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= build/$(FLOW_TOP)_spare/route/scan_chains.txt
+else ifeq ($(HANDOFF_DESIGN),rev3)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_rev3
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
 else
-$(error HANDOFF_DESIGN is eco, frozen, 1188, spare or rev2, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is eco, frozen, 1188, spare, rev2 or rev3, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/route/$(FLOW_TOP).odb
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).gds

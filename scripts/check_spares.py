@@ -125,6 +125,11 @@ def main():
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--allow-used", action="store_true", help="spares wired into logic are counted, not failed")
     parser.add_argument("--pending", help="list of known misses: a row spare_reach_KIND reports that kind's reach as pending")
+    parser.add_argument("--cluster-spread", type=float,
+                        help="largest distance in um from a spare's centre to its cluster's centre, for clusters kept whole")
+    parser.add_argument("--macro-halo", type=float, help="least gap in um between a spare and a macro")
+    parser.add_argument("--scan-enable-port",
+                        help="a spare flop's SE may also reach this port through buffers, as on a repaired enable tree")
     arguments = parser.parse_args()
 
     # Read the list of known misses
@@ -225,6 +230,19 @@ def main():
         print(f"     {line}")
     verdict(not tie_faults, f"ties: {len(free)} spares free, {len(used)} in use, {len(tie_faults)} faults")
 
+    # Tell whether a net reaches a port through buffers and inverter pairs alone
+    def reaches_port(net, port):
+        inversions = 0
+        while port and net is not None:
+            if any(instance == "PIN" and pin == port for instance, pin in nets.get(net, [])):
+                return inversions % 2 == 0
+            source = driver(net)
+            if source is None or not re.match(r"(BUF|HB|INV)", components[source[0]][0]):
+                return False
+            inversions += components[source[0]][0].startswith("INV")
+            net = pin_of[source[0]].get("A")
+        return False
+
     # Clock: each spare flop on an ungated core_clk leaf, through buffers alone
     flops = [clusters[index][kind] for index in sorted(clusters) for kind in FLOPS if kind in clusters[index]]
     scan_enables = {pin_of[name].get("SE") for name, (master, *_) in components.items()
@@ -254,7 +272,7 @@ def main():
             reason = "no net on CLK" if leaf is None else f"{leaf} does not reach core_clk"
         if reason is None and inversions % 2:
             reason = f"{leaf} reaches core_clk inverted"
-        if pin_of[name].get("SE") not in scan_enables:
+        if pin_of[name].get("SE") not in scan_enables and not reaches_port(pin_of[name].get("SE"), arguments.scan_enable_port):
             reason = (reason + ", " if reason else "") + "SE not on a scan enable net of the design's flops"
         if reason:
             clock_faults.append(f"{name}: {reason}")
@@ -263,7 +281,8 @@ def main():
     for line in clock_faults[:10]:
         print(f"     {line}")
     verdict(not clock_faults and flops, f"leaves: {len(flops)} spare flops on {len(leaves)} ungated core_clk leaves "
-            f"(at most {max(leaves.values(), default=0)} on one), SE on the design's scan enable nets, "
+            f"(at most {max(leaves.values(), default=0)} on one), SE on the design's scan enable nets"
+            f"{' or the ' + arguments.scan_enable_port + ' tree' if arguments.scan_enable_port else ''}, "
             f"{len(clock_faults)} faults")
 
     # Spare-flop clock buffers: tree kinds, on ungated core_clk, spare flops alone
@@ -318,7 +337,10 @@ def main():
 
     # Chains: every spare flop in the list once, linked in the netlist as listed
     chains = collections.defaultdict(list)
+    scan_inputs = {}
     for line in open(arguments.chains):
+        if line.startswith("chain "):
+            scan_inputs[int(line.split()[1])] = line.split()[2]
         if line.startswith("#") or line.startswith("chain ") or not line.strip():
             continue
         chain, position, instance, kind, clock, edge, parity = line.rstrip("\n").split("\t")
@@ -348,8 +370,13 @@ def main():
                 placed.setdefault(instance, []).append(chain)
                 previous = elements[position - 1] if position > 0 else None
                 following = elements[position + 1] if position + 1 < len(elements) else None
-                if previous is None or scan_source(pin_of[instance].get("SI")) != previous[0]:
-                    chain_faults.append(f"{instance}/SI is not driven by {previous[0] if previous else 'a chain element'}")
+                if previous is None:
+                    if not reaches_port(pin_of[instance].get("SI"), scan_inputs.get(chain)):
+                        chain_faults.append(f"{instance}/SI is not driven by {scan_inputs.get(chain, 'its scan input')}")
+                    elif parity != 1:
+                        chain_faults.append(f"{instance} parity {parity} first in its chain")
+                elif scan_source(pin_of[instance].get("SI")) != previous[0]:
+                    chain_faults.append(f"{instance}/SI is not driven by {previous[0]}")
                 elif parity != 1 - previous[2]:
                     chain_faults.append(f"{instance} parity {parity} after {previous[2]}")
                 if following is not None and scan_source(pin_of[following[0]].get("SI")) != instance:
@@ -362,6 +389,48 @@ def main():
     verdict(not chain_faults and len(chains) == arguments.chain_count,
             f"chains: {len(chains)} chains, {len(placed)} of {len(flops)} spare flops stitched as listed, "
             f"{len(chain_faults)} faults")
+
+    # Whole clusters: every spare near its cluster's centre, on request
+    if arguments.cluster_spread is not None:
+        spread_faults = []
+        widest = 0.0
+        for index in sorted(clusters):
+            places = [centre(name) for name in clusters[index].values()]
+            middle_x = sum(x for x, _ in places) / len(places)
+            middle_y = sum(y for _, y in places) / len(places)
+            for name in clusters[index].values():
+                x, y = centre(name)
+                distance = math.hypot(x - middle_x, y - middle_y)
+                widest = max(widest, distance)
+                if distance > arguments.cluster_spread:
+                    spread_faults.append(f"{name} stands {distance:.1f} um from its cluster's centre")
+        for line in spread_faults[:10]:
+            print(f"     {line}")
+        verdict(not spread_faults, f"whole clusters: every spare within {widest:.1f} um of its cluster's centre, "
+                f"within {arguments.cluster_spread:.1f} um, {len(spread_faults)} faults")
+
+    # Macro halos: no spare within the gap of a macro, on request
+    if arguments.macro_halo is not None:
+        macros = []
+        for name, (master, x, y, orient) in components.items():
+            if masters.get(master, {}).get("class", "").startswith("BLOCK"):
+                width, height = masters[master]["size"]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                macros.append((name, x, y, x + width, y + height))
+        halo_faults = []
+        for index in sorted(clusters):
+            for name in clusters[index].values():
+                master, x, y, _ = components[name]
+                width, height = masters[master]["size"]
+                for macro, mx0, my0, mx1, my1 in macros:
+                    gap = arguments.macro_halo
+                    if x < mx1 + gap and x + width > mx0 - gap and y < my1 + gap and y + height > my0 - gap:
+                        halo_faults.append(f"{name} lies within {gap:.2f} um of {macro}")
+        for line in halo_faults[:10]:
+            print(f"     {line}")
+        verdict(macros and not halo_faults, f"halos: no spare within {arguments.macro_halo:.2f} um of {len(macros)} macros, "
+                f"{len(halo_faults)} faults")
 
     # Reach: the largest distance from a placed standard cell to a free spare of each kind
     # Tie cells have no input, so every one of them counts as free.

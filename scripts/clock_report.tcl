@@ -14,6 +14,7 @@ proc setting {name default} {
 set corner [setting CLOCK_CORNER SS]
 set layout [setting CLOCK_LAYOUT $build_dir/route/$design_top.odb]
 set leaf_table [setting CLOCK_LEAF_TABLE ""]
+set macro_pins [setting CLOCK_MACRO_PINS 0]
 set limits [dict create \
   core_clk [list [setting CLOCK_INSERTION_MAX 380] [setting CLOCK_SKEW_MAX 60]] \
   axil_clk [list [setting CLOCK_DIVIDED_INSERTION_MAX 450] [setting CLOCK_SKEW_MAX 60]]]
@@ -85,6 +86,54 @@ dict for {clock bounds} $limits {
     incr failed
   } else {
     puts [format "PASS %s %s skew %.1f ps within %.1f ps" $corner $clock $skew $skew_max]
+  }
+
+  # List each macro clock pin against the registers' spread on request
+  # A macro behind a clock gate also shows the gate's clock pin and delay.
+  if {!$macro_pins} continue
+  set block [ord::get_db_block]
+  set registers {}
+  set macros {}
+  foreach arrival $arrivals {
+    lassign $arrival late name
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend macros [list $late $name $inst]
+    } else {
+      lappend registers $late
+    }
+  }
+  if {[llength $macros] == 0} continue
+  set registers [lsort -real $registers]
+  set median [lindex $registers [expr {[llength $registers] / 2}]]
+  set low [lindex $registers 0]
+  set high [lindex $registers end]
+  puts [format "%s %s: %d registers from %.1f to %.1f ps, median %.1f ps; %d macro clock pins" \
+    $corner $clock [llength $registers] $low $high $median [llength $macros]]
+  set outside 0
+  foreach macro [lsort -index 1 $macros] {
+    lassign $macro late name inst
+    set gate_text ""
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      set gate_pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/CLK]
+      with_output_to_variable text [list report_arrival -digits 3 $gate_pin]
+      if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> gate_late]} {
+        set gate_text [format ", gate clock pin %.1f ps, gate %.1f ps" $gate_late [expr {$late - $gate_late}]]
+      }
+    }
+    set inside [expr {$late >= $low && $late <= $high}]
+    incr outside [expr {!$inside}]
+    puts [format "  %-56s %.1f ps, %+.1f ps from the median%s, %s" $name $late [expr {$late - $median}] $gate_text \
+      [expr {$inside ? "inside" : "outside"}]]
+  }
+  if {$outside} {
+    puts [format "FAIL %s %s %d of %d macro clock pins outside the registers' %.1f to %.1f ps" $corner $clock \
+      $outside [llength $macros] $low $high]
+    incr failed
+  } else {
+    puts [format "PASS %s %s %d macro clock pins inside the registers' %.1f to %.1f ps" $corner $clock \
+      [llength $macros] $low $high]
   }
 }
 # Write each leaf's sinks, arrival range and worst slew on request
