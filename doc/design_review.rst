@@ -452,3 +452,65 @@ of the plan's spare-flop clock buffers.
        3.6 um. Not in the spare base, which taps no parent.
      - ``make spare-buffers``: ``spare-check-parents`` (routed length and
        layers of each tapped parent in the released and trial DEF)
+
+Revision 3
+----------
+
+The three cases were found by reading the plan of revision 3, its memory
+gates and register gating, against the requirements, the clock stage as
+released and the kit's tables, before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-42
+     - A memory gate that is a bare ``ICGx1`` drives the macro's 25 fF clock
+       pin with 187 to 202 ps of rise slew at TT (limit 60 ps) and 291 to
+       314 ps at SS, and takes 144 to 154 ps at SS. Tapped for the unit
+       gates' 40 to 55 ps lead, the macro pin arrives about 100 ps late at
+       SS (insertion about 395 ps, skew about 110 ps) and 37 ps late at FF,
+       which the address and data paths would pay for in hold buffers. The
+       released clock stage leaves gates out of its balance and never sizes
+       a gated branch.
+     - high
+     - The memory gate has its own wrapper and is an ``ICGx8DC`` (28.5 ps
+       of slew and 25.5 ps of delay at TT into 27 fF), beside the macro's
+       clock pin. The clock stage hangs the gate on the tree net whose
+       arrival plus the gate's delay puts the macro pin nearest the flops'
+       median at SS and FF, and times every macro pin.
+     - the macro pin table of ``make rev3-check-route`` at SS, TT and FF
+       (arrival, insertion and skew); sign-off ``clocks`` (clock slew at
+       TT) and ``slack``
+   * - DR-43
+     - The register groups that pay for a gate sit behind unit gates (the
+       subcodec coder's ``palette_q``, 1,536 flops). A gate on the unit's
+       gated clock puts them 40 to 55 ps after their neighbours at SS,
+       beyond what the tree can balance by resizing buffers.
+     - medium
+     - No gate stands behind another, registers included. The palette's
+       gate takes ``core_clk`` with the unit's enable folded into its own,
+       and synthesis's clock gating is not used.
+     - the leaf table of ``make rev3-check-route`` (skew within 60 ps at
+       every corner); ``make rev3-scan-shift`` with every gate open
+   * - DR-44
+     - An early enable registered from the last grant opens the wrong bank:
+       a bar engine reads its band row by row, the bank is the row's low
+       two bits, and the arbiter grants in the cycle of the request, so in
+       cycle t the enable registered at t-1 opens bank 1 while the engine
+       asks for bank 2. Bank 2 gets no edge, the grant still comes, and the
+       engine loads bank 2's old read data.
+     - medium
+     - An enable that misses the gate's setup is replaced only by a
+       registered superset of the requests that does not depend on the
+       grant. Each memory wrapper asserts that its macro is never enabled
+       in a cycle whose edge its gate holds back.
+     - the wrapper assertions in every bench run; the planted fault
+       ``eco/rev3/faults/tile_gate_misses_write.patch`` (sign-off
+       ``faults``); ``make rev3-compare-bench``, every bench run against
+       revision 2 beat by beat

@@ -661,3 +661,121 @@ within 10 um of it. The gates of the three
 registers reserve their spares first, since they sit on the paths with
 the least slack. A path that missed would be mended by other spares or a
 repeated net, never by a new cell.
+
+Revision 3
+----------
+
+Revision 3 (``cce_slice-rev3``) is an all-layer spin that the chip can take
+in place of revision 2. It has revision 2's registers and behaviour with
+``ID`` at 0x4343_4503, and changes only how the memories and three register
+groups are clocked, so every tile leaves on the same cycle as in revision 2.
+Its RTL is the released one with ``eco/rev2/rtl.patch`` and then
+``eco/rev3/rtl.patch``, and its bench is built the same way from
+``eco/rev3/tb.patch``. It is laid out anew in the released ECO's outline,
+pins, pin order, macro places and M8 and M9 grid, on the updated kit, and
+signed off by ``signoff/cce_slice_rev3.toml``.
+
+Power budget
+~~~~~~~~~~~~
+
+The released ECO draws 207.6 mW at SS in the workload, of which 138 mW is
+the stated macro power (``runs/power_baseline.rst``). The memory view
+charges 1.345 pJ on each rising and each falling edge of a macro's clock
+pin, 2.87 mW for a pin that sees every cycle, and 16 of the 18 pins see
+every edge of ``core_clk``. That is 47.7 mW, most of the 69.6 mW that the
+design can change. The workload enables a tile buffer bank in 11.3 to 12.1%
+of cycles, a bar or short-bar index macro in 10.7%, a glyph index macro only
+in its clear (0.24%), and a staging macro in 25.4% of cycles against the
+31.5% in which the packer's gate lets an edge through.
+
+=================================== ========== =============================
+change                              saving mW  from
+=================================== ========== =============================
+a gate on each of the 18 memories   42.3       (edge share - enabled share)
+                                               x 2.87 mW, for each macro
+result table of the bar index       2.7        2,816 bits, loaded in 3.1%
+subcodec palette                    1.4        1,536 bits, loaded in 1.35%
+set rows of the bar index           0.5        512 bits, loaded in 5.2%
+21 new gates' own power             -0.03      kit tables, 0.8 to 1.8 uW each
+=================================== ========== =============================
+
+The sum puts revision 3 at about 160.7 mW against the goal of 180 mW. The
+goal leaves 19 mW for what this leaves out, such as the spare flops, the
+enable logic and an estimate that is off by a third of the memory saving.
+Every figure rests on the typical-only SRAM view and is an estimate. Leakage
+is 0.53 mW in cells, and moving every SLVT logic cell to LVT would save at
+most 0.23 mW, so no cell changes flavour for power.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds its own gate (``cce_memory_gate``) between
+``core_clk`` and the macro's clock pin, enabled in every cycle in which the
+macro is enabled and opened by ``scan_en`` as every other gate is. The unit
+gates and the divider stay as released. The staging pair's gates take
+``core_clk`` with the packer's enable folded in, so that no gate stands
+behind another.
+
+The macro clock pin is 25 fF. From the kit's tables at an input slew of 30
+ps and 27 fF of load (LVT):
+
+=========== ======================= ======================= =======================
+gate        SS delay, slew (ps)     TT delay, slew (ps)     FF delay, slew (ps)
+=========== ======================= ======================= =======================
+``ICGx1``   152.6, 313.6            100.2, 202.1            70.7, 143.6
+``ICGx4``   59.1, 83.4              41.5, 54.4              30.9, 39.3
+``ICGx8DC`` 36.0, 43.4              25.5, 28.5              19.1, 20.6
+=========== ======================= ======================= =======================
+
+``ICGx4`` leaves 54 ps of slew at TT before any wire, against the 60 ps
+clock slew limit, so the memory gate is an ``ICGx8DC``. Its clock pin is
+6.2 fF, and its delay is about that of the ``BUFx8`` that gives each macro
+its own leaf in the released tree, which it replaces. The gate stands on
+the free sites nearest its macro's clock pin, just outside the halo, and
+stays on the clock net while the tree is built, so that the tree builder
+takes it as a tap, as it takes the unit gates, and brings its clock pin one
+gate delay ahead of the registers. The branch balance then counts the macro
+pins among the leaves, and a gate whose macro pin still lies more than 10
+ps from the registers' median is moved to the tree net that puts it
+nearest. Taking every gate off the tree and hanging it on the built tree,
+as the released memory buffers are, left 7 macro pins outside the
+registers' spread, up to 32 ps from the median, and 63.7 ps of skew, since the macro channels hold only the last
+levels of the tree (``runs/rev3_layout.rst``).
+
+The gate latches its enable while its clock is low, so the enable must
+settle before the edge at the gate's clock pin, one gate delay (25 to 36 ps)
+ahead of the macro's pin, with the gate's setup on top. Each wrapper
+asserts that its macro is never enabled in a cycle whose edge the gate holds
+back. Where an enable misses the gate's setup after placement, the gate
+takes a registered superset of the requests that does not depend on the
+grant (for a tile buffer bank, the writer, the emission or any reader in a
+pass on that buffer), and the macro's enable, write and address keep their
+timing. An enable registered from the last grant would open the wrong bank,
+since a reader steps to the next bank on each grant (DR-44).
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Three register groups get a gate of their own on ``core_clk``, since each
+holds its value in over 94% of the workload's cycles and the saving is a
+thousand times the gate's own power: the bar index's result table (gated by
+``result_valid``), its set rows (by the capture cycle) and the subcodec
+coder's palette (by a palette write with the unit's enable folded in, since
+a gate behind the unit's gate would put the palette a gate delay late,
+DR-43). The coders' ``gb_data_q``, ``work_q`` and ``hold_q`` (up to 0.9 mW),
+the bar index's ``touched`` (up to 0.25 mW) and the glyph index's ``row_q``
+(up to 0.13 mW) were left out, since their load shares were not measured
+and 1.3 mW together is only an upper bound. Synthesis's own clock gating is not used, so every gate is one
+of the RTL's and counted in the scan and clock checks.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 3 places the spare base's 64 clusters of 16 cells on its grid,
+channels first, after global placement and before the clock tree, each
+cluster whole and clear of the macros and their halos. The spare flops are
+scan flops on ungated ``core_clk`` with ``D`` on their cluster's TIELO, so
+the tree builds their branches as it builds every register's, and the
+stitch by location takes them into the eight chains. Each kind then lies
+within 25 um of every placed cell (``make rev3-spare-check``), and the spare
+base's far clusters (DR-38) do not arise.
