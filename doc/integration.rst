@@ -13,7 +13,9 @@ The chip integrates the ECO design: the frozen layout with the late kit
 update taken by ECO (banned cells replaced, wire capacitance raised by 10% on
 M1 to M5 and by 6% on M6 and M7). Outline, pins, macros, power grid and scan
 chains are those of the frozen layout. A second speed grade of 1,188 MHz fits
-the same slot, and section 1,188 MHz grade tells what differs in it. The figures below are those of the
+the same slot, and section 1,188 MHz grade tells what differs in it.
+Revision 3, a low-power spin that replaces revision 2 at the next all-layer
+tape-out, fits the slot too (section Revision 3). The figures below are those of the
 routed frozen layout (RTL and layout scripts of commit ``7acce15``, unchanged
 since) and of its ECO (``make eco``), each row naming the command or run
 that gave it. Sign-off figures come from the whole runs recorded in
@@ -545,6 +547,56 @@ that needs a register takes a spare flop up to 81 um away. Revision 2's
 power is that
 of the glyph workload's half with ``GLYPH_OFF`` at 0; the half at 1 reads
 205.1 mW.
+
+Revision 3
+----------
+
+Revision 3 (``make rev3``, ``signoff/cce_slice_rev3.toml``) replaces
+revision 2 at the next all-layer tape-out. It has revision 2's registers
+and behaviour, and every encoded-stream beat and register-port response
+comes on the same cycle as in revision 2, except that ``ID`` reads
+0x4343_4503 (``ID[7:0]`` = 0x03). It gates the clock of each of the 18
+memories and of three register groups, so the slice draws less power, and
+its spare cells are placed with the design. Nothing changes at the pins or
+the outline: ports, pin shapes, pin order, die, macro places, the M8 and M9
+grid and its feed points are the released ECO's, and the port budgets are
+the released ones.
+
+What you take from revision 3 in place of revision 2:
+
+- The hand-off views of ``make handoff HANDOFF_DESIGN=rev3``, in
+  ``build/handoff/rev3``. The layout is placed and routed anew, so its
+  timing models, parasitics and clock arrival are its own.
+- Its scan chain list. The eight chains keep their ports and count, but
+  their content and order follow the new placement (1,750 or 1,751 flops,
+  the 128 spare flops included, one lockup latch in chain 0), so your test
+  program must be built from revision 3's ``cce_slice.scan_chains.txt``.
+  Every clock gate, the 21 new ones included, is open while ``scan_en`` is
+  high.
+- A lower power figure for the chip's budget: 158.9 mW at SS in the
+  workload, against 207.6 mW for the released ECO (estimate, since the
+  memories have a typical-only view; ``runs/rev3_power.rst``).
+
+================================ ================= =================== ==========================
+figure                           released ECO      revision 3          source
+================================ ================= =================== ==========================
+setup slack at SS, ``func``      +28.6 ps          +81.3 ps            sign-off ``slack``
+hold slack at FF                 +10.7 ps          +18.0 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  317.3 ps          348.0 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            32.8 ps           32.3 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 34.8 ps           35.0 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.64%             1.47%               sign-off ``ir``
+power at SS (estimate)           207.6 mW          158.9 mW            sign-off ``power``
+placed cells                     85,867            82,965              sign-off ``placement``
+================================ ================= =================== ==========================
+
+The revision 3 figures come from run ``a4`` of ``runs/rev3_layout.rst``.
+Its spare cells are the spare base's 64 clusters of 16 kinds on the same
+grid, named ``spare_cNN_<kind>`` as there, with every kind within 25 um of
+every placed cell (22.7 um at most). The spare flops are ordinary sinks of
+ungated ``core_clk``, with ``D`` on their cluster's TIELO, so a metal-only
+change can use them as in the spare base, and the spare base's far clusters
+(DR-38) do not arise.
 
 Known limits and open items
 ---------------------------
