@@ -33,3 +33,28 @@ rev3-compare-bench-planted: $(rev3_compare_sources) $(rev3_planted_delay)
 	else \
 	  echo "rev3-compare-bench-planted: FAIL, the comparison exited $$status on the planted delay"; exit 1; \
 	fi
+
+# Run the bench on a copy of revision 3 with one memory gate open under its test pin
+# Every run must fail, and on that gate's edge check, since the ports show
+# nothing of an open gate.
+rev3_bench_planted = $(REV3_BUILD)/bench_planted_gate
+rev3_planted_gate = eco/rev3/faults/memory_gate_test_pin_inverted.patch
+rev3_planted_wrapper = u_tile_buffer.g_buffer[1].g_bank[0].u_sram
+
+.PHONY: rev3-bench-planted-gate
+rev3-bench-planted-gate: $(rev3_files) $(rev3_bench) $(rev3_planted_gate)
+	rm -rf $(rev3_bench_planted)
+	mkdir -p $(rev3_bench_planted)/src
+	cp -r $(rev3_sources)/rtl $(rev3_bench_planted)/src/rtl
+	patch -s -p4 -d $(rev3_bench_planted)/src < $(rev3_planted_gate)
+	sed -i 's#^$(rev3_sources)/#$(rev3_bench_planted)/src/#' $(rev3_bench_planted)/src/rtl/files.f
+	@RTL_FILES=$(rev3_bench_planted)/src/rtl/files.f BENCH_BUILD=$(rev3_bench_planted) \
+	  bash $(rev3_sources)/tb/run.sh verilator | tee $(rev3_bench_planted)/runs.log; \
+	runs=$$(grep -c '^[a-z_]* *\(PASS\|FAIL\) ' $(rev3_bench_planted)/runs.log); \
+	caught=$$(grep -F -c 'BENCH FAIL: cce_slice_tb.dut.$(rev3_planted_wrapper): the macro clock rose' \
+	  $(rev3_bench_planted)/runs.log); \
+	if [ "$$runs" -gt 0 ] && [ "$$caught" -eq "$$runs" ]; then \
+	  echo "rev3-bench-planted-gate: PASS, the gate edge check failed all $$runs runs on $(rev3_planted_wrapper)"; \
+	else \
+	  echo "rev3-bench-planted-gate: FAIL, $$caught of $$runs runs failed on the gate edge check of $(rev3_planted_wrapper)"; exit 1; \
+	fi

@@ -295,3 +295,249 @@ only as wrong data.
 Not run: the layout groups, power and the project's own equivalence and
 scan shift checks of the revision, which belong to its layout. No fault of
 the revision's RTL was found.
+
+Second round
+------------
+
+In the second round the bar index's row and result gates and the subcodec
+palette gate are the only load enable of their registers, so the three hold
+arms that no functional run reached are gone from the RTL. ``design_rev3.json``
+lists 12 runs without glyph_workload, which stays in the copy's ``run.sh`` and
+in the comparison. Every run of this round was made on commit ``0f6b1b8``
+with working-tree changes: the bench patch with the gate edge check, the
+fault patches, the fault section of ``signoff/cce_slice_rev3.toml`` and
+``eco/rev3_check.mk``. The commits that followed, up to ``6c33d0c``, change
+the layout, the documents, CI and the flow entry of ``design_rev3.json``.
+Of these, the function checks read only that entry, and only to see that
+its file exists.
+
+Fault patches
+~~~~~~~~~~~~~
+
+Each fault patch was applied to the new copy with ``patch --dry-run``. Only
+``no_sweep_after_commit.patch`` moved (``Hunk #1 succeeded at 705 (offset -1
+lines)``), so it was made again from the new copy with the same change. The
+other 17 apply exactly.
+
+Gate edge check
+~~~~~~~~~~~~~~~
+
+Mutant 17 inverts pin ``SE`` of the gate of tile buffer 1, bank 0, so that
+gate passes every edge while the ports stay exact. The bench patch adds
+``tb/cce_memory_gate_check.sv``, which ``run.sh`` compiles after the
+testbench. It is bound into ``ICGx8DC_ASAP7_75t_L``, the cell that only the
+memory gates use, and counts the rising edges of ``GCLK`` (the wrapper's
+``gated_clk``) in each cycle against ``ENA`` (the wrapper's
+``clock_enable``) at the rising edge of ``core_clk``, while the testbench's
+``scan_en`` is low. The check is bound into the cell rather than into
+``cce_sram_256x128`` and ``cce_sram_256x64`` because sign-off's mutation
+check simulates a flattened netlist in which only cells keep their
+instances, so a check bound into the wrappers would not be present there.
+It names the wrapper by cutting ``.u_gate.u_cell.u_edge_check`` from its own
+path.
+
+The check cannot stand in the bench that ``design_rev3.json`` names. A trial
+configuration that listed it there failed sign-off's design rules::
+
+   signoff run build/cce_slice_rev3/bench_trial/bind_in_design.toml -j 4 --only design \
+     --out build/signoff/rev3_function2_bind_design
+   FAIL  design       13 of 14 items passed, 29 s
+           fail bench/inside: 1 places where the bench reaches inside the design:
+           .../cce_memory_gate_check.sv:70 bind ICGx8DC_ASAP7_75t_L
+
+The bench section of ``design_rev3.json`` is therefore unchanged.
+``make rev3-bench-planted-gate`` runs every run on a copy of the RTL with
+``eco/rev3/faults/memory_gate_test_pin_inverted.patch``, which inverts the
+test pin of the same gate as mutant 17. All 13 runs failed in their second
+cycle, in 58 s with the build::
+
+   workload       FAIL    0.3 s  BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram:
+                                 the macro clock rose in the cycle before 1.8760 ns, whose clock_enable was low
+   rev3-bench-planted-gate: PASS, the gate edge check failed all 13 runs on u_tile_buffer.g_buffer[1].g_bank[0].u_sram
+
+The simulator fails the same run with the same line. The other arm of the
+check was seen to fail on a scratch copy of the bench whose gate model never
+passes an edge (``build/cce_slice_rev3/bench_held``)::
+
+   BENCH FAIL: cce_slice_tb.dut.u_glyph_index.g_bank[0].u_sram: the macro clock rose 0 times
+   in the cycle before 24.3880 ns, whose clock_enable was high
+
+Sign-off's faults check now plants the same patch and runs
+``bash build/cce_slice_rev3/src/tb/run.sh verilator palette`` in the copy,
+which must exit non-zero and print ``the macro clock rose``. A second trial
+configuration (``build/cce_slice_rev3/bench_trial/extra_bench.toml``) added
+the check to sign-off as an ``[[extra_bench]]`` of the palette run, and its
+mutation check caught mutant 17 on the flattened netlist::
+
+   17,all,caught,cce_slice_tb.test=palette,...cce_memory_gate.sv:12: ... inverted at pin SE of
+   u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_gate.u_cell
+   BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram: the macro clock rose
+   in the cycle before 1.8760 ns, whose clock_enable was low
+
+That trial gave 28 of 30 and 17 of 20. The project's own configuration has
+no extra bench, so its mutation check still counts mutant 17 as a survivor.
+
+Function sign-off
+~~~~~~~~~~~~~~~~~
+
+::
+
+   signoff run signoff/cce_slice_rev3.toml -j 4 --only lock,design,bench,coverage,mutants,faults \
+     --out build/signoff/rev3_function2
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - ``lock``
+     - 3 of 3
+     - 0 s
+   * - ``design``
+     - 14 of 14, 12 runs
+     - 31 s
+   * - ``bench``
+     - 15 of 15, every run passes
+     - 182 s
+   * - ``coverage``
+     - lines 100% (1,671 of 1,671), branches 99.62% (784 of 787)
+     - 185 s
+   * - ``mutants``
+     - 27 of 30 and 17 of 20
+     - 536 s
+   * - ``faults``
+     - 18 of 18
+     - 553 s
+
+The run took 18 minutes and ended with ``SIGNOFF PARTIAL`` and no failure.
+The trial configuration ran beside it, so the times are under load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first round (``b9801ae``)
+     - second round
+     - limit
+   * - design
+     - fail, 13 runs
+     - pass, 12 runs
+     - 12 runs
+   * - lines
+     - 100% (1,674 of 1,674)
+     - 100% (1,671 of 1,671)
+     - 90%
+   * - branches
+     - 99.24% (787 of 793)
+     - 99.62% (784 of 787)
+     - 90%
+   * - mutants, all
+     - 27 of 30
+     - 27 of 30 (28 with the extra bench)
+     - 26 of 30
+   * - mutants, control
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+   * - faults
+     - 17 of 17
+     - 18 of 18
+     - every fault
+
+The three branches not reached are revision 2's. The else arms of
+``if (q_free)`` in ``EMIT_HEADER`` and ``EMIT_CODEC`` of
+``cce_subcodec_coder.sv`` (lines 522 and 527) cannot be reached. Those
+states follow ``start`` directly, and ``start`` empties the gather buffer
+(``gb_fill_q`` 0, ``gb_room_q`` 1). In ``EMIT_HEADER`` the buffer then takes
+whatever the queue holds, and in ``EMIT_CODEC`` the queue holds at most the
+12 header bytes, under the 16-byte threshold, so ``q_free`` is 1 in both.
+The then arm of ``match[2]`` in ``hit_way`` (``cce_glyph_index.sv`` line 98)
+is a glyph hit in way 2. It can happen, but inserts take the lowest free
+way, and no case of the bench puts three glyphs into one set and then
+repeats the third. The runs reach hits in ways 0 and 1. No test was added
+for it in this round.
+
+The survivors are mutant 17 and the five released ones that no port shows
+(8, 25, 91, 106 and 108, as in the first round). Mutant 16 was set aside by
+rule, as before.
+
+Comparison and other checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``make rev3-bench``
+     - 13 of 13 pass with the gate edge check, runs 12.1 s
+     - 65 s
+   * - ``bash build/cce_slice_rev3/src/tb/run.sh simulator``
+     - 13 of 13 pass, four threads
+     - 18 s
+   * - ``make rev3-compare-bench``
+     - 13 runs of both design files equal on every beat and register
+       response, five reads of ``ID`` compared without their data
+     - 119 s
+   * - ``make rev3-compare-bench-planted``
+     - 13 of 13 runs differ, first at cycle 8,840 of workload
+     - 119 s
+   * - ``make rev3-four-state``
+     - pass, no control output unknown after reset
+     - under 1 s
+   * - ``make check-cases``, ``make check-rev2-cases``
+     - pass
+     - 5 s, 1 s
+
+The two comparisons ran side by side. The beat and response counts are
+those of the first round's table.
+
+Netlists
+~~~~~~~~
+
+The netlist checks were started once ``build/cce_slice_rev3/final/cce_slice.def``
+(written at 04:34:46, SHA-256 ``a97a7346``) was newer than the copy's
+``files.f`` (04:31:15). The synthesized netlist's SHA-256 starts
+``1eb3ea7e``. Both were unchanged at the end of the run::
+
+   signoff run signoff/cce_slice_rev3.toml -j 4 --only gatesim,equiv,rtl \
+     --out build/signoff/rev3_function2_gates
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - ``gatesim``
+     - 24 of 24: the 12 runs on the synthesized and the final netlist, from
+       three random starts and from all ones
+     - 479 s
+   * - ``equiv``
+     - 6 of 6: 117 outputs, 13,957 next states, 13,886 clocks and resets and
+       2,374 macro inputs
+     - 91 s
+   * - ``rtl``
+     - 7 of 7: 13,946 of 13,957 next states proved, the other 11 (glyph
+       matcher's ``signature_q`` bits) with no difference in 64 random runs
+       of 20,000 cycles
+     - 445 s
+
+The run took 8 minutes. Netlist runs cannot carry the wrapper assertions,
+because synthesis drops them, and sign-off's bench has no gate edge check.
+A gate that misses an edge therefore shows there only as wrong data, and a
+gate that passes extra edges does not show at all.
+
+Open items
+~~~~~~~~~~
+
+- Mutant 17 survives in the project's sign-off configuration. It is caught
+  only when the gate edge check runs, which sign-off's design rules keep out
+  of the design's bench. An ``[[extra_bench]]`` with the check would catch it,
+  but does not count at a release.
+- The way-2 glyph hit has no test.
+- The five released survivors stand as in ``tb/README.rst``.
+- Not run in this round: the layout groups and power, and the project's
+  equivalence and scan shift checks of the revision.

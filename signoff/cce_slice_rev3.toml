@@ -98,6 +98,15 @@ reason = "registers are word-aligned and address bits [1:0] are ignored; pixel b
 patch = "eco/rev3/faults/tile_gate_misses_write.patch"
 fails = "bench:run/test=workload"
 
+# A memory gate open under its test pin, as mutant 17 of the revision
+# The ports show nothing of it. Only the gate edge check sees it, and that
+# check binds into the design, so the bench script runs it rather than
+# sign-off's own bench.
+[[fault]]
+patch = "eco/rev3/faults/memory_gate_test_pin_inverted.patch"
+command = "bash build/cce_slice_rev3/src/tb/run.sh verilator palette"
+says = "the macro clock rose"
+
 # Revision 2's faults, carried over with the copy's paths
 
 # DR-12, clear before the last message leaves

@@ -1,9 +1,9 @@
-Revision 3: testbench expects ID 0x4343_4503 and models the memory clock gate
+Revision 3: testbench expects ID 0x4343_4503, models the memory clock gate and checks its edges
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -1,20 +1,35 @@
+@@ -1,20 +1,57 @@
  Testbench
  =========
  
@@ -43,10 +43,32 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +Sign-off's bench check builds the same sources in Verilator without
 +``--no-assert``, and Verilator keeps assertions on unless it is given that
 +option, so the wrappers are checked there too.
++
++``cce_memory_gate_check.sv`` checks the gates themselves. It is bound into
++every ``ICGx8DC_ASAP7_75t_L`` cell, which only the memory gates use, and
++compares the macro clock pin (the wrapper's ``gated_clk``) with the gate's
++``clock_enable``. While ``scan_en`` is low, the pin must rise once in every
++cycle whose ``clock_enable`` was 1 at the rising edge of ``core_clk``, and
++never in a cycle whose ``clock_enable`` was 0. The check takes ``scan_en``
++from the testbench rather than from the cell's ``SE`` pin, so that a gate
++whose test pin is wired wrong is seen. The first cycle of a run is not
++judged, because the gate's latch has not yet been open for a whole low
++phase. A failure names the wrapper and ends the run::
++
++   BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram: the macro clock rose
++   in the cycle before 1.8760 ns, whose clock_enable was low
++
++The check binds into the design, which sign-off's design rules do not allow
++in the bench that ``design_rev3.json`` names. Only ``run.sh`` compiles it,
++so sign-off's bench, coverage, mutants and netlist runs go without it.
++Sign-off's faults check runs it through ``run.sh`` on one planted fault.
++``make rev3-bench-planted-gate`` runs every run on a copy of the RTL with
++``eco/rev3/faults/memory_gate_test_pin_inverted.patch``, which inverts the
++test pin of one gate, and passes only when every run fails on that gate.
  
  Running
  -------
-@@ -26,14 +41,14 @@
+@@ -26,14 +63,14 @@
  
  .. code-block:: sh
  
@@ -65,7 +87,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -52,8 +67,12 @@
+@@ -52,8 +89,12 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
@@ -79,13 +101,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -277,9 +296,13 @@
+@@ -277,9 +318,17 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
 +   * - No memory macro is enabled in a cycle whose edge its clock gate holds
 +       back, unless ``scan_en`` opens the gate. The wrappers assert this
 +       themselves.
++     - none, a rule of the RTL's memory clock gating
++   * - While ``scan_en`` is low, each macro clock pin rises in every cycle
++       whose ``clock_enable`` was 1 at the rising edge and in no other.
++       Checked in ``run.sh`` builds only.
 +     - none, a rule of the RTL's memory clock gating
  
  The register values are checked where the run reads them: ``ID`` is
@@ -94,15 +120,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -296,13 +319,34 @@
+@@ -296,13 +345,35 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
 +Comparison with revision 2
 +--------------------------
 +
-+``make rev3-compare-bench`` runs every run of ``design_rev3.json`` on
-+revision 2 (its RTL and bench) and on revision 3, in Verilator, with
++``make rev3-compare-bench`` runs every run of ``design_rev3.json`` and
++``design_rev2.json`` (13 runs, since glyph_workload is only in the second)
++on revision 2 (its RTL and bench) and on revision 3, in Verilator, with
 +``eco/rev3/cce_port_trace.sv`` bound into ``cce_slice`` in both builds. For
 +each run the trace holds every beat of the encoded stream (``tdata``,
 +``tkeep``, ``tlast``) and every register port response (read data and
@@ -130,7 +157,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  that register the read data at the clock edge when ``ce_in`` is 1, replace
  the word when ``we_in`` is 1, return the old word on a read during a write,
  and hold ``rd_out`` while ``ce_in`` is 0.
-@@ -329,6 +373,19 @@
+@@ -329,6 +400,21 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
@@ -145,11 +172,92 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   every edge in functional operation. The macro then also sees the edges of
 +   cycles in which ``ce_in`` is 0, where it changes no word and holds its
 +   read data, as the ungated macro of revision 2 does. Only the power
-+   differs, and no port shows that.
++   differs, and no port shows that. The gate edge check of ``run.sh``
++   catches it in the second cycle of every run, but sign-off's mutation
++   check runs without that check.
 +
  Mutant 8, glyph tag bit inverted
     ``cce_glyph_matcher.sv`` (``lookup_tag``) inverts bit 27 of the tag on
     every lookup. The glyph index stores the tag that it is given and
+diff -ruN a/tb/cce_memory_gate_check.sv b/tb/cce_memory_gate_check.sv
+--- a/tb/cce_memory_gate_check.sv
++++ b/tb/cce_memory_gate_check.sv
+@@ -0,0 +1,75 @@
++// Memory clock gate edge check
++`timescale 1ns/1ps
++
++module cce_memory_gate_check (
++  input logic clk,
++  input logic clock_enable,
++  input logic scan_en,
++  input logic gated_clk
++);
++
++  localparam string GATE_PATH = ".u_gate.u_cell.u_edge_check";
++
++  string wrapper;
++  int    cycles = 0;
++  int    gated_edges = 0;
++  int    checked_edges = 0;
++  logic  enabled = 1'b0;
++  logic  scanning = 1'b0;
++
++  // Name the wrapper that holds this gate
++  initial begin
++    wrapper = $sformatf("%m");
++    if (wrapper.len() > GATE_PATH.len() && wrapper.substr(wrapper.len() - GATE_PATH.len(), wrapper.len() - 1) == GATE_PATH) begin
++      wrapper = wrapper.substr(0, wrapper.len() - GATE_PATH.len() - 1);
++    end
++  end
++
++  // Count the edges at the macro clock pin
++  always @(posedge gated_clk) begin
++    gated_edges <= gated_edges + 1;
++  end
++
++  // Take the enable at the rising edge, as the gate's latch holds it
++  always @(posedge clk) begin
++    enabled <= clock_enable;
++    scanning <= scan_en;
++    if (cycles < 2) begin
++      cycles <= cycles + 1;
++    end
++  end
++
++  // Judge each cycle at its falling edge
++  // The macro clock rises in the same time step as clk, so its edges are
++  // counted half a cycle later. The first cycle is skipped, since the gate's
++  // latch has not yet been open for a whole low phase.
++  always @(negedge clk) begin
++    int edges;
++    edges = gated_edges - checked_edges;
++    checked_edges <= gated_edges;
++    if (cycles == 2 && scanning === 1'b0) begin
++      if (enabled === 1'b0 && edges != 0) begin
++        $display("BENCH FAIL: %s: the macro clock rose in the cycle before %0.4f ns, whose clock_enable was low", wrapper, $realtime);
++        $error("%s: memory gate passed the edge of a cycle that it does not enable", wrapper);
++        $finish;
++      end
++      if (enabled === 1'b1 && edges != 1) begin
++        $display("BENCH FAIL: %s: the macro clock rose %0d times in the cycle before %0.4f ns, whose clock_enable was high",
++                 wrapper, edges, $realtime);
++        $error("%s: memory gate held back the edge of a cycle that it enables", wrapper);
++        $finish;
++      end
++    end
++  end
++
++endmodule
++
++// Bind the check into every memory gate cell
++// scan_en comes from the testbench, not from the cell's SE pin, so that a
++// wrong test pin connection at a gate is seen.
++bind ICGx8DC_ASAP7_75t_L cce_memory_gate_check u_edge_check (
++  .clk          (CLK),
++  .clock_enable (ENA),
++  .scan_en      (cce_slice_tb.scan_en),
++  .gated_clk    (GCLK)
++);
 diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
 --- a/tb/cce_slice_tb.sv
 +++ b/tb/cce_slice_tb.sv
@@ -211,7 +319,15 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  threads=${THREADS:-4}
  mkdir -p "$build"
  
-@@ -64,7 +64,8 @@
+@@ -51,6 +51,7 @@
+   sed 's/#.*//' "${RTL_FILES:-$bench/../rtl/files.f}" | grep -v '^[[:space:]]*$'
+   ls "$bench"/models/*.sv
+   echo "$bench/cce_slice_tb.sv"
++  echo "$bench/cce_memory_gate_check.sv"
+ } > "$files"
+ 
+ # Find the simulator's command, which takes FILE_LIST TOP SEED PLUSARG...
+@@ -64,7 +65,8 @@
  if [ "$simulator" = verilator ]; then
    echo "building the bench in $build"
    start=$(date +%s%N)
@@ -221,7 +337,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
        --top-module cce_slice_tb -Mdir "$build/obj" -j "$threads" -f "$files" > "$build/build.log" 2>&1; then
      grep -m 20 '%Error' "$build/build.log"
      echo "build failed, see $build/build.log"
-@@ -105,7 +106,7 @@
+@@ -105,7 +107,7 @@
      failed=$((failed + 1))
    fi
    printf '%-14s %s %4d.%01d s  %s\n' "$name" "$verdict" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) \

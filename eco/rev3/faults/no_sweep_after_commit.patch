@@ -4,7 +4,7 @@ looks young again once its age wraps (DR-14).
 
 --- a/build/cce_slice_rev3/src/rtl/cce_bar_index.sv
 +++ b/build/cce_slice_rev3/src/rtl/cce_bar_index.sv
-@@ -706,7 +706,7 @@
+@@ -705,7 +705,7 @@
          end
          POST_DECIDE: begin
            if (decide_valid) begin
