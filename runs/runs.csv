@@ -110,3 +110,11 @@ release_1_2_dc00e5c_signoff_eco,ccc063a ECO of the layout of 7acce15 at dc00e5c,
 release_1_2_dc00e5c_signoff_grade,ccc063a at 841.75 ps at dc00e5c,signoff,84067,,,42.1,0.0,18.4,,0,release_1_2.rst
 release_1_2_dc00e5c_signoff_spare,ccc063a spare base at dc00e5c,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
 release_1_2_dc00e5c_signoff_rev2,rev2 metal-only ECO at dc00e5c,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_2.rst
+rev3_a0,rev3 patch of b9801ae: memory gates hung on the built tree,route,,,,24.2,0.0,18.6,0,0,rev3_layout.rst
+rev3_a1,rev3 patch of b9801ae: memory gates left to the tree builder,signoff,86167,35549.9,64.30,72.9,0.0,18.1,0,0,rev3_layout.rst
+rev3_a2,rev3 patch of b9801ae: port nets kept after the scan stitch,signoff,86312,35572.0,64.34,51.0,0.0,18.1,0,0,rev3_layout.rst
+rev3_a3,rev3 patch of b9801ae: port nets kept after buffer_ports,signoff,85984,35614.1,64.42,92.9,0.0,17.5,0,0,rev3_layout.rst
+rev3_a4,rev3 patch of 0e7d660 (make rev3),signoff,82965,35345.1,63.93,81.3,0.0,18.0,0,0,rev3_layout.rst
+synth_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),synth,71082,32780.4,,,,,,,rev3_power.rst
+route_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),route,94358,35652,64,61.2,0.0,18.8,0,0,rev3_power.rst
+signoff_power_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),signoff,,,,,,,,,rev3_power.rst

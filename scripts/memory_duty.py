@@ -10,6 +10,8 @@ import time
 
 MEMORIES = 18
 GATES = 11
+MEMORY_GATES = 18
+REGISTER_GATES = 3
 ENABLES = 3
 MONITOR = "scripts/memory_duty_top.sv"
 TOP = "cce_memory_duty_top"
@@ -19,6 +21,10 @@ parser = argparse.ArgumentParser(description="Measure each SRAM macro's enable d
 parser.add_argument("--build", default="build/memory_duty", help="build folder (default %(default)s)")
 parser.add_argument("--rtl-files", default="rtl/files.f", help="file list of the design (default %(default)s)")
 parser.add_argument("--bench", default="tb/cce_slice_tb.sv", help="testbench (default %(default)s)")
+parser.add_argument("--memory-gates", action="store_true",
+                    help="count the open share of each memory's own clock gate, as revision 3 has")
+parser.add_argument("--register-gates", action="store_true",
+                    help="count the open share of revision 3's register group gates")
 parser.add_argument("--plusargs", default="+test=workload", help="run plusargs (default %(default)s)")
 parser.add_argument("--period-ns", type=float, default=0.9376, help="core_clk period (default %(default)s)")
 parser.add_argument("--threads", type=int, default=4, help="Verilator build threads (default %(default)s)")
@@ -33,6 +39,9 @@ args = parser.parse_args()
 def fail(message):
     print(f"memory_duty: FAIL: {message}")
     sys.exit(1)
+
+
+gates_expected = GATES + MEMORY_GATES * args.memory_gates + REGISTER_GATES * args.register_gates
 
 
 def run(command, log_path):
@@ -58,7 +67,19 @@ else:
             line = line.split("#")[0].strip()
             if line:
                 sources.append(line)
-    sources += sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models") if name.endswith(".sv"))
+    # Take the cell models from the bench's own folder
+    models = os.path.join(os.path.dirname(args.bench), "models")
+    sources += sorted(os.path.join(models, name) for name in os.listdir(models) if name.endswith(".sv"))
+
+    # Name the gates that the monitor reaches for
+    defines = [name for name, wanted in (("DUTY_MEMORY_GATES", args.memory_gates),
+                                         ("DUTY_REGISTER_GATES", args.register_gates)) if wanted]
+    if defines:
+        defines_path = os.path.join(args.build, "duty_defines.sv")
+        with open(defines_path, "w") as header:
+            header.write("".join(f"`define {name}\n" for name in defines))
+        sources.append(defines_path)
+        print(f"monitor counts {', '.join(defines)}", flush=True)
     sources += [args.bench, MONITOR]
     file_list = os.path.join(args.build, "files.f")
     with open(file_list, "w") as listing:
@@ -115,9 +136,9 @@ for line in lines:
         enables[match[1]] = dict(zip(("cycles", "loads"), map(int, match.groups()[1:])))
     else:
         fail(f"unparsed monitor line: {line}")
-if len(memories) != MEMORIES or len(gates) != GATES or len(enables) != ENABLES:
+if len(memories) != MEMORIES or len(gates) != gates_expected or len(enables) != ENABLES:
     fail(f"{len(memories)} memories, {len(gates)} gates and {len(enables)} register groups reported, "
-         f"expected {MEMORIES}, {GATES} and {ENABLES}")
+         f"expected {MEMORIES}, {gates_expected} and {ENABLES}")
 
 cycles = {row["cycles"] for row in list(memories.values()) + list(gates.values()) + list(enables.values())}
 if len(cycles) != 1 or 0 in cycles:
@@ -155,9 +176,10 @@ for name, row in memories.items():
 print(f"{'all macros':44} {'':7} {'':7} {'':7} {'':7} {'':7} {total_now:7.3f} {total_gated:7.3f}")
 
 # Print the gate table
-print(f"\n{'clock gate':44} {'open %':>7}")
+width = max([44] + [len(name) for name in gates])
+print(f"\n{'clock gate':{width}} {'open %':>7}")
 for name, row in gates.items():
-    print(f"{name:44} {share(row['edges']):7.2f}")
+    print(f"{name:{width}} {share(row['edges']):7.2f}")
 
 # Print the register group table
 print(f"\n{'register group':44} {'load %':>7}")

@@ -109,81 +109,81 @@ module cce_memory_duty_top;
 
   // Tile buffers
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[0].g_bank[0].u_sram")) u_tile_0_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[0].g_bank[1].u_sram")) u_tile_0_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[0].g_bank[1].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[0].g_bank[1].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[0].g_bank[2].u_sram")) u_tile_0_2 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[2].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[2].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[0].g_bank[2].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[0].g_bank[2].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[0].g_bank[3].u_sram")) u_tile_0_3 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[3].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[3].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[0].g_bank[3].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[0].g_bank[3].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[1].g_bank[0].u_sram")) u_tile_1_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[1].g_bank[1].u_sram")) u_tile_1_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[1].g_bank[1].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[1].g_bank[1].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[1].g_bank[2].u_sram")) u_tile_1_2 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[2].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[2].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[1].g_bank[2].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[1].g_bank[2].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_tile_buffer.g_buffer[1].g_bank[3].u_sram")) u_tile_1_3 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[3].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[3].u_sram.u_macro.clk),
     .enable(tb.dut.u_tile_buffer.g_buffer[1].g_bank[3].u_sram.enable),
     .write(tb.dut.u_tile_buffer.g_buffer[1].g_bank[3].u_sram.write), .clearing(1'b0));
 
   // Glyph index, written while it clears
   cce_duty_memory #(.NAME("u_glyph_index.g_bank[0].u_sram")) u_glyph_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_glyph_index.g_bank[0].u_sram.enable),
     .write(tb.dut.u_glyph_index.g_bank[0].u_sram.write), .clearing(tb.dut.u_glyph_index.clearing_q));
   cce_duty_memory #(.NAME("u_glyph_index.g_bank[1].u_sram")) u_glyph_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_glyph_index.g_bank[1].u_sram.enable),
     .write(tb.dut.u_glyph_index.g_bank[1].u_sram.write), .clearing(tb.dut.u_glyph_index.clearing_q));
   cce_duty_memory #(.NAME("u_glyph_index.g_bank[2].u_sram")) u_glyph_2 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[2].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[2].u_sram.u_macro.clk),
     .enable(tb.dut.u_glyph_index.g_bank[2].u_sram.enable),
     .write(tb.dut.u_glyph_index.g_bank[2].u_sram.write), .clearing(tb.dut.u_glyph_index.clearing_q));
   cce_duty_memory #(.NAME("u_glyph_index.g_bank[3].u_sram")) u_glyph_3 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[3].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_glyph_index.g_bank[3].u_sram.u_macro.clk),
     .enable(tb.dut.u_glyph_index.g_bank[3].u_sram.enable),
     .write(tb.dut.u_glyph_index.g_bank[3].u_sram.write), .clearing(tb.dut.u_glyph_index.clearing_q));
 
   // Bar and short-bar indexes, written while they clear
   cce_duty_memory #(.NAME("u_bar_index.g_bar_bank[0].u_sram")) u_bar_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_bar_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_bar_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_bar_index.g_bar_bank[0].u_sram.enable),
     .write(tb.dut.u_bar_index.g_bar_bank[0].u_sram.write), .clearing(tb.dut.u_bar_index.clearing));
   cce_duty_memory #(.NAME("u_bar_index.g_bar_bank[1].u_sram")) u_bar_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_bar_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_bar_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_bar_index.g_bar_bank[1].u_sram.enable),
     .write(tb.dut.u_bar_index.g_bar_bank[1].u_sram.write), .clearing(tb.dut.u_bar_index.clearing));
   cce_duty_memory #(.NAME("u_bar_index.g_short_bank[0].u_sram")) u_short_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_short_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_short_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_bar_index.g_short_bank[0].u_sram.enable),
     .write(tb.dut.u_bar_index.g_short_bank[0].u_sram.write), .clearing(tb.dut.u_bar_index.clearing));
   cce_duty_memory #(.NAME("u_bar_index.g_short_bank[1].u_sram")) u_short_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_short_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_bar_index.g_short_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_bar_index.g_short_bank[1].u_sram.enable),
     .write(tb.dut.u_bar_index.g_short_bank[1].u_sram.write), .clearing(tb.dut.u_bar_index.clearing));
 
   // Output staging, on the packer's gated clock
   cce_duty_memory #(.NAME("u_stream_packer.g_fifo_bank[0].u_sram")) u_staging_0 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_stream_packer.g_fifo_bank[0].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_stream_packer.g_fifo_bank[0].u_sram.u_macro.clk),
     .enable(tb.dut.u_stream_packer.g_fifo_bank[0].u_sram.enable),
     .write(tb.dut.u_stream_packer.g_fifo_bank[0].u_sram.write), .clearing(1'b0));
   cce_duty_memory #(.NAME("u_stream_packer.g_fifo_bank[1].u_sram")) u_staging_1 (
-    .core_clk(tb.core_clk), .clk(tb.dut.u_stream_packer.g_fifo_bank[1].u_sram.clk),
+    .core_clk(tb.core_clk), .clk(tb.dut.u_stream_packer.g_fifo_bank[1].u_sram.u_macro.clk),
     .enable(tb.dut.u_stream_packer.g_fifo_bank[1].u_sram.enable),
     .write(tb.dut.u_stream_packer.g_fifo_bank[1].u_sram.write), .clearing(1'b0));
 
@@ -220,5 +220,59 @@ module cce_memory_duty_top;
     .core_clk(tb.core_clk), .clk(tb.dut.u_subcodec_coder.gated_clk),
     .enable(tb.dut.u_subcodec_coder.beat_valid_q && tb.dut.u_subcodec_coder.new_color
             && tb.dut.u_subcodec_coder.base_colors < 7'd64));
+
+`ifdef DUTY_MEMORY_GATES
+
+  // Memory gates beside each macro
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[0].g_bank[0].u_sram.u_gate")) u_gate_tile_0_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[0].g_bank[1].u_sram.u_gate")) u_gate_tile_0_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[1].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[0].g_bank[2].u_sram.u_gate")) u_gate_tile_0_2 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[2].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[0].g_bank[3].u_sram.u_gate")) u_gate_tile_0_3 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[0].g_bank[3].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_gate")) u_gate_tile_1_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[1].g_bank[1].u_sram.u_gate")) u_gate_tile_1_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[1].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[1].g_bank[2].u_sram.u_gate")) u_gate_tile_1_2 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[2].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_tile_buffer.g_buffer[1].g_bank[3].u_sram.u_gate")) u_gate_tile_1_3 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_tile_buffer.g_buffer[1].g_bank[3].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_glyph_index.g_bank[0].u_sram.u_gate")) u_gate_glyph_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_glyph_index.g_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_glyph_index.g_bank[1].u_sram.u_gate")) u_gate_glyph_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_glyph_index.g_bank[1].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_glyph_index.g_bank[2].u_sram.u_gate")) u_gate_glyph_2 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_glyph_index.g_bank[2].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_glyph_index.g_bank[3].u_sram.u_gate")) u_gate_glyph_3 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_glyph_index.g_bank[3].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_bar_index.g_bar_bank[0].u_sram.u_gate")) u_gate_bar_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.g_bar_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_bar_index.g_bar_bank[1].u_sram.u_gate")) u_gate_bar_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.g_bar_bank[1].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_bar_index.g_short_bank[0].u_sram.u_gate")) u_gate_short_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.g_short_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_bar_index.g_short_bank[1].u_sram.u_gate")) u_gate_short_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.g_short_bank[1].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_stream_packer.g_fifo_bank[0].u_sram.u_gate")) u_gate_staging_0 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_stream_packer.g_fifo_bank[0].u_sram.u_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_stream_packer.g_fifo_bank[1].u_sram.u_gate")) u_gate_staging_1 (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_stream_packer.g_fifo_bank[1].u_sram.u_gate.gated_clk));
+
+`endif
+
+`ifdef DUTY_REGISTER_GATES
+
+  // Register group gates
+  cce_duty_gate #(.NAME("u_bar_index.u_row_gate")) u_gate_row (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.u_row_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_bar_index.u_result_gate")) u_gate_result (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_bar_index.u_result_gate.gated_clk));
+  cce_duty_gate #(.NAME("u_subcodec_coder.u_palette_gate")) u_gate_palette (
+    .core_clk(tb.core_clk), .gated_clk(tb.dut.u_subcodec_coder.u_palette_gate.gated_clk));
+
+`endif
 
 endmodule

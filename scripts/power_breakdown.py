@@ -13,7 +13,9 @@ GROUPS = ("clock", "sequential", "combinational", "macro", "pad")
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
-CLOCK_KINDS = ("buffers", "macro clock buffers", "inverters", "clock gates", "divider gate", "other")
+CLOCK_KINDS = ("buffers", "macro clock buffers", "inverters", "clock gates", "memory gates", "register gates",
+               "divider gate", "other")
+OPTIONAL_KINDS = ("memory gates", "register gates", "other")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 parser = argparse.ArgumentParser(description="Break down the power of a sign-off output folder (report.json, "
@@ -186,7 +188,11 @@ def register_group(name):
 
 def clock_kind(name, cell):
     if cell.startswith("ICG"):
-        return "divider gate" if "divider" in name else "clock gates"
+        if "divider" in name:
+            return "divider gate"
+        if ".u_sram.u_gate." in name:
+            return "memory gates"
+        return "clock gates" if ".u_clock_gate." in name else "register gates"
     if name.startswith("memory_clock_buffer"):
         return "macro clock buffers"
     if cell.startswith("BUF") or cell.startswith("HB"):
@@ -269,7 +275,7 @@ def breakdown(run):
     print_table("Clock tree", ["cells", "count", "internal", "switching", "leakage", "total mW"], [
         [kind, len(kinds.get(kind, [])), mw(total(kinds.get(kind, []), "internal")),
          mw(total(kinds.get(kind, []), "switching")), mw(total(kinds.get(kind, []), "leakage")),
-         mw(total(kinds.get(kind, [])))] for kind in CLOCK_KINDS if kind != "other" or kind in kinds
+         mw(total(kinds.get(kind, [])))] for kind in CLOCK_KINDS if kind not in OPTIONAL_KINDS or kind in kinds
     ] + [["clock group", sum(len(members) for members in kinds.values()),
           mw(sum(total(members, "internal") for members in kinds.values())),
           mw(sum(total(members, "switching") for members in kinds.values())),
@@ -366,6 +372,22 @@ def compare(before, after):
             old, new = old_kinds.get(kind, []), new_kinds.get(kind, [])
             table.append([kind, len(old), len(new), mw(total(old)), mw(total(new)), f"{total(new) - total(old):+.3f}"])
     print_table("Clock tree", ["cells", "before", "after", "before mW", "after mW", "change"], table)
+
+    # Registers by unit
+    old_units, new_units = {}, {}
+    for run, units in ((before, old_units), (after, new_units)):
+        for name, row in run["instances"].items():
+            if row["group"] == "sequential":
+                units.setdefault(unit_of(name), []).append(row)
+    table = []
+    for unit in sorted(set(old_units) | set(new_units), key=lambda name: -total(old_units.get(name, []))):
+        old, new = old_units.get(unit, []), new_units.get(unit, [])
+        table.append([unit, len(old), len(new), mw(total(old)), mw(total(new)), f"{total(new) - total(old):+.3f}"])
+    old = [row for members in old_units.values() for row in members]
+    new = [row for members in new_units.values() for row in members]
+    table.append(["all registers", len(old), len(new), mw(total(old)), mw(total(new)),
+                  f"{total(new) - total(old):+.3f}"])
+    print_table("Registers by unit", ["unit", "bits before", "bits after", "before mW", "after mW", "change"], table)
 
     # Each macro, by instance name
     macros = sorted({name for run in (before, after) for name, row in run["instances"].items()
