@@ -211,3 +211,53 @@ Failed or unchecked
   lies more than 10 ps from the median.
 - The routes hold 3,962 hold buffers in ``a4`` and 4,464 to 4,701 in
   ``a1`` to ``a3``, about as many as the grade.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/cce_slice_rev3.toml -j 6 --record --out
+build/signoff/rev3_record`` on the layout of ``a4`` (commit ``33c2f6c``)
+took 40 minutes beside CI and wrote the revision's figures to
+``runs/signoff.csv``. Every group passed. The ``mutants`` group passed
+its bars with six survivors: the five of revision 2 and mutant 17 (a memory
+gate's test pin inverted), which only the revision's own gate edge check
+sees (``runs/rev3_function.rst``)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 154 s
+   PASS  crossings    3 of 3 items passed, 252 s
+   PASS  frozen       4 of 4 items passed, 301 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  lvs          7 of 7 items passed, 471 s
+   PASS  macros       11 of 11 items passed, 493 s
+   PASS  coverage     3 of 3 items passed, 705 s
+   PASS  parasitics   3 of 3 items passed, 732 s
+   PASS  bench        15 of 15 items passed, 732 s
+   PASS  electrical   13 of 13 items passed, 732 s
+   PASS  slack        45 of 45 items passed, 736 s
+   PASS  corners      14 of 14 items passed, 736 s
+   PASS  routing      6 of 6 items passed, 821 s
+   PASS  rtl          7 of 7 items passed, 879 s
+   PASS  power        3 of 3 items passed, 956 s
+   PASS  exceptions   3 of 3 items passed, 1074 s
+   PASS  constrained  19 of 19 items passed, 1075 s
+   PASS  clocks       16 of 16 items passed, 1075 s
+   PASS  sdc          20 of 20 items passed, 1075 s
+   PASS  ir           2 of 2 items passed, 1153 s
+   PASS  gatesim      24 of 24 items passed, 1264 s
+   PASS  drc          3 of 3 items passed, 1654 s
+   PASS  mutants      2 of 2 items passed, 1796 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 354 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cce_slice-rev3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures: setup +81.3 ps, hold +18.0 ps, 158.9 mW (estimate), 70,165
+synthesized cells, 790,500 um of wire.

@@ -118,3 +118,4 @@ rev3_a4,rev3 patch of 0e7d660 (make rev3),signoff,82965,35345.1,63.93,81.3,0.0,1
 synth_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),synth,71082,32780.4,,,,,,,rev3_power.rst
 route_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),route,94358,35652,64,61.2,0.0,18.8,0,0,rev3_power.rst
 signoff_power_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),signoff,,,,,,,,,rev3_power.rst
+rev3_record,rev3 patch of 0e7d660 at 33c2f6c (whole sign-off),signoff,,11468.9,,81.3,0.0,18.0,,0,rev3_layout.rst
