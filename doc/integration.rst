@@ -590,7 +590,10 @@ power at SS (estimate)           207.6 mW          158.9 mW            sign-off 
 placed cells                     85,867            82,965              sign-off ``placement``
 ================================ ================= =================== ==========================
 
-The revision 3 figures come from run ``a4`` of ``runs/rev3_layout.rst``.
+The revision 3 figures come from run ``a4`` of ``runs/rev3_layout.rst``,
+and the release runs of release 1.3, commit ``d469718``
+(``runs/release_1_3.rst``), rebuilt it byte for byte and gave the same
+figures.
 Its spare cells are the spare base's 64 clusters of 16 kinds on the same
 grid, named ``spare_cNN_<kind>`` as there, with every kind within 25 um of
 every placed cell (22.7 um at most). The spare flops are ordinary sinks of

@@ -119,3 +119,9 @@ synth_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),synth
 route_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),route,94358,35652,64,61.2,0.0,18.8,0,0,rev3_power.rst
 signoff_power_rev3_step_memory_gates,rev3 RTL patch of 7e90c47 (memory gates only),signoff,,,,,,,,,rev3_power.rst
 rev3_record,rev3 patch of 0e7d660 at 33c2f6c (whole sign-off),signoff,,11468.9,,81.3,0.0,18.0,,0,rev3_layout.rst
+release_1_3_d469718_signoff_frozen,ccc063a layout of 7acce15 at d469718,signoff,82015,,,67.9,0.0,10.0,,0,release_1_3.rst
+release_1_3_d469718_signoff_eco,ccc063a ECO of the layout of 7acce15 at d469718,signoff,85867,,,28.6,0.0,10.7,,0,release_1_3.rst
+release_1_3_d469718_signoff_grade,ccc063a at 841.75 ps at d469718,signoff,84067,,,42.1,0.0,18.4,,0,release_1_3.rst
+release_1_3_d469718_signoff_spare,ccc063a spare base at d469718,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_3.rst
+release_1_3_d469718_signoff_rev2,rev2 metal-only ECO at d469718,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_3.rst
+release_1_3_d469718_signoff_rev3,rev3 patch of 0e7d660 at d469718,signoff,82947,,63.93,81.3,0.0,18.0,,0,release_1_3.rst
