@@ -379,8 +379,11 @@ def main():
                     chain_faults.append(f"{instance}/SI is not driven by {previous[0]}")
                 elif parity != 1 - previous[2]:
                     chain_faults.append(f"{instance} parity {parity} after {previous[2]}")
-                if following is not None and scan_source(pin_of[following[0]].get("SI")) != instance:
-                    chain_faults.append(f"{following[0]}/SI is not driven by {instance}")
+                # A lockup latch that follows takes the chain at its D
+                if following is not None:
+                    data_pin = "D" if re.match(r"DLL", components[following[0]][0]) else "SI"
+                    if scan_source(pin_of[following[0]].get(data_pin)) != instance:
+                        chain_faults.append(f"{following[0]}/{data_pin} is not driven by {instance}")
     for name in flops:
         if len(placed.get(name, [])) != 1:
             chain_faults.append(f"{name} stands {len(placed.get(name, []))} times in the chain list")
