@@ -49,6 +49,16 @@ foreach side {xMin yMin} {
 }
 verdict [format "outline, core %.3f x %.3f um" $core_width $core_height] $faults
 
+# Check the die against its area goal, where the settings give one
+if {[info exists die_area_max]} {
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  set faults {}
+  if {$die_area > $die_area_max} {
+    lappend faults [format "die %.1f um2, goal at most %.1f um2" $die_area $die_area_max]
+  }
+  verdict [format "die %.3f x %.3f um, %.1f um2" [microns [$die dx]] [microns [$die dy]] $die_area] $faults
+}
+
 # Check the utilization, standard cells and macros over the core
 set cell_area 0.0
 set macros {}
@@ -223,6 +233,73 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "pin edges of [llength [$block getBTerms]] ports" $faults
+
+# Check the pin order along each edge against the reference layout, where the settings name one
+# The order is read from the pins' places in the reference DEF, so it needs
+# no database of that layout.
+if {[info exists pin_order_def]} {
+  proc edge_order {places width height} {
+    set edges [dict create west {} east {} south {} north {}]
+    foreach {name x y} $places {
+      set distances [list west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]]
+      set edge west
+      foreach {side distance} $distances {
+        if {$distance < [dict get $distances $edge]} {
+          set edge $side
+        }
+      }
+      dict lappend edges $edge [list [expr {$edge in {west east} ? $y : $x}] $name]
+    }
+    dict map {edge pins} $edges { lmap pin [lsort -real -index 0 $pins] { lindex $pin 1 } }
+  }
+  set reference {}
+  set reference_die {}
+  set in_pins 0
+  set current ""
+  set handle [open $pin_order_def]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x1 y1 x2 y2]} {
+      set reference_die [list $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET } $line -> pin_name]} {
+      set current [expr {[string match "*+ USE SIGNAL*" $line] ? [string map {\\ {}} $pin_name] : ""}]
+    } elseif {$in_pins && $current ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+      lappend reference $current [microns $x] [microns $y]
+    }
+  }
+  close $handle
+  set faults {}
+  if {[llength $reference_die] != 4 || [llength $reference] == 0} {
+    lappend faults "no die or signal pins read from $pin_order_def"
+  } else {
+    lassign $reference_die - - reference_width reference_height
+    set expected [edge_order $reference [microns $reference_width] [microns $reference_height]]
+    set places {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set pin_box [$bterm getBBox]
+      lappend places [$bterm getName] [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+        [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    }
+    set actual [edge_order $places $die_width $die_height]
+    foreach edge {west east south north} {
+      set want [dict get $expected $edge]
+      set have [dict get $actual $edge]
+      if {$want ne $have} {
+        set index 0
+        while {[lindex $want $index] eq [lindex $have $index]} {
+          incr index
+        }
+        lappend faults [format "%s edge: %d pins against %d in the reference, first difference at place %d (%s, reference %s)" \
+          $edge [llength $have] [llength $want] [expr {$index + 1}] [lindex $have $index] [lindex $want $index]]
+      }
+    }
+  }
+  verdict "pin order on every edge as in [file tail [file dirname [file dirname $pin_order_def]]]" $faults
+}
 
 # Check the routing layers: signals up to M7 in the settings and the wires, M8 and M9 for power alone
 set faults {}
