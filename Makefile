@@ -98,6 +98,9 @@ include eco/rev3.mk
 include eco/rev3_check.mk
 include flow/rev3.mk
 
+# Revision 3 in the compact outline
+include flow/compact.mk
+
 # Power breakdown and memory enable duty
 include flow/power.mk
 
