@@ -348,6 +348,21 @@ def glyph_colors(case, per_set, extra_sets):
     return buckets
 
 
+def free_set_glyphs(case, count):
+    """Fresh 1x1 glyphs that all fall in one glyph set that holds no entry yet."""
+    sets = case.encoder.glyphs.sets
+    colors = []
+    target = None
+    while len(colors) < count:
+        color = case.unique_color()
+        index_set = glyph_set(signature([color], glyph_length(1, 1)))
+        if target is None and all(way is None for way in sets[index_set]):
+            target = index_set
+        if index_set == target:
+            colors.append(color)
+    return target, colors
+
+
 def tag_bit_partner(case, width, height, bit):
     """Return two tiles whose glyph signatures differ in signature bit `bit` alone among bits 0 to `bit`.
 
@@ -431,6 +446,14 @@ def build_glyph():
     for _ in range(2):
         report = case.send(32, 33, large)
         expect(report.glyph is None and not report.flags & 0x01, case, "no glyph index above 1,024 pixels")
+
+    # Fill three ways of one set, then hit way 2 before and after way 3 is taken
+    way_set, (first_color, second_color, third_color, fourth_color) = free_set_glyphs(case, 4)
+    order = [first_color, second_color, third_color, third_color, fourth_color, third_color, fourth_color]
+    ways = [case.send(1, 1, [color]) for color in order]
+    expect([report.glyph for report in ways] == ["miss"] * 3 + ["hit", "miss", "hit", "hit"]
+           and [report.glyph_index - 4 * way_set for report in ways] == [0, 1, 2, 2, 3, 2, 3], case,
+           f"three glyphs in ways 0 to 2 of set {way_set}, a hit in way 2, then way 3 taken and hits in ways 2 and 3")
 
     # Fill every set, one more insert in the first sets
     buckets = glyph_colors(case, 4, 60)

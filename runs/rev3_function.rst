@@ -537,7 +537,8 @@ Open items
   only when the gate edge check runs, which sign-off's design rules keep out
   of the design's bench. An ``[[extra_bench]]`` with the check would catch it,
   but does not count at a release.
-- The way-2 glyph hit has no test.
+- The way-2 glyph hit has no test. The glyph case now reaches it
+  (``runs/glyph_way2.rst``).
 - The five released survivors stand as in ``tb/README.rst``.
 - Not run in this round: the layout groups and power, and the project's
   equivalence and scan shift checks of the revision.
