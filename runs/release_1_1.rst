@@ -1,9 +1,9 @@
 Release 1.1 runs
 ================
 
-Both runs start from a fresh ``git clone`` of commit ``5fbf178`` with no
-``build/`` folder, each in its own clone, side by side on one machine, with
-an empty home folder.
+Release 1.1 is commit ``5fbf178``. Both runs start from a fresh ``git clone``
+of that commit with no ``build/`` folder, each in its own clone, side by side
+on one machine, with an empty home folder.
 
 CI
 --

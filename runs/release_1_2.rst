@@ -1,10 +1,10 @@
 Release 1.2 runs
 ================
 
-Release 1.2 is commit ``dc00e5c``, tagged ``v1.2``. Its runs start from a
-fresh ``git clone`` of that commit with no ``build/`` folder, CI and sign-off
-each in its own clone, side by side on one machine, with an empty home
-folder. The clones stood beside the locked limits and testbench, so
+Release 1.2 is commit ``dc00e5c``. Its runs start from a fresh ``git clone`` of
+that commit with no ``build/`` folder, CI and sign-off each in its own
+clone, side by side on one machine, with an empty home folder. The clones
+stood beside the locked limits and testbench, so
 sign-off's ``lock`` compared them and passed. The release is declared with
 one project requirement open, the 25 um reach of the spare flops and TIELO
 (DR-38, the three rows of ``signoff/pending``): five recorded attempts with
@@ -203,4 +203,5 @@ What stands open
   (24.3 um) and broke the clock slew limit at TT (77.071 ps against 60 ps
   in sign-off's ``clocks``, 29 clock pins over), since the east leaves are ``BUFx6f`` and the spare
   base may not add a clock buffer or resize a leaf.
-- No tag ``v1.2`` was made, since the release is not declared.
+- Release 1.2 was not declared from these runs. It was declared later at
+  commit ``dc00e5c``, with DR-38 open (above).

@@ -1,10 +1,10 @@
 Release 1.3 runs
 ================
 
-Release 1.3 is commit ``d469718``, tagged ``v1.3``. Its runs start from a
-fresh ``git clone`` of that commit with no ``build/`` folder, CI and sign-off
-each in its own clone, side by side on one machine, with an empty home
-folder. The clones stood beside the locked limits and testbench, so
+Release 1.3 is commit ``d469718``. Its runs start from a fresh ``git clone`` of
+that commit with no ``build/`` folder, CI and sign-off each in its own
+clone, side by side on one machine, with an empty home folder. The clones
+stood beside the locked limits and testbench, so
 sign-off's ``lock`` compared them and passed. The release adds revision 3
 (``cce_slice-rev3``), the low-power spin, beside the five designs of release
 1.2, and ``signoff/pending`` holds nothing new (the three rows of the spare

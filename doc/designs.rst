@@ -1,0 +1,588 @@
+Himachal-CCE designs
+====================
+
+``cce_slice`` is built and signed off as six designs. The frozen layout is
+the RTL frozen since commit ``ccc063a`` (``NUM_BAR_ENGINES`` = 6), routed at
+1,066.5 MHz by the scripts of commit ``7acce15``, which ``make`` rebuilds
+exactly. The other five keep its outline, pins, pin order and macro places,
+and all of them use the updated kit of the late kit update: wire capacitance
+raised by 10% on M1 to M5 and 6% on M6 and M7, and 99 cells banned. The
+releases that hold each design are listed in ``runs/releases.rst``.
+
+=================== ============== ================================ =============
+design              build          sign-off configuration           first release
+=================== ============== ================================ =============
+``cce_slice``       ``make gds``   ``signoff/cce_slice.toml``       1.0
+``cce_slice-eco``   ``make eco``   ``signoff/cce_slice_eco.toml``   1.0
+``cce_slice-1188``  ``make grade`` ``signoff/cce_slice_1188.toml``  1.1
+``cce_slice-spare`` ``make spare`` ``signoff/cce_slice_spare.toml`` 1.2
+``cce_slice-rev2``  ``make rev2``  ``signoff/cce_slice_rev2.toml``  1.2
+``cce_slice-rev3``  ``make rev3``  ``signoff/cce_slice_rev3.toml``  1.3
+=================== ============== ================================ =============
+
+Every stage of the flow restarts only when its inputs' content changed, and
+results go to ``build/``. ``make signoff`` rebuilds all six designs, runs
+their whole sign-offs and the project's checks, and runs outside CI. The
+synthesis, router, simulator and equivalence tools of each step are named
+in ``tools/README.rst``.
+
+Common commands
+---------------
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make cases``                  regenerate ``tests/cases`` from the model
+``make bench``                  the eleven bench runs in Verilator
+``make bench-simulator``        the same runs in the simulator
+``make four-state``             control outputs and the divider after the
+                                power-up reset, four states
+``make kit-update``             the updated kit copy in ``build/kit``: ban
+                                list and raised wire capacitance
+``make power-breakdown``        sign-off's power by kind, group, unit,
+                                flavour and macro (``POWER_DIR``, and
+                                ``POWER_BEFORE`` to compare)
+``make memory-duty``            each macro's enable duty and each gate's
+                                open share in the workload run
+``make signoff``                the frozen layout, its ECO, the grade, the
+                                spare base, revision 2 and revision 3, six
+                                whole sign-offs and the project's checks
+``make model``                  the protocol models (outside CI)
+=============================== ==========================================
+
+Frozen layout
+-------------
+
+The frozen design is ``cce_slice`` at six bar engines on the kit as
+installed. The picture ``doc/layout.png`` is its routed layout of commit
+``7acce15`` (``make gds doc/layout.png``), with the clock pin at the
+southwest corner. Its closure runs are in ``runs/closure_six.rst`` and the
+engine count in ``runs/size_study.rst``.
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make synth floorplan place``  the flow through placement
+``make cts route gds``          clock trees, routing and the merged GDS
+``make check-floorplan``        the placed design against the plan
+``make check-routed``           router markers and slack against
+                                ``signoff/pending``
+``make check-route``            insertion and skew per domain at SS, TT and
+                                FF, SLVT share and utilization
+``make equivalence``            the placed netlist against the RTL
+``make equivalence-routed``     the routed netlist against the RTL
+``make scan-shift``             a shift through every scan chain
+                                (``scan-shift-routed`` on the routed one)
+=============================== ==========================================
+
+ECO of the late kit update
+--------------------------
+
+The ECO design ``cce_slice-eco`` is the frozen layout after the late kit
+update, taken by ECO on the frozen route in ``build/cce_slice_eco``. It is
+the design that the chip integrates (``doc/integration.rst``). Its ports,
+pin shapes, pin order and outline are kept by sign-off's ``frozen`` check,
+and every macro is kept in place by ``make eco-compare-macros``. The kit
+update is recorded in ``runs/kit_update.rst`` and the ECO in
+``runs/eco_first.rst`` and ``runs/eco_final.rst``.
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make eco``                    the ECO of the kit update on the frozen
+                                route, in ``build/cce_slice_eco``
+``make eco-check-banned``       no banned instance in the ECO netlist
+``make eco-compare-macros``     every macro in its frozen place and
+                                orientation
+``make eco-check-routed``       router markers and slack of the ECO
+``make eco-check-route``        insertion, skew and SLVT share of the ECO
+                                under the updated RC
+``make eco-equivalence``        the ECO netlist against the RTL
+``make eco-scan-shift``         a shift through every chain of the ECO
+=============================== ==========================================
+
+Speed grade of 1,188 MHz
+------------------------
+
+The grade ``cce_slice-1188`` runs the same RTL at 1,188 MHz in the same
+outline, pins and macro places. ``core_clk`` runs at 1,188.0 MHz and the
+register port at 594.0 MHz for a head with the 594 MHz pixel clock of the
+television timing, with its bench and power at its own period
+(``design_1188.json``, ``doc/plan.rst`` section Speed grade of 1,188 MHz).
+Its ports, pin shapes, pin order and outline are kept to the ECO's by
+sign-off's ``frozen`` check, and every macro is kept in place by ``make
+grade-compare-macros``. Its closure took four recorded routes
+(``runs/grade_closure.rst``). The picture ``doc/layout_1188.png`` is its
+routed layout of commit ``2b69a92`` (``make grade doc/layout_1188.png``).
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make grade``                  the 1,188 MHz grade through its GDS, in
+                                ``build/cce_slice_1188`` (``grade-synth``
+                                to ``grade-route`` stop earlier)
+``make grade-constraints``      write the grade's functional constraints
+                                from the released ones
+                                (``check-grade-constraints`` compares)
+``make grade-check-floorplan``  the grade's placed design against the plan
+``make grade-check-routed``     router markers and slack of the grade
+``make grade-check-route``      insertion and skew at SS, TT and FF, SLVT
+                                share and utilization of the grade
+``make grade-check-banned``     no banned instance in the grade's netlist
+``make grade-compare-macros``   every macro of the grade in its released
+                                place and orientation
+``make grade-equivalence``      the grade's routed netlist against the RTL
+``make grade-scan-shift``       a shift through every chain of the grade
+=============================== ==========================================
+
+Targets of the frozen layout, the ECO and the grade
+---------------------------------------------------
+
+Every figure below comes from the release runs of commit ``5fbf178``
+(``runs/release_1_1.rst``). Sign-off figures come from the three ``signoff
+run --release`` runs, and the project's figures from the checks that the
+same ``make signoff`` ran. They equal the recorded runs in
+``runs/signoff.csv``, and for the frozen and ECO designs those of release
+1.0. The grade's closure is in ``runs/grade_closure.rst``. The release runs
+of 1.2 (commit ``dc00e5c``, and earlier ``6171683``,
+``runs/release_1_2.rst``) and of 1.3 (commit ``d469718``,
+``runs/release_1_3.rst``) rebuilt all three to the same figures, ``record``
+passing in each. The ECO and the grade use the updated kit. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold also at
+FF. The SRAMs have a typical view only, so every figure through an SRAM,
+and the IR drop, which rests on the stated macro power, is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - frozen
+     - ECO
+     - grade 1,188 MHz
+     - source
+   * - ``core_clk`` period
+     - 937.6 ps, the grade 841.75 ps
+     - 937.6 ps
+     - 937.6 ps
+     - 841.75 ps
+     - sign-off ``sdc`` and ``goals``
+   * - tile latency, first pixel to last beat
+     - 8,192 cycles
+     - 6,530 cycles (worst of every run, the ``latency`` run's every-bar-miss,
+       64-color and raw tiles included)
+     - the same RTL
+     - 6,530 cycles at the grade's period
+     - sign-off ``bench`` (``bench_max_tile_latency_cycles``)
+   * - setup slack, both modes
+     - no negative slack
+     - +67.9 ps at SS in ``func``, +1,452.3 ps in ``shift``
+     - +28.6 ps at SS in ``func``
+     - +42.1 ps at SS in ``func``, +1,298.2 ps in ``shift``
+     - sign-off ``slack``
+   * - hold slack, SS and FF, both modes
+     - no negative slack
+     - +10.0 ps at FF, +25.0 ps at SS
+     - +10.7 ps at FF, +26.9 ps at SS
+     - +18.4 ps at FF, +36.2 ps at SS
+     - sign-off ``slack``
+   * - insertion delay at SS
+     - 380 ps on ``core_clk``, 450 ps through the divider
+     - 311.1 ps and 302.0 ps
+     - 317.3 ps and 307.8 ps
+     - 309.8 ps and 298.3 ps
+     - ``scripts/clock_report.tcl``
+   * - skew per domain, every corner
+     - 60 ps
+     - 32.5 ps ``core_clk``, 1.4 ps ``axil_clk`` (SS, the worst)
+     - 32.8 ps and 1.5 ps (SS)
+     - 31.9 ps and 3.9 ps (SS)
+     - ``scripts/clock_report.tcl``
+   * - SLVT share of instances
+     - 25%
+     - 7.15%
+     - 6.97%
+     - 9.24%
+     - ``scripts/slvt_share.tcl``
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.64% on each rail
+     - 1.64%
+     - 1.77% on VDD, 1.69% on VSS
+     - sign-off ``ir``
+   * - outline
+     - 1.5 : 1 at 62% starting utilization, die at most 58,000 um2
+     - die 292.302 x 196.290 um (57,376 um2), core 287.982 x 191.970 um,
+       61.92% utilization after routing
+     - identical (sign-off ``frozen``)
+     - identical to the ECO (sign-off ``frozen``), 62.00% starting
+       utilization of its own netlist
+     - ``scripts/utilization.tcl``, sign-off ``goals``
+   * - signal layers
+     - M1 to M7, M8 and M9 for power
+     - no signal wire above M7
+     - the same
+     - the same
+     - sign-off ``routing``
+   * - bar lookup without contention
+     - 4 cycles
+     - 4 cycles, by assertion in every bench run
+     - the same RTL
+     - the same RTL, at its period
+     - bench
+   * - size
+     - about 82,000 placed cells
+     - 71,330 synthesized and 82,015 placed as sign-off counts them
+     - 85,867 placed
+     - 71,401 synthesized and 84,067 placed
+     - sign-off ``placement`` and ``size``
+   * - banned cells of the kit update
+     - none
+     - (the frozen netlist holds 32,225 of 76 banned cells)
+     - none
+     - none
+     - ``scripts/check_banned.py``
+   * - macros, pins and outline
+     - identical to the released ones
+     -
+     - identical to the frozen ones
+     - identical to the ECO's
+     - sign-off ``frozen``, ``scripts/compare_macros.py``
+
+Spare base
+----------
+
+The spare base ``cce_slice-spare`` is the released ECO layout with 64
+clusters of spare cells added, ready for metal-only changes (``make spare``,
+``doc/plan.rst`` section Spare cells, ``runs/spare_base.rst``). The picture
+``doc/layout_spare.png`` shows the spare base with its clusters marked
+(``make spare-picture``). The trial with spare-flop clock buffers, which
+fails, is recorded in ``runs/spare_buffers.rst`` with its picture
+``runs/spare_buffers.png``.
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make spare``                  the spare base on the ECO's route, in
+                                ``build/cce_slice_spare``
+``make spare-check``            the spare clusters against the plan: count,
+                                content, flavour, ties, leaves, clock
+                                buffers, chains and reach of each kind
+``make spare-picture``          the spare base with its clusters marked
+                                (``doc/layout_spare.png``)
+``make spare-buffers``          the trial with spare-flop clock buffers, in
+                                ``build/cce_slice_spare_buffers``, with its
+                                spare check, clock leaves against the
+                                released ECO at SS, TT and FF
+                                (``spare-check-leaves``) and tapped parents'
+                                routes (``spare-check-parents``). It fails
+                                (``runs/spare_buffers.rst``).
+``make spare-check-routed``     router markers and slack of the spare base
+                                (and ``spare-check-route``,
+                                ``-check-banned``, ``-compare-macros``,
+                                ``-equivalence``, ``-scan-shift`` as for the
+                                ECO)
+=============================== ==========================================
+
+Revision 2
+----------
+
+Revision 2 ``cce_slice-rev2`` is a metal-only change on the spare base that
+adds ``GLYPH_CONTROL`` at 0x01C (``doc/plan.rst`` section Revision 2). It is
+wired from 63 spares, 3 of them flops, all within the clusters that the
+spare check passes (``runs/rev2_eco.rst``). Its function and bench are
+recorded in ``runs/rev2_function.rst``.
+
+=============================== ==========================================
+command                         what it does
+=============================== ==========================================
+``make rev2-sources``           copies of the RTL and testbench with the
+                                patches of revision 2, in
+                                ``build/cce_slice_rev2/src``
+``make check-rev2-cases``       the revision's cases against the model
+``make rev2-four-state``        the four-state check of the patched RTL
+``make rev2``                   revision 2 as a metal-only change on the
+                                spare base, in ``build/cce_slice_rev2``
+``make rev2-compare``           every register's next state against the
+                                patched RTL's synthesis
+``make rev2-equivalence``       the revision's netlist against the patched
+                                RTL (and ``rev2-check-routed``,
+                                ``-check-route``, ``-check-banned``,
+                                ``-compare-macros``, ``-scan-shift``)
+=============================== ==========================================
+
+Targets of the spare base and revision 2
+----------------------------------------
+
+Every figure in this section comes from the release runs of commit
+``dc00e5c`` (``runs/release_1_2.rst``). Sign-off figures come from its
+``signoff run --release`` of each design, which equal the recorded rows in
+``runs/signoff.csv``, and the project's figures from the checks that the
+same ``make signoff`` ran. The runs of commit ``6171683`` gave the same
+figures. Power and IR drop rest on the memories' typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - spare base
+     - revision 2
+     - source
+   * - verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 31 groups
+     - ``SIGNOFF PASS``, 31 groups
+     - ``signoff run --release``
+   * - setup slack at SS, ``func`` and ``shift``
+     - no negative slack
+     - +28.6 ps, +1,436.5 ps
+     - +28.6 ps, +1,416.2 ps
+     - sign-off ``slack``
+   * - hold slack at FF and SS
+     - no negative slack
+     - +10.7 ps, +26.9 ps
+     - +10.7 ps, +26.9 ps
+     - sign-off ``slack``
+   * - ``core_clk`` insertion and skew at SS
+     - 380 ps, 60 ps
+     - 317.9 ps, 33.1 ps
+     - 318.8 ps, 33.7 ps
+     - ``make spare-check-route``, ``make rev2-check-route``
+   * - clock slew at TT
+     - 60 ps
+     - 49.4 ps
+     - 49.8 ps
+     - sign-off ``clocks``
+   * - SLVT share
+     - 25%
+     - 6.88%
+     - 6.88%
+     - ``scripts/slvt_share.tcl``
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.73%
+     - 1.68%
+     - sign-off ``ir`` (estimate)
+   * - power, workload at SS
+     -
+     - 207.8 mW
+     - 204.7 mW with ``GLYPH_OFF`` at 0, 205.1 mW at 1
+     - sign-off ``power`` (estimate)
+   * - tile latency
+     - 8,192 cycles
+     - 6,530 cycles
+     - 6,530 cycles, and 6,008 in the glyph workload at either value
+     - sign-off ``bench``
+   * - cells kept
+     - spare base: every released cell in place; revision 2: no cell
+       added, moved or resized, fill included
+     - 1,089 added (1,024 spares, 65 hold buffers), none moved or removed
+     - none added, moved, removed or resized; 528 nets rerouted
+     - sign-off ``frozen`` (``placement``, ``base_layers``)
+   * - spares
+     - 60 to 80 clusters, every cell within 25 um of a free spare of each
+       kind
+     - 64 clusters of 16; 13 kinds within 23.0 um, the flops within
+       79.5 and 80.7 um and the TIELO within 79.6 um (listed miss, DR-38)
+     - 63 spares used, 3 of them flops
+     - ``make spare-check``, ``runs/rev2_eco.rst``
+   * - function
+     - the specification of revision 2
+     -
+     - bench, coverage 100% of lines and 99.6% of branches, mutants 28 of
+       30 and 17 of 20, 16 planted faults caught, equivalence with the
+       patched RTL
+     - sign-off, ``make rev2-equivalence``
+
+Both release runs passed every group, ``record`` included. The spare base's
+one miss is a project check's, DR-38, and ``runs/releases.rst`` (section
+Release 1.2) gives it in full. The spare flops and the TIELO of 35 east
+clusters stand beside an ungated clock leaf, so a cell of the southeast
+corner lies up to 80.7 um from the nearest spare flop. The check reports
+the three rows of ``signoff/pending`` as pending and passes the rest.
+
+Revision 3
+----------
+
+Revision 3 ``cce_slice-rev3`` is an all-layer spin that the chip can take
+in place of revision 2. It has revision 2's function with ``ID`` at
+0x4343_4503, a clock gate on each of the 18 memories, gates on three
+register groups, and the spare cells placed with the design, in the
+released ECO's outline, pins, pin order, macro places and grid
+(``doc/plan.rst`` section Revision 3). Its RTL and bench are the released
+ones with the patches of revision 2 and then revision 3
+(``eco/rev3/rtl.patch``, ``eco/rev3/tb.patch``). The picture
+``doc/layout_rev3.png`` (``make doc/layout_rev3.png``) was added with its
+layout in commit ``276f8b8``. Its runs are recorded in
+``runs/rev3_function.rst``, ``runs/rev3_layout.rst`` and
+``runs/rev3_power.rst``.
+
+================================= ==========================================
+command                           what it does
+================================= ==========================================
+``make rev3-sources``             copies of the RTL and testbench with the
+                                  patches of revisions 2 and 3, in
+                                  ``build/cce_slice_rev3/src``
+``make rev3-bench``               every run of revision 3's bench
+``make rev3-bench-planted-gate``  the bench's gate edge check, shown
+                                  failing on a gate open under its test pin
+``make rev3-four-state``          the four-state check of revision 3's RTL
+``make rev3-compare-bench``       every bench run of both revisions on
+                                  revision 2 and revision 3, each stream beat
+                                  and register response compared with its
+                                  cycle (``rev3-compare-bench-planted`` shows
+                                  it failing on a planted delay)
+``make rev3``                     revision 3 laid out anew through its GDS,
+                                  in ``build/cce_slice_rev3``
+                                  (``rev3-synth`` to ``rev3-route`` stop
+                                  earlier)
+``make rev3-check-route``         insertion and skew at SS, TT and FF with
+                                  every macro clock pin, and SLVT share
+``make rev3-spare-check``         the spare clusters placed with the design,
+                                  and the 25 um reach of every kind
+``make rev3-check-floorplan``     the placed revision against the plan (and
+                                  ``rev3-check-routed``, ``-check-banned``,
+                                  ``-compare-macros``, ``-equivalence``,
+                                  ``-scan-shift``, ``-picture``)
+================================= ==========================================
+
+The figures below come from the release runs of commit ``d469718``
+(``runs/release_1_3.rst``). Sign-off figures come from ``signoff run
+--release`` of ``cce_slice-rev3``, and the project's figures from the checks
+that the same ``make signoff`` ran. They equal those of run ``a4``
+(``runs/rev3_layout.rst``), whose final DEF the release rebuilt byte for
+byte. Power and IR drop rest on the memories' typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - revision 3
+     - source
+   * - setup slack, ``func`` and ``shift`` at SS
+     - no negative slack
+     - +81.3 ps and +1,158.2 ps
+     - sign-off ``slack``
+   * - hold slack at FF and SS
+     - no negative slack
+     - +18.0 ps at FF (released ECO +10.7 ps), +41.4 ps at SS
+     - sign-off ``slack``
+   * - insertion and skew, ``core_clk``, macro pins counted
+     - 380 ps and 60 ps
+     - 348.0 ps and 32.3 ps at SS, every macro clock pin within 10.5 ps of
+       the registers' median at SS, TT and FF
+     - ``make rev3-check-route``
+   * - clock slew at TT
+     - 60 ps
+     - 35.0 ps
+     - sign-off ``clocks``
+   * - power in the workload at SS
+     - 180 mW
+     - 158.9 mW (released ECO 207.6 mW)
+     - sign-off ``power`` (estimate, ``runs/rev3_power.rst``)
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.47% on VDD, 1.43% on VSS
+     - sign-off ``ir`` (estimate)
+   * - SLVT share of instances
+     - 25%
+     - 6.10%
+     - ``scripts/slvt_share.tcl``
+   * - spare reach, each of 16 kinds
+     - 25 um from every placed cell
+     - 22.7 um, 64 whole clusters
+     - ``make rev3-spare-check``
+   * - function against revision 2
+     - every beat and response on the same cycle
+     - 13 of 13 bench runs equal, the ``ID`` read aside
+     - ``make rev3-compare-bench``
+   * - outline, pins, pin order, macros
+     - the released ECO's
+     - identical
+     - sign-off ``frozen``, ``make rev3-compare-macros``
+   * - banned cells
+     - none
+     - none
+     - ``make rev3-check-banned``
+
+Revision 3's open items at release 1.3 (the surviving mutant 17, its later
+clock tree and its 12 tree levels) are given in full in
+``runs/releases.rst``, section Release 1.3.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` runs its steps in six chains, side by side where they do
+not depend on each other, and prints each chain's log when it ends.
+
+- Function, from the start: the model and the committed cases (the
+  released cases must regenerate byte for byte), the revision's cases, the
+  four-state check, ``signoff run --only lock,design,bench,coverage,mutants``,
+  sign-off's design and bench checks of the grade at its period, the
+  patched copies of revisions 2 and 3, their four-state checks, sign-off's
+  design and bench checks of revisions 2 and 3, revision 3's bench with its
+  gate edge check (and that check failing on a gate open under its test
+  pin), and every bench run of both revisions compared beat by beat (and
+  the comparison failing on a planted one-cycle delay).
+- Layout, beside it: the flow at full size through placement, the placed
+  design against the floorplan, a shift through every scan chain,
+  ``signoff run --early`` on the placed DEF and the placed netlist proved
+  equal to the RTL. Then come the clock trees, routing and the merged GDS, a
+  router marker or negative slack that ``signoff/pending`` does not list,
+  the clock, flavour and utilization checks, the routed netlist proved equal
+  and shifted through, and its picture. Last come the ECO of the late kit
+  update and its marker, slack, banned-cell, macro, clock and flavour
+  checks.
+- Once the ECO is routed, four chains run side by side:
+
+  - the ECO's equivalence, scan shift and hand-off views;
+  - revision 3: placement with the floorplan check and ``signoff run
+    --early``, routing, then its marker and slack, clock with every macro
+    clock pin, flavour, spare cluster, banned-cell, macro, equivalence and
+    scan shift checks;
+  - the grade: constraints, placement with the floorplan check and
+    ``signoff run --early``, routing, then its marker and slack, clock,
+    flavour, banned-cell, macro, equivalence and scan shift checks and its
+    picture;
+  - the spare base (its ECO, marker and slack, spare cluster, clock and
+    flavour, banned-cell, macro, equivalence and scan shift checks),
+    followed by revision 2 (the patched RTL's synthesis and its changed
+    registers, the metal-only change, its marker and slack, clock and
+    flavour, banned-cell, macro, register next-state, equivalence and scan
+    shift checks).
+
+It prints ``N passed, N failed`` over every chain. On a fresh clone of
+commit ``d469718`` with an empty home folder it passed 78 steps in 982 s,
+beside a whole ``make signoff`` in another clone.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the ECO design first if it is not up to date, then
+writes its views into ``build/handoff/eco``:
+
+- ``cce_slice.gds``;
+- the LEF abstract ``cce_slice.lef``;
+- timing models ``cce_slice_SS.lib``, ``cce_slice_TT.lib`` and
+  ``cce_slice_FF.lib``, each written by its own run with that corner alone;
+- the final netlist ``cce_slice.v``;
+- parasitics ``cce_slice_SS.spef``, ``_TT`` and ``_FF``;
+- the constraints ``cce_slice.func.sdc`` and ``cce_slice.shift.sdc``;
+- the scan chain list ``cce_slice.scan_chains.txt`` (instances in order
+  from ``scan_in``, with the lockup latch);
+- the routed database ``cce_slice.odb``.
+
+``make handoff HANDOFF_DESIGN=frozen`` does the same for the frozen design
+into ``build/handoff/frozen``, and ``make handoff HANDOFF_DESIGN=1188`` for
+the grade into ``build/handoff/1188``. ``HANDOFF_DESIGN=spare``,
+``HANDOFF_DESIGN=rev2`` and ``HANDOFF_DESIGN=rev3`` do it for the spare
+base, revision 2 and revision 3. The functional constraints bound the reset
+pins only to the six register pins that they reach, so they take about 113
+kB instead of 6.4 MB (``runs/handoff_compact.rst``). Each view is read back
+and checked, and the logs are in ``logs`` beside them (for example
+``build/handoff/eco/logs``). None of the views
+is committed. ``doc/integration.rst`` is the guide for the chip team.
