@@ -154,24 +154,45 @@ inside the 4,096-cycle tile interval.
 
 The engine count therefore sets only the size.
 
-Measured on the bench's workload run (back-to-back 64x64 tiles, mostly
-uncompressed, sink always ready) and through placement, the counts give:
+The size was first measured through placement on the RTL of commit
+``78ff323``, with the bench's workload run (back-to-back 64x64 tiles, mostly
+uncompressed, sink always ready) for the latency. That count took every
+placed instance, tap cells included, and put five engines nearest the
+planned 82,000 placed cells. The specification's figure is compared with
+sign-off's ``placed_cells``, which leaves out tap cells, fill, decap and the
+macros, so the count was taken again that way on the routed layout of every
+engine count, from the RTL of commit ``ccc063a`` (``runs/size_study.rst``,
+section Engine count, ``signoff run --only placement`` on each routed
+layout):
 
-=========== ================ ============= ================ ==============
-engines     cells, synthesis cells, placed latency, cycles  frames a second
-=========== ================ ============= ================ ==============
-2           50,246           66,119        6,358            127
-3           55,137           72,406        6,165            127
-4           60,913           77,549        6,048            127
-5           66,827           83,779        6,019            127
-6           71,035           89,227        6,008            127
-7           76,120           95,324        6,017            127
-=========== ================ ============= ================ ==============
+=========== ============ ============ =========== ============ ==========
+engines     cells,       placed       die (um2)   instances    latency,
+            synthesis    cells,                   after        cycles
+                         routed                   placement
+=========== ============ ============ =========== ============ ==========
+2           49,775       58,459       52,565      66,119       6,358
+3           55,388       63,977       53,785      72,406       6,165
+4           59,859       69,713       54,869      77,549       6,048
+5           66,180       76,239       56,116      83,779       6,019
+6           71,348       81,715       57,376      89,227       6,008
+7           76,487       88,359       58,485      95,324       6,017
+=========== ============ ============ =========== ============ ==========
 
-An engine costs about 5,200 cells in synthesis and 5,800 once placed. Five
-engines come nearest the planned 82,000 placed cells, so
-``NUM_BAR_ENGINES`` defaults to 5. The frame rate is the input's limit at
-every count. The run record is ``runs/size_study.rst``.
+The synthesis cells, routed placed cells and die come from the routed runs
+of ``ccc063a``. The instances after placement and the latency come from the
+placement runs of ``78ff323`` (``size_n2`` to ``size_n7`` and ``place_n5``
+in ``runs/runs.csv``), whose latencies were first recorded in
+``runs/size_study.rst`` at commit ``8b70f71``.
+
+An engine costs about 5,600 cells in synthesis and 5,900 placed cells on the
+routed layout. Six engines give 81,715 placed cells, 0.3% under the
+specification's 82,000, against 76,239 (7% under) at five and 88,359 (8%
+over) at seven, so ``NUM_BAR_ENGINES`` defaults to 6 (``rtl/cce_slice.sv``).
+The six-engine die of 57,376 um2 lies within the specification's
+58,000 um2, and seven engines would not (58,485 um2). The latency stays near
+6,000 cycles, and the frame rate is the input's limit of 127 frames a second
+at every count. The review table gives the change of count as DR-26
+(``doc/design_review.rst``).
 
 Protocol models
 ---------------
