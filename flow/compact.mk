@@ -80,6 +80,22 @@ compact-equivalence: compact
 compact-scan-shift: compact
 	$(compact_flow) scan-shift-routed
 
+# Floorplan checks on each other's outline, which must fail
+# The compact settings must reject revision 3's placed layout in the
+# released outline, and revision 3's settings the compact one. Exit 1 with
+# a failed outline or utilization row is that rejection; a crash or a pass
+# fails the target.
+compact_cross_check = status=0; mkdir -p $(COMPACT_BUILD)/cross_check; \
+  FLOW_BUILD_DIR=$(2) FLOW_CONFIG=$(3) CHECK_DEF=$(4) $(call lay_out,scripts/check_floorplan.tcl) \
+    > $(COMPACT_BUILD)/cross_check/$(1).log 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL)|floorplan check' $(COMPACT_BUILD)/cross_check/$(1).log; \
+  if [ $$status -eq 1 ] && grep -qE '^FAIL (utilization|die|macro zones)' $(COMPACT_BUILD)/cross_check/$(1).log; then \
+    echo "$(1): rejected, as it must be"; else echo "$(1): not rejected (exit $$status)"; exit 1; fi
+.PHONY: compact-check-floorplan-cross
+compact-check-floorplan-cross: compact-place rev3-place
+	@$(call compact_cross_check,released_outline,$(COMPACT_BUILD),$(COMPACT_CONFIG),$(REV3_BUILD)/place/$(FLOW_TOP).def)
+	@$(call compact_cross_check,compact_outline,$(REV3_BUILD),$(REV3_CONFIG),$(COMPACT_BUILD)/place/$(FLOW_TOP).def)
+
 # Zone table of the placed and the routed layout
 compact_lef_dir = $(COMPACT_BUILD)/zones/lef
 compact-zones: compact
