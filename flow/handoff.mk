@@ -1,7 +1,8 @@
 # cce_slice hand-off views
 
 # Design to hand off: eco (the late kit update), frozen, 1188 (the 1,188 MHz grade),
-# spare (the spare base), rev2 (revision 2) or rev3 (revision 3)
+# spare (the spare base), rev2 (revision 2), rev3 (revision 3) or compact
+# (revision 3 in the compact outline)
 HANDOFF_DESIGN ?= eco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -32,8 +33,12 @@ else ifeq ($(HANDOFF_DESIGN),rev3)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_rev3
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+else ifeq ($(HANDOFF_DESIGN),compact)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_compact
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
 else
-$(error HANDOFF_DESIGN is eco, frozen, 1188, spare, rev2 or rev3, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is eco, frozen, 1188, spare, rev2, rev3 or compact, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/route/$(FLOW_TOP).odb
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).gds
