@@ -42,7 +42,8 @@ signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
 # Rebuild the frozen layout, its ECO, the 1,188 MHz grade, the spare base,
-# revision 2 and revision 3, sign all six off and run the project's checks
+# revision 2, revision 3 and the compact design, sign all seven off and run
+# the project's checks
 # Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
 # holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
@@ -58,8 +59,11 @@ signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-planted-gate rev3-co
   rev3-compare-bench-planted rev3-check-floorplan \
   rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
   rev3-scan-shift
+signoff_compact_checks = compact-compare-sources compact-check-floorplan compact-check-floorplan-cross \
+  compact-check-routed compact-check-route compact-spare-check compact-check-banned compact-equivalence \
+  compact-scan-shift
 
-signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources
+signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -67,8 +71,9 @@ signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources
 	signoff run signoff/cce_slice_spare.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cce_slice_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks) \
-	  $(signoff_spare_checks) $(signoff_rev2_checks) $(signoff_rev3_checks); do \
+	  $(signoff_spare_checks) $(signoff_rev2_checks) $(signoff_rev3_checks) $(signoff_compact_checks); do \
 	  echo "=== $$check"; \
 	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
