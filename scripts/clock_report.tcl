@@ -89,7 +89,8 @@ dict for {clock bounds} $limits {
   }
 
   # List each macro clock pin against the registers' spread on request
-  # A macro behind a clock gate also shows the gate's clock pin and delay.
+  # Each pin shows its rising slew, and a macro behind a clock gate also the
+  # gate's clock pin and delay.
   if {!$macro_pins} continue
   set block [ord::get_db_block]
   set registers {}
@@ -122,10 +123,11 @@ dict for {clock bounds} $limits {
         set gate_text [format ", gate clock pin %.1f ps, gate %.1f ps" $gate_late [expr {$late - $gate_late}]]
       }
     }
+    set slew [get_property [get_pins [string map {[ \\[ ] \\]} $name]] slew_max_rise]
     set inside [expr {$late >= $low && $late <= $high}]
     incr outside [expr {!$inside}]
-    puts [format "  %-56s %.1f ps, %+.1f ps from the median%s, %s" $name $late [expr {$late - $median}] $gate_text \
-      [expr {$inside ? "inside" : "outside"}]]
+    puts [format "  %-56s %.1f ps, %+.1f ps from the median, slew %.1f ps%s, %s" $name $late [expr {$late - $median}] \
+      $slew $gate_text [expr {$inside ? "inside" : "outside"}]]
   }
   if {$outside} {
     puts [format "FAIL %s %s %d of %d macro clock pins outside the registers' %.1f to %.1f ps" $corner $clock \
