@@ -413,7 +413,25 @@ foreach inst [$block getInsts] {
 }
 verdict "$scan_flops scan flops, synchronizers left plain" $faults
 
+# Tell whether a net comes from an input port through buffers alone
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Check the chains: each scan_out reaches its scan_in through scan flops, lockup latches and buffers alone
+# An AND with scan_mode may hold a scan output low outside test mode.
 # Placement repair may hand a scan input an inverted copy of the chain, so
 # inverters count as buffers here, and the shift simulation judges the parity.
 set faults {}
@@ -455,6 +473,8 @@ foreach bterm [$block getBTerms] {
       incr lockups
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^AND2} $master_name] && [from_port [[$inst findITerm B] getNet] scan_mode]} {
       set net [[$inst findITerm A] getNet]
     } else {
       lappend faults "scan_out\[$chain\] reaches [$inst getName] ($master_name)"

@@ -153,6 +153,38 @@ repair_tie_fanout -separation 1.0 [join $tie_low /]
 source flow/cce_slice_compact/spares.tcl
 source flow/scan_stitch.tcl
 
+# Hold each scan output low outside test mode
+# The RTL ties scan_out to 0, while the stitched chains end on registers, some
+# without a reset, which would show an unknown value at the pins after reset.
+# An AND with scan_mode before each port buffer keeps the RTL's value in
+# functional operation and passes the chain in test mode.
+set mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$mode_net getITerms] {
+  if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set mode_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+for {set port 0} {$port < 8} {incr port} {
+  set buffer [[[[$block findBTerm "scan_out\[$port\]"] getNet] getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    error "scan_out\[$port\] has no port buffer"
+  }
+  set chain_net [[$buffer findITerm A] getNet]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$port]
+  set gated [odb::dbNet_create $block scan_out_gated_$port]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $gated
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
+  set box [$buffer getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+}
+global_connect
+progress "8 scan outputs gated by [$mode_net getName]"
+
 # Repair slew, load and fanout
 # scan_en is freed from its case value for this step, since a net held
 # constant keeps all its loads, and the scan enable needs a buffer tree.
