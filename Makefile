@@ -61,7 +61,7 @@ signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-planted-gate rev3-co
   rev3-scan-shift
 signoff_compact_checks = compact-compare-sources compact-check-floorplan compact-check-floorplan-cross \
   compact-check-routed compact-check-route compact-spare-check compact-check-banned compact-equivalence \
-  compact-scan-shift
+  compact-scan-shift compact-four-state compact-four-state-planted
 
 signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact
 	@status=0; \
@@ -105,6 +105,7 @@ include flow/rev3.mk
 
 # Revision 3 in the compact outline
 include flow/compact.mk
+include flow/four_state_netlist.mk
 
 # Power breakdown and memory enable duty
 include flow/power.mk
