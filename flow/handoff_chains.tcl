@@ -22,8 +22,27 @@ foreach line $reference_lines {
 }
 progress "[dict size $reference_chains] chains in $reference_file"
 
+# Tell whether a net comes from an input port through buffers alone
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Find the scan elements that a net reaches through buffers and inverters
 # Hold repair puts delay cells into the chains, so each step may pass several.
+# An AND with scan_mode on its B input, which holds a scan output low outside
+# test mode, passes the chain in test mode and counts as a buffer.
 proc scan_loads {net parity} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -41,6 +60,11 @@ proc scan_loads {net parity} {
     } elseif {[regexp {^DLL} $master] && [string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
       lappend found [list lockup $inst $parity]
     } elseif {[regexp {^(BUF|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_loads $next $parity]
+      }
+    } elseif {[regexp {^AND2} $master] && $pin eq "A" && [from_port [[$inst findITerm B] getNet] scan_mode]} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
         lappend found {*}[scan_loads $next $parity]
