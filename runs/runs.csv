@@ -125,3 +125,7 @@ release_1_3_d469718_signoff_grade,ccc063a at 841.75 ps at d469718,signoff,84067,
 release_1_3_d469718_signoff_spare,ccc063a spare base at d469718,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_3.rst
 release_1_3_d469718_signoff_rev2,rev2 metal-only ECO at d469718,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_3.rst
 release_1_3_d469718_signoff_rev3,rev3 patch of 0e7d660 at d469718,signoff,82947,,63.93,81.3,0.0,18.0,,0,release_1_3.rst
+compact_c1,rev3 patch of 0e7d660 in the compact outline: first floorplan,place,,,75,38.6,,,0,,compact_floorplan.rst
+compact_c2,rev3 patch of 0e7d660 in the compact outline: spare grid at 29 um,route,,,,33.1,,,0,,compact_floorplan.rst
+compact_c3,rev3 patch of 0e7d660 in the compact outline: channels widened,signoff,84602,35453.8,75.94,93.9,0.0,18.1,0,0,compact_floorplan.rst
+compact_c4,rev3 patch of 0e7d660 in the compact outline: scan outputs gated (make compact),signoff,85052,35481.9,76.00,62.1,0.0,15.7,0,0,compact_floorplan.rst
