@@ -514,3 +514,78 @@ released and the kit's tables, before any of it was built.
        ``eco/rev3/faults/tile_gate_misses_write.patch`` (sign-off
        ``faults``); ``make rev3-compare-bench``, every bench run against
        revision 2 beat by beat
+
+Compact outline
+---------------
+
+The five cases were found by reading the plan of the compact outline against
+the requirements, the whole plan and the kit's macro and cell views, before
+the floorplan was built. Three changed the plan, one (DR-47) does not arise
+in the design as built, and one (DR-48) narrowed the plan's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-45
+     - The released 62% starting utilization cannot hold in the smaller
+       slot. Macros (23,876 um2) and standard cells (11,469 um2) need a
+       core of at least 57,008 um2 at 62%, a die of about 59,000 um2
+       against the goal of 49,000 um2. A floorplan check that holds every
+       design to 62% fails the compact design at its first floorplan, or is
+       loosened for all designs.
+     - high
+     - The compact design is sized by its slot, at about 75%, and its own
+       settings (``flow/cce_slice_compact/config.tcl``) give the floorplan
+       check its outline, utilization and die goal. The released settings
+       keep 62% and the released outline.
+     - ``make compact-check-floorplan``; ``make
+       compact-check-floorplan-cross``, which shows each check rejecting the
+       other's outline (``runs/compact_floorplan.rst``)
+   * - DR-46
+     - Counted with the 1.0 um halos as rows, the free rows look about half
+       full. Net of the halos they are about 57% full, and the units that
+       lived in the strips above and below the stacks (a quarter of the
+       standard cell area on revision 3's layout) need room in the channels
+       and the centre. A density target and channel widths carried over
+       unchanged leave those zones over-full.
+     - medium
+     - The plan gives the row budget net of the halos from the zone table
+       of revision 3's routed layout, and sets the channel widths and the
+       density target from it.
+     - the zone tables of the compact placement and route (``make
+       compact-zones``) against the budget, and the global route's
+       overflow, both in ``runs/compact_floorplan.rst``
+   * - DR-47
+     - An ``ICGx4`` memory gate, which revision 3's plan allowed, drives the
+       25 fF macro clock pin with about 77 ps of rise slew at SS in LVT,
+       over the 60 ps limit, before any wire.
+     - medium
+     - None needed: revision 3's RTL, which the compact design takes byte
+       for byte, instantiates ``ICGx8DC`` (about 28 ps at TT and 40 ps at
+       SS). The clock report lists every macro clock pin's slew at SS as
+       well as sign-off's TT figure.
+     - sign-off ``clocks``; the macro pin table of ``make
+       compact-check-route`` at SS, TT and FF
+   * - DR-48
+     - A die of 1.5 : 1 has a core of 266.8 x 176.4 um (1.512), which the
+       floorplan check's core shape rejects.
+     - low
+     - The core stays 1.5 : 1: 4,920 sites by 656 rows (265.68 x 177.12
+       um) and a die of 270.00 x 181.44 um (48,988.8 um2).
+     - ``make compact-check-floorplan`` (outline and die rows); sign-off
+       ``goals`` on ``die_area_um2``
+   * - DR-49
+     - Routing layers and the SLVT cap "as released unless congestion or
+       the paths give a reason" would let signals onto M8 and M9, which
+       carry power only, and the SLVT share above 25%.
+     - low
+     - Signals stay on M1 to M7 and congestion is answered by channel
+       widths and placement. The SLVT share may rise, never above 25%.
+     - the floorplan check's routing layers row; sign-off ``routing``;
+       ``scripts/slvt_share.tcl`` in ``make compact-check-route``

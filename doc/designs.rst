@@ -1,27 +1,29 @@
 Himachal-CCE designs
 ====================
 
-``cce_slice`` is built and signed off as six designs. The frozen layout is
+``cce_slice`` is built and signed off as seven designs. The frozen layout is
 the RTL frozen since commit ``ccc063a`` (``NUM_BAR_ENGINES`` = 6), routed at
 1,066.5 MHz by the scripts of commit ``7acce15``, which ``make`` rebuilds
-exactly. The other five keep its outline, pins, pin order and macro places,
-and all of them use the updated kit of the late kit update: wire capacitance
+exactly. The next five keep its outline, pins, pin order and macro places,
+and the compact design lays revision 3 out in a smaller outline with the
+released pin order. All six use the updated kit of the late kit update: wire capacitance
 raised by 10% on M1 to M5 and 6% on M6 and M7, and 99 cells banned. The
 releases that hold each design are listed in ``runs/releases.rst``.
 
-=================== ============== ================================ =============
-design              build          sign-off configuration           first release
-=================== ============== ================================ =============
-``cce_slice``       ``make gds``   ``signoff/cce_slice.toml``       1.0
-``cce_slice-eco``   ``make eco``   ``signoff/cce_slice_eco.toml``   1.0
-``cce_slice-1188``  ``make grade`` ``signoff/cce_slice_1188.toml``  1.1
-``cce_slice-spare`` ``make spare`` ``signoff/cce_slice_spare.toml`` 1.2
-``cce_slice-rev2``  ``make rev2``  ``signoff/cce_slice_rev2.toml``  1.2
-``cce_slice-rev3``  ``make rev3``  ``signoff/cce_slice_rev3.toml``  1.3
-=================== ============== ================================ =============
+===================== ================ ================================== =============
+design                build            sign-off configuration             first release
+===================== ================ ================================== =============
+``cce_slice``         ``make gds``     ``signoff/cce_slice.toml``         1.0
+``cce_slice-eco``     ``make eco``     ``signoff/cce_slice_eco.toml``     1.0
+``cce_slice-1188``    ``make grade``   ``signoff/cce_slice_1188.toml``    1.1
+``cce_slice-spare``   ``make spare``   ``signoff/cce_slice_spare.toml``   1.2
+``cce_slice-rev2``    ``make rev2``    ``signoff/cce_slice_rev2.toml``    1.2
+``cce_slice-rev3``    ``make rev3``    ``signoff/cce_slice_rev3.toml``    1.3
+``cce_slice-compact`` ``make compact`` ``signoff/cce_slice_compact.toml`` 1.4
+===================== ================ ================================== =============
 
 Every stage of the flow restarts only when its inputs' content changed, and
-results go to ``build/``. ``make signoff`` rebuilds all six designs, runs
+results go to ``build/``. ``make signoff`` rebuilds all seven designs, runs
 their whole sign-offs and the project's checks, and runs outside CI. The
 synthesis, router, simulator and equivalence tools of each step are named
 in ``tools/README.rst``.
@@ -45,8 +47,9 @@ command                         what it does
 ``make memory-duty``            each macro's enable duty and each gate's
                                 open share in the workload run
 ``make signoff``                the frozen layout, its ECO, the grade, the
-                                spare base, revision 2 and revision 3, six
-                                whole sign-offs and the project's checks
+                                spare base, revision 2, revision 3 and the
+                                compact design, seven whole sign-offs and
+                                the project's checks
 ``make model``                  the protocol models (outside CI)
 =============================== ==========================================
 
@@ -513,10 +516,131 @@ Revision 3's open items at release 1.3 (the surviving mutant 17, its later
 clock tree and its 12 tree levels) are given in full in
 ``runs/releases.rst``, section Release 1.3.
 
+Compact outline
+---------------
+
+``cce_slice-compact`` is revision 3 laid out in the smaller slot of the
+chip's next floorplan: revision 3's patched RTL and testbench byte for byte,
+in a core of 4,920 sites by 656 rows (265.68 x 177.12 um, 1.5 : 1) and a die
+of 270.00 x 181.44 um (48,988.8 um2 against the 49,000 um2 goal). Every pin
+keeps its released edge and its place in the order along that edge, and the
+macros, zones, grid feed points and spare grid are its own (``doc/plan.rst``
+section Compact outline, ``doc/design_review.rst`` DR-45 to DR-49). Its flow
+scripts are in ``flow/cce_slice_compact/``, and its sign-off configuration
+``signoff/cce_slice_compact.toml`` includes the locked limits unchanged, with
+no power window and nothing frozen. The picture ``doc/layout_compact.png``
+(``make doc/layout_compact.png``) is drawn at revision 3's scale, so the two
+pictures compare by size. Its runs are recorded in
+``runs/compact_floorplan.rst``, ``runs/four_state_netlist.rst`` and
+``runs/glyph_way2.rst``.
+
+======================================= ==========================================
+command                                 what it does
+======================================= ==========================================
+``make compact``                        the compact design through its GDS in
+                                        ``build/cce_slice_compact``
+                                        (``compact-synth`` to ``compact-route``
+                                        stop earlier)
+``make compact-compare-sources``        the copies of revision 3's RTL and
+                                        testbench compared byte for byte
+``make compact-check-floorplan``        the placed design against its own
+                                        settings: outline, die, utilization,
+                                        zones, pins and pin order, grid, chains
+``make compact-check-floorplan-cross``  each outline's floorplan check run on the
+                                        other's placed layout, which must fail
+``make compact-zones``                  each zone's rows and cells, placed and
+                                        routed (``scripts/zone_table.py``)
+``make compact-check-route``            insertion, skew and every macro clock
+                                        pin's arrival and slew at SS, TT and FF,
+                                        and SLVT share
+``make compact-spare-check``            the 64 spare clusters and the 25 um reach
+                                        of every kind
+``make compact-four-state``             the four-state check on the synthesized
+                                        and routed netlists
+                                        (``compact-four-state-planted`` shows it
+                                        failing on a cut divider clear)
+``make compact-check-routed``           router markers and slack (and
+                                        ``compact-check-banned``,
+                                        ``-equivalence``, ``-scan-shift``,
+                                        ``-picture``)
+``make handoff HANDOFF_DESIGN=compact`` its hand-off views, read back and
+                                        checked
+======================================= ==========================================
+
+The figures below come from run ``c4`` of ``runs/compact_floorplan.rst``:
+sign-off figures from the whole ``signoff run
+signoff/cce_slice_compact.toml --record`` on it, and the project's figures
+from the checks named. Power, IR drop and slack through a memory rest on the
+memories' typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - compact design
+     - source
+   * - die area
+     - 49,000 um2
+     - 48,988.8 um2 (270.00 x 181.44 um), core 1.5 : 1
+     - sign-off ``goals``, ``make compact-check-floorplan``
+   * - setup slack, ``func`` and ``shift`` at SS
+     - no negative slack
+     - +62.1 ps and +1,221.5 ps
+     - sign-off ``slack``
+   * - hold slack at FF and SS
+     - no negative slack
+     - +15.7 ps at FF, +40.1 ps at SS
+     - sign-off ``slack``
+   * - insertion and skew, ``core_clk``, macro pins counted
+     - 380 ps and 60 ps
+     - 313.5 ps and 35.6 ps at SS, 245.2 and 28.8 at TT, 210.2 and 29.1 at
+       FF, every macro clock pin inside the registers' spread
+     - ``make compact-check-route``
+   * - clock tree levels
+     - 12
+     - 10 (path depth 8 to 10)
+     - sign-off ``clocks``
+   * - clock slew at TT
+     - 60 ps
+     - 41.3 ps
+     - sign-off ``clocks``
+   * - power in the workload at SS
+     - 180 mW (revision 3's goal)
+     - 159.1 mW
+     - sign-off ``power`` (estimate)
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.70% on VDD, 1.85% on VSS
+     - sign-off ``ir`` (estimate)
+   * - SLVT share of instances
+     - 25%
+     - 8.70%
+     - ``scripts/slvt_share.tcl``
+   * - spare reach, each of 16 kinds
+     - 25 um from every placed cell
+     - 22.7 um, 64 whole clusters
+     - ``make compact-spare-check``
+   * - function
+     - revision 3's
+     - RTL and testbench equal to revision 3's (32 files); routed netlist
+       equivalent to the RTL; eight chains shift; both netlists known after
+       reset
+     - ``make compact-compare-sources``, ``-equivalence``, ``-scan-shift``,
+       ``-four-state``
+   * - pins
+     - released edges and order
+     - 71 west, 75 east, 128 south, in the released order
+     - ``make compact-check-floorplan``
+   * - banned cells
+     - none
+     - none
+     - ``make compact-check-banned``
+
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs its steps in six chains, side by side where they do
+``bash .ci/run`` runs its steps in seven chains, side by side where they do
 not depend on each other, and prints each chain's log when it ends.
 
 - Function, from the start: the model and the committed cases (the
@@ -537,13 +661,19 @@ not depend on each other, and prints each chain's log when it ends.
   and shifted through, and its picture. Last come the ECO of the late kit
   update and its marker, slack, banned-cell, macro, clock and flavour
   checks.
-- Once the ECO is routed, four chains run side by side:
+- Once the ECO is routed, five chains run side by side:
 
   - the ECO's equivalence, scan shift and hand-off views;
   - revision 3: placement with the floorplan check and ``signoff run
     --early``, routing, then its marker and slack, clock with every macro
     clock pin, flavour, spare cluster, banned-cell, macro, equivalence and
     scan shift checks;
+  - the compact design: the copies of revision 3's RTL and testbench
+    compared, placement with its floorplan check and ``signoff run
+    --early``, routing, then its marker and slack, clock with every macro
+    clock pin, flavour, spare cluster, banned-cell, equivalence, scan shift
+    and netlist four-state checks (and the four-state check failing on a
+    cut divider clear);
   - the grade: constraints, placement with the floorplan check and
     ``signoff run --early``, routing, then its marker and slack, clock,
     flavour, banned-cell, macro, equivalence and scan shift checks and its
@@ -579,8 +709,9 @@ writes its views into ``build/handoff/eco``:
 ``make handoff HANDOFF_DESIGN=frozen`` does the same for the frozen design
 into ``build/handoff/frozen``, and ``make handoff HANDOFF_DESIGN=1188`` for
 the grade into ``build/handoff/1188``. ``HANDOFF_DESIGN=spare``,
-``HANDOFF_DESIGN=rev2`` and ``HANDOFF_DESIGN=rev3`` do it for the spare
-base, revision 2 and revision 3. The functional constraints bound the reset
+``HANDOFF_DESIGN=rev2``, ``HANDOFF_DESIGN=rev3`` and
+``HANDOFF_DESIGN=compact`` do it for the spare base, revision 2, revision 3
+and the compact design. The functional constraints bound the reset
 pins only to the six register pins that they reach, so they take about 113
 kB instead of 6.4 MB (``runs/handoff_compact.rst``). Each view is read back
 and checked, and the logs are in ``logs`` beside them (for example

@@ -15,7 +15,9 @@ M1 to M5 and by 6% on M6 and M7). Outline, pins, macros, power grid and scan
 chains are those of the frozen layout. A second speed grade of 1,188 MHz fits
 the same slot, and section 1,188 MHz grade tells what differs in it.
 Revision 3, a low-power spin that replaces revision 2 at the next all-layer
-tape-out, fits the slot too (section Revision 3). The figures below are those of the
+tape-out, fits the slot too (section Revision 3). The compact design is
+revision 3 in the smaller slot of the chip's next floorplan, with an outline,
+pins and feed points of its own (section Compact outline). The figures below are those of the
 routed frozen layout (RTL and layout scripts of commit ``7acce15``, unchanged
 since) and of its ECO (``make eco``), each row naming the command or run
 that gave it. Sign-off figures come from the whole runs recorded in
@@ -600,6 +602,74 @@ every placed cell (22.7 um at most). The spare flops are ordinary sinks of
 ungated ``core_clk``, with ``D`` on their cluster's TIELO, so a metal-only
 change can use them as in the spare base, and the spare base's far clusters
 (DR-38) do not arise.
+
+Compact outline
+---------------
+
+The compact design (``make compact``, ``signoff/cce_slice_compact.toml``)
+is revision 3 in the smaller slot of the chip's next floorplan. Its function
+is revision 3's, RTL and testbench byte for byte, and ``ID`` reads
+0x4343_4503, so your software and the chip's tests of revision 3 apply
+unchanged. The port budgets are the released ones. What changes for you is
+the outline, the pins' positions and the feed points.
+
+============================ ====================================================
+figure                       compact design
+============================ ====================================================
+die                          270.00 x 181.44 um (48,988.8 um2, against 57,376.0)
+core                         265.68 x 177.12 um, 2.16 um inside the die
+pins                         released edges, order, layers and shapes
+feed points                  60 VDD and 60 VSS on the M9 straps, 30 um apart
+============================ ====================================================
+
+Take the abstract and pin map from the views of ``make handoff
+HANDOFF_DESIGN=compact`` (``build/handoff/compact/cce_slice.lef``), since
+every pin moved. Each pin keeps its released edge and its place in the
+order along that edge, and its position follows the new edge length on the
+pin layer's tracks:
+
+========== ====== ============================== =============================
+edge       pins   from, to (um)                  interface
+========== ====== ============================== =============================
+west       71     0.732 to 180.684               pixel input
+east       75     39.324 to 46.428               encoded stream, below the
+                                                 staging memories
+south      128    7.212 to 134.892               ``core_clk`` and the resets
+                                                 within 8 um, the register port
+                                                 within 55.4 um, then scan
+========== ====== ============================== =============================
+
+The M8 and M9 mesh keeps the released widths and pitches. Your grid must
+feed the block's M9 straps at the points that ``signoff/cce_slice_compact.toml``
+lists under ``[power]``, every third strap of each rail at 30 um, VDD and
+VSS offset by 15 um, as released over the smaller outline.
+
+================================ =================== =================== ==========================
+figure                           revision 3          compact design      source
+================================ =================== =================== ==========================
+setup slack at SS, ``func``      +81.3 ps            +62.1 ps            sign-off ``slack``
+hold slack at FF                 +18.0 ps            +15.7 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  348.0 ps            313.5 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            32.3 ps             35.6 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 35.0 ps             41.3 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.47%               1.85%               sign-off ``ir``
+power at SS (estimate)           158.9 mW            159.1 mW            sign-off ``power``
+placed cells                     82,965              85,052              sign-off ``placement``
+================================ =================== =================== ==========================
+
+The compact figures come from run ``c4`` of ``runs/compact_floorplan.rst``.
+The clock tree is its own and arrives about 34 ps earlier at SS, so balance
+the chip's tree to the compact views' arrival, not revision 3's. The scan
+chains keep their ports and count (eight chains, 128 spare flops, one
+lockup latch in chain 0), but their content and order follow the new
+placement, so build the test program from the compact design's
+``cce_slice.scan_chains.txt``. Outside test mode the compact design's scan outputs
+read 0, as the RTL states: an AND with ``scan_mode`` holds each one. In the
+released layouts and revision 3 they show the last register of their chain,
+which is unknown after reset until a tile passes, so do not tie chip logic
+to those pins in function mode. The spare cells are the same 64 clusters of
+16 kinds, named as in revision 3, every kind within 22.7 um of every placed
+cell.
 
 Known limits and open items
 ---------------------------

@@ -800,3 +800,190 @@ the tree builds their branches as it builds every register's, and the
 stitch by location takes them into the eight chains. Each kind then lies
 within 25 um of every placed cell (``make rev3-spare-check``), and the spare
 base's far clusters (DR-38) do not arise.
+
+Compact outline
+---------------
+
+The compact design (``cce_slice-compact``) is revision 3 in the slot of the
+chip's next floorplan, about 15% smaller than the released 57,376 um2. Its
+RTL and bench are revision 3's byte for byte, with ``ID`` at 0x4343_4503,
+so only the floorplan, the grid, the clock and closure change. It is built
+by ``make compact`` with the settings in ``flow/cce_slice_compact/`` and
+signed off by ``signoff/cce_slice_compact.toml``, which adds a goal of at
+most 49,000 um2 of die to revision 3's limits.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The zone table of revision 3's routed layout (run ``a4``, ``python3
+scripts/zone_table.py``) gives each zone's standard cells against its rows,
+which the floorplan cut around the 1.0 um halos. The 18 macros cover
+23,876.2 um2 in any outline and the standard cells 11,468.9 um2.
+
+======================== ========= ========== ========== =======
+zone                     width     cells      rows       share
+                         (um)      (um2)      (um2)
+======================== ========= ========== ========== =======
+input channel            12.096    14.1       1,883.0    0.8%
+tile buffer A channel    14.384    369.8      2,094.3    17.7%
+tile buffer B channel    14.384    1,134.2    2,094.3    54.2%
+centre                   55.856    5,591.4    9,148.7    61.1%
+bar index channel        14.384    1,082.4    2,094.3    51.7%
+glyph index channel      9.200     197.2      1,212.5    16.3%
+output zone              14.816    98.9       2,251.7    4.4%
+staging column, free     16.720    91.2       1,367.8    6.7%
+south strip, 10.8 um     287.982   1,244.9    2,950.2    42.2%
+north strip, 11.0 um     287.982   1,643.4    3,027.9    54.3%
+======================== ========= ========== ========== =======
+
+The strips hold a quarter of the standard cell area (2,888.3 um2). By their
+registers, the south strip holds bar engine logic under the stacks of tile
+buffer B, the centre and the bar index (987 registers), the register file
+under tile buffer A (159) and the clock and reset unit (8), and the north
+strip the bar index's tables (1,463) and the subcodec coder's palette
+(1,178). The pixel input's 71 pins stand on the west edge at a mean pitch
+of 2.78 um, the stream's 75 pins on the east edge below the staging stack
+(44.84 to 51.95 um), and the register port, clock, reset and test pins, 128
+in all, on the south edge from 7.79 to 146.03 um.
+
+Core and die
+~~~~~~~~~~~~
+
+The core keeps the released 1.5 : 1 on the row and site grid, and the die
+the released 2.16 um margin around it (DR-48).
+
+============== ====================================================
+figure         value
+============== ====================================================
+core           4,920 sites by 656 rows, 265.68 x 177.12 um (47,057.2 um2)
+die            270.00 x 181.44 um (48,988.8 um2), goal 49,000 um2
+macros         23,876.2 um2, 50.7% of the core
+starting       72.7% with each flop at its scan size (cells 10,327.1 um2)
+utilization
+============== ====================================================
+
+A smaller core on the same shape was considered and left out. The stacks
+with their halos need 172.16 um of height, so the next smaller core (640
+rows, 4,800 sites) has no strips at all and 6.5 um less width, which would
+put the free rows at about 67% on average against the 58% below.
+
+The nine macro columns take 150.48 um of the width, which leaves 115.20 um
+for the channels, against 137.50 um released. The stacks of two 84 um
+macros and the 2.16 um between them are 170.16 um tall and stand at 6.48 um,
+centred on the 2.16 um macro grid, so the strips are 4.32 um south and 2.64
+um north, of which 1.0 um on each side is halo (12 rows and 6 rows).
+
+Zones
+~~~~~
+
+The zones keep the released order and orientations. The width comes from
+the zones that revision 3's placement left nearly empty, and the busy zones
+keep theirs. The settings give each zone's width in um, and the stacks
+stand on the 0.432 um macro grid at the zone edges as released.
+
+======================== ========== ========== =========================================
+zone, west to east       released   compact    why
+                         (um)       (um)
+======================== ========== ========== =========================================
+input channel            12.096     5.184      14 um2 of cells; pixel pin escapes
+tile buffer A channel    14.384     11.792     takes the register file from the strip
+tile buffer B channel    14.384     14.384     busy, kept
+centre                   55.856     55.856     busy, kept
+bar index channel        14.384     14.384     busy, kept
+glyph index channel      9.200      5.744      197 um2 of cells
+output zone              14.816     5.312      room for the staging gates beside their pins
+east edge                0.398      0.560      macro grid
+======================== ========== ========== =========================================
+
+Two stacks back to back stand 0.992 um apart, as released. The output zone
+must leave each staging macro's clock gate (``ICGx8DC``, 2.592 um wide) a
+row beside its clock pin. At 4.016 um its rows were 2.0 um wide, so the
+gate of staging bank 0 stood 23.2 um away and its macro pin came 20.6 ps
+after the registers' median (run ``c2``, ``runs/compact_floorplan.rst``).
+
+The clock and reset unit, the register file and the test logic leave the
+southwest strip with the strips' shrinking. They are placed by the placer
+with the rest: the register file's registers in tile buffer A's channel
+and the 12 rows of the south strip beside the register port, and the clock
+and reset unit in the south strip near ``core_clk``. Cross-routing between
+the two rows of stacks uses M5 to M7 over the macros, and signals stay on
+M1 to M7 (DR-49).
+
+Row budget
+~~~~~~~~~~
+
+The rows net of the halos cover 19,916.2 um2, so revision 3's 11,468.9 um2
+of standard cells fill 57.6% of them on average, against 40.7% released
+(DR-46). The strips' 2,888 um2 must move into the channels and the centre,
+which raises the busy zones from 52 to 61% to about 65%. The placement
+density target of 70% therefore stays: it is 12 points above the average
+and leaves the placer room to fill tile buffer A's channel and the strips
+to the busy zones' level. The zone table of the compact placement is
+recorded with its run in ``runs/compact_floorplan.rst``.
+
+Pins
+~~~~
+
+Every signal pin keeps its released edge, its order along the edge, its
+layer and its shape, and its position scales with the edge's length on the
+pin layer's tracks. A pin keeps at least its released gap to its neighbour,
+up to four tracks, so that no two land on one track. The stream's pins stay
+below the staging stack's keep-out, as released, so they shift down by
+whole tracks once scaled.
+
+========== ====== ================================= ==============
+edge       pins   span (um)                         mean pitch
+========== ====== ================================= ==============
+west       71     0.732 to 180.684                  2.57 um
+east       75     39.324 to 46.428                  0.10 um
+south      128    7.212 to 134.892                  1.01 um
+========== ====== ================================= ==============
+
+The register port ends within 55.4 um of the southwest corner (60 um
+allowed), ``core_clk`` and the resets within the first 8 um, and the scan
+ports end 0.1 um short of the south edge's middle. The floorplan check
+compares the order on every edge with the released ECO's layout.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The M5 to M9 straps keep their widths and pitches over the new core, and
+the feed points keep the released 30 um pitch on every third M9 strap of
+each rail, 60 VDD and 60 VSS points that the floorplan writes and
+``signoff/cce_slice_compact.toml`` gives to sign-off exactly. The same
+power in 15% less area raises the current density by about 17%, so the drop
+is expected near 1.7% against revision 3's 1.47% and the 3% limit. It rests
+on the stated macro power and the typical-only memory views, so it is an
+estimate.
+
+Clock and spares
+~~~~~~~~~~~~~~~~
+
+The farthest register from the southwest corner is about 40 um nearer, so
+insertion and skew should fall from revision 3's 348.0 and 32.3 ps at SS,
+with the memory gates beside their macro pins as taps of the tree, as in
+revision 3 (DR-47 for the gate's slew). The tree builder may put a delay
+buffer below a gate to balance its branch, so the routing report and the
+picture find each gate through such a buffer.
+
+The spare grid keeps revision 3's rules: one column down each macro channel
+at a pitch of at most 50 um (4 clusters in each of the 4 channels) and a
+grid over the open zones and strips. At the released 30 um the grid gives
+62 clusters in this core, so its pitch is 29 um, which gives the spare
+base's 64: 6 in the input channel, 12 in the centre, 6 in the output zone,
+4 beside the staging stack and 10 in each strip.
+
+Scan outputs
+~~~~~~~~~~~~
+
+The RTL ties ``scan_out`` to 0, and the stitch after placement connects each
+scan output to the last element of its chain, which may be a register
+without reset. In function mode the pin would then show an unknown value
+after reset, which the netlist four-state check rejects
+(``runs/four_state_netlist.rst``). The compact placement puts an ``AND2x2``
+with the buffered ``scan_mode`` before each scan output's port buffer, so the
+pins read 0 outside test mode, as in the RTL, and pass the chain in test
+mode. Equivalence leaves ``scan_out`` out on both sides, and the scan shift
+and the floorplan check's chain trace judge the gated chains. The released
+designs keep their layouts, and their scan outputs show the chain's last
+register in function mode.
