@@ -143,7 +143,7 @@ die (um2)                       57,376.0           48,988.8           48,988.8
 core (um)                       287.982 x 191.970  265.680 x 177.120  265.680 x 177.120
 placed cells                    82,947             84,602             85,052
 cell area (um2)                 11,468.9           11,577.6           11,605.8
-utilization, sign-off           63.93%             75.94%             76.00%
+utilization, sign-off           64.48%             75.94%             76.00%
 setup ``func`` SS, sign-off     +81.3 ps           +93.9 ps           +62.1 ps
 setup ``shift`` SS, sign-off    +1,158.2 ps        +1,221.2 ps        +1,221.5 ps
 hold FF, sign-off               +18.0 ps           +18.1 ps           +15.7 ps

@@ -4,8 +4,8 @@ Releases
 A release of ``cce_slice`` is a commit of ``main``. Fresh clones of that
 commit passed CI (``bash .ci/run``) and ``make signoff
 SIGNOFF_FLAGS=--release``, each in its own clone with no ``build/`` folder.
-You take a release by its commit, for example ``git checkout d469718`` for
-release 1.3. Each design that a release holds is described in
+You take a release by its commit, for example ``git checkout 536806b`` for
+release 1.4. Each design that a release holds is described in
 ``doc/designs.rst``.
 
 ======= =========== ============================================ =========================
@@ -16,6 +16,7 @@ release commit      designs signed off                           runs
 1.2     ``dc00e5c`` those of 1.1, ``cce_slice-spare`` and        ``runs/release_1_2.rst``
                     ``cce_slice-rev2``
 1.3     ``d469718`` those of 1.2 and ``cce_slice-rev3``          ``runs/release_1_3.rst``
+1.4     ``536806b`` those of 1.3 and ``cce_slice-compact``       ``runs/release_1_4.rst``
 ======= =========== ============================================ =========================
 
 Release 1.0
@@ -235,3 +236,52 @@ Open at release 1.3:
   inside the released ECO's spread.
 - The tree builder made 12 levels for revision 3's final netlist against 10
   in earlier trials, for a cause not traced.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``536806b``. It adds the compact design
+(``cce_slice-compact``, ``make compact``): revision 3's RTL and testbench,
+byte for byte, laid out in a die of 270.00 x 181.44 um (48,988.8 um2
+against a goal of 49,000 um2 and the released 57,376 um2), with the
+released pin edges and order, its own macro places, zones, grid feed points
+and spare grid, and its scan outputs held at 0 outside test mode. Beside it
+stand the six designs of release 1.3, which rebuilt to their recorded
+figures.
+
+From fresh clones of ``536806b``, CI passed all 92 steps in 1,333 s. ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilt all seven designs and gave
+``SIGNOFF PASS`` on each at the release bars (30 groups for the frozen
+layout and the compact design, which freeze nothing, 31 for each of the
+others), with ``record`` equal to ``runs/signoff.csv`` in all seven, and passed every project check. The
+hand-off views of the compact design were built and checked in that clone
+(``runs/release_1_4.rst``). The compact design's figures come from these
+runs and equal those of its run ``c4`` (``runs/compact_floorplan.rst``).
+
+Signed off at release 1.4, beside the six designs of release 1.3, which
+rebuilt to their figures: the compact design
+(``signoff/cce_slice_compact.toml``), with every locked limit, the power
+goal of 180 mW, the die goal of 49,000 um2 and every project check.
+
+Open at release 1.4:
+
+- DR-38 stands in ``signoff/pending`` with its three rows, as in releases
+  1.2 and 1.3 (``runs/spare_buffers.rst``). The compact design, like
+  revision 3, meets the reach (22.7 um at most).
+- Mutant 17 (a memory gate's test pin inverted) survives sign-off's
+  ``mutants`` in revision 3 and in the compact design, which share the RTL
+  and bench. Revision 3's own bench catches it (``make
+  rev3-bench-planted-gate``).
+- The netlist four-state check (``runs/four_state_netlist.rst``) finds
+  seven scan outputs of the frozen layout's routed netlist and six of
+  revision 3's unknown after reset in function mode, since the stitch ends
+  chains on registers without reset where the RTL ties ``scan_out`` to 0.
+  The ECO, grade, spare base and revision 2 netlists were not run through
+  it. The compact design gates its scan outputs with ``scan_mode``; the
+  released layouts stay as they are, and ``doc/integration.rst`` tells the
+  chip team not to use those pins in function mode.
+- Revision 3's later tree (348.0 ps against 317.3 ps at SS) and its 12 tree
+  levels stand as in release 1.3. The compact design's tree has 10 levels
+  and arrives at 313.5 ps.
+- Power, IR drop and slack through a memory rest on the memories'
+  typical-only view and are estimates in every design.

@@ -129,3 +129,10 @@ compact_c1,rev3 patch of 0e7d660 in the compact outline: first floorplan,place,,
 compact_c2,rev3 patch of 0e7d660 in the compact outline: spare grid at 29 um,route,,,,33.1,,,0,,compact_floorplan.rst
 compact_c3,rev3 patch of 0e7d660 in the compact outline: channels widened,signoff,84602,35453.8,75.94,93.9,0.0,18.1,0,0,compact_floorplan.rst
 compact_c4,rev3 patch of 0e7d660 in the compact outline: scan outputs gated (make compact),signoff,85052,35481.9,76.00,62.1,0.0,15.7,0,0,compact_floorplan.rst
+release_1_4_536806b_signoff_frozen,ccc063a layout of 7acce15 at 536806b,signoff,82015,,64.04,67.9,0.0,10.0,,0,release_1_4.rst
+release_1_4_536806b_signoff_eco,ccc063a ECO of the layout of 7acce15 at 536806b,signoff,85867,,64.68,28.6,0.0,10.7,,0,release_1_4.rst
+release_1_4_536806b_signoff_grade,ccc063a at 841.75 ps at 536806b,signoff,84067,,64.49,42.1,0.0,18.4,,0,release_1_4.rst
+release_1_4_536806b_signoff_spare,ccc063a spare base at 536806b,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_4.rst
+release_1_4_536806b_signoff_rev2,rev2 metal-only ECO at 536806b,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_4.rst
+release_1_4_536806b_signoff_rev3,rev3 patch of 0e7d660 at 536806b,signoff,82947,,64.48,81.3,0.0,18.0,,0,release_1_4.rst
+release_1_4_536806b_signoff_compact,rev3 patch of 0e7d660 in the compact outline at 536806b,signoff,85052,,76.00,62.1,0.0,15.7,,0,release_1_4.rst
