@@ -148,8 +148,9 @@ same ``make signoff`` ran. They equal the recorded runs in
 ``runs/signoff.csv``, and for the frozen and ECO designs those of release
 1.0. The grade's closure is in ``runs/grade_closure.rst``. The release runs
 of 1.2 (commit ``dc00e5c``, and earlier ``6171683``,
-``runs/release_1_2.rst``) and of 1.3 (commit ``d469718``,
-``runs/release_1_3.rst``) rebuilt all three to the same figures, ``record``
+``runs/release_1_2.rst``), of 1.3 (commit ``d469718``,
+``runs/release_1_3.rst``) and of 1.4 (commit ``536806b``,
+``runs/release_1_4.rst``) rebuilt all three to the same figures, ``record``
 passing in each. The ECO and the grade use the updated kit. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold also at
 FF. The SRAMs have a typical view only, so every figure through an SRAM,
@@ -567,10 +568,12 @@ command                                 what it does
                                         checked
 ======================================= ==========================================
 
-The figures below come from run ``c4`` of ``runs/compact_floorplan.rst``:
-sign-off figures from the whole ``signoff run
-signoff/cce_slice_compact.toml --record`` on it, and the project's figures
-from the checks named. Power, IR drop and slack through a memory rest on the
+The figures below come from the release runs of commit ``536806b``
+(``runs/release_1_4.rst``): sign-off figures from ``signoff run --release``
+of ``cce_slice-compact``, and the project's figures from the checks that the
+same ``make signoff`` ran. They equal those of run ``c4``
+(``runs/compact_floorplan.rst``), whose final DEF the release rebuilt byte
+for byte. Power, IR drop and slack through a memory rest on the
 memories' typical-only view and are estimates.
 
 .. list-table::
@@ -686,7 +689,7 @@ not depend on each other, and prints each chain's log when it ends.
     shift checks).
 
 It prints ``N passed, N failed`` over every chain. On a fresh clone of
-commit ``d469718`` with an empty home folder it passed 78 steps in 982 s,
+commit ``536806b`` with an empty home folder it passed 92 steps in 1,333 s,
 beside a whole ``make signoff`` in another clone.
 
 Hand-off views

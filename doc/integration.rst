@@ -657,7 +657,9 @@ power at SS (estimate)           158.9 mW            159.1 mW            sign-of
 placed cells                     82,965              85,052              sign-off ``placement``
 ================================ =================== =================== ==========================
 
-The compact figures come from run ``c4`` of ``runs/compact_floorplan.rst``.
+The compact figures come from run ``c4`` of ``runs/compact_floorplan.rst``
+and equal those of the release runs of release 1.4, commit ``536806b``
+(``runs/release_1_4.rst``).
 The clock tree is its own and arrives about 34 ps earlier at SS, so balance
 the chip's tree to the compact views' arrival, not revision 3's. The scan
 chains keep their ports and count (eight chains, 128 spare flops, one
