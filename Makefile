@@ -107,6 +107,9 @@ include flow/rev3.mk
 include flow/compact.mk
 include flow/four_state_netlist.mk
 
+# Wide index memories: revision 3 with the bar indexes on 256x256 macros
+include eco/mem256.mk
+
 # Power breakdown and memory enable duty
 include flow/power.mk
 

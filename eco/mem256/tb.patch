@@ -1,0 +1,29 @@
+Wide index memories: a simulation model of the 256x256 macro beside revision 3's bench
+
+diff -ruN a/tb/models/fakeram7_256x256.sv b/tb/models/fakeram7_256x256.sv
+--- a/tb/models/fakeram7_256x256.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/models/fakeram7_256x256.sv	2026-12-25 14:38:50.899041717 +0000
+@@ -0,0 +1,23 @@
++// Single-port memory model, 256 words of 256 bits
++module fakeram7_256x256 (
++  output logic [255:0] rd_out,
++  input  logic [7:0]   addr_in,
++  input  logic         we_in,
++  input  logic [255:0] wd_in,
++  input  logic         clk,
++  input  logic         ce_in
++);
++
++  logic [255:0] words [256];
++
++  // Read the old word and write the new one
++  always_ff @(posedge clk) begin
++    if (ce_in) begin
++      rd_out <= words[addr_in];
++      if (we_in) begin
++        words[addr_in] <= wd_in;
++      end
++    end
++  end
++
++endmodule
