@@ -12,7 +12,7 @@ MODELS := cache_msg lookup_pipe
 # Each fault as number:text, where the verifier's error report must contain the
 # text or one of its alternatives separated by a slash
 cache_msg_FAULTS := 1:ownership 2:order 3:data 4:wraps 5:deadlock
-lookup_pipe_FAULTS := 1:ownership/order 2:result.table 3:order 4:latency 5:deadlock 6:data 7:order
+lookup_pipe_FAULTS := 1:ownership/order 2:result.table 3:order 4:latency 5:deadlock 6:data 7:order 8:lost.write 9:lost.write
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering --colour off --quiet
 

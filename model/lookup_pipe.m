@@ -17,7 +17,9 @@ const
   -- wait for the previous tile's emission, 3 the sequencer grants in offer
   -- order, 4 registered grant and registered result, 5 reset also holds the
   -- lookups of the tile in progress, 6 lookup ignores age, 7 drop keeps the
-  -- cursor.
+  -- cursor, 8 the next operation reads in the write cycle of the one before
+  -- and gets the old word, 9 an operation on the set of the one before reuses
+  -- that operation's copy instead of reading.
   FAULT: 0;
 
 type
@@ -67,12 +69,20 @@ type
 
   stage_t: enum { P_IDLE, P_GRANT, P_READ, P_COMPARE, P_WRITE, P_RETURN };
   op_t: enum { OP_LOOKUP, OP_SCRUB, OP_SWEEP };
+
+  -- A set is one memory word. The write rebuilds the whole word from the
+  -- copy read at P_READ, with at most one way replaced by a new entry and
+  -- the other ways kept, their valid bits at most cleared.
   pipe_t: record
     stage: stage_t;
     op: op_t;
     set: set_t;
     engine: engine_id_t;
-    data: set_data_t;
+    copy: set_data_t;
+    insert: boolean;
+    way: way_t;
+    entry: entry_t;
+    drop: array [way_t] of boolean;
     result: result_t;
   end;
 
@@ -108,6 +118,13 @@ var
 
   client_slot: array [slot_t] of value_t;
   client_cursor: stamp_t;
+
+  -- Set that the last cycle's write changed, for a cover
+  changed_set: set_t;
+
+  -- Copy kept from the last read, for fault 9 only
+  held_set: set_t;
+  held_copy: set_data_t;
 
 function age(stamp: stamp_t; now: stamp_t): stamp_t;
 begin
@@ -344,7 +361,6 @@ var
   free_found: boolean;
   hit_way: way_t;
   free_way: way_t;
-  way: way_t;
   searchable: boolean;
 begin
   value := engine[pipe.engine].value;
@@ -353,17 +369,17 @@ begin
   undefine hit_way;
   undefine free_way;
   for w: way_t do
-    searchable := can_hit(pipe.data[w], cursor);
+    searchable := can_hit(pipe.copy[w], cursor);
     if FAULT = 6 then
-      searchable := pipe.data[w].valid;
+      searchable := pipe.copy[w].valid;
     end;
     if !hit_found & searchable then
-      if pipe.data[w].tag = value then
+      if pipe.copy[w].tag = value then
         hit_found := true;
         hit_way := w;
       end;
     end;
-    if !free_found & !can_hit(pipe.data[w], cursor) then
+    if !free_found & !can_hit(pipe.copy[w], cursor) then
       free_found := true;
       free_way := w;
     end;
@@ -374,22 +390,24 @@ begin
   pipe.result.value := value;
   if hit_found then
     pipe.result.kind := HIT;
-    pipe.result.slot := pipe.data[hit_way].stamp % SLOTS;
+    pipe.result.slot := pipe.copy[hit_way].stamp % SLOTS;
     return;
   end;
 
+  -- Pick the way to replace
+  pipe.insert := true;
   if free_found then
-    way := free_way;
+    pipe.way := free_way;
   else
-    way := replace;
+    pipe.way := replace;
     replace := (replace + 1) % WAYS;
   end;
   pipe.result.kind := MISS;
   pipe.result.stamp := cursor;
-  pipe.data[way].valid := true;
-  pipe.data[way].stamp := cursor;
-  pipe.data[way].tag := value;
-  pipe.data[way].true_age := 0;
+  pipe.entry.valid := true;
+  pipe.entry.stamp := cursor;
+  pipe.entry.tag := value;
+  pipe.entry.true_age := 0;
 end;
 
 procedure compare_scrub();
@@ -397,9 +415,9 @@ var inserts: stamp_t;
 begin
   inserts := age(post_start, cursor);
   for w: way_t do
-    if pipe.data[w].valid then
-      if age(post_start, pipe.data[w].stamp) < inserts then
-        clear_entry(pipe.data[w]);
+    if pipe.copy[w].valid then
+      if age(post_start, pipe.copy[w].stamp) < inserts then
+        pipe.drop[w] := true;
       end;
     end;
   end;
@@ -408,10 +426,82 @@ end;
 procedure compare_sweep();
 begin
   for w: way_t do
-    if pipe.data[w].valid & !can_hit(pipe.data[w], cursor) then
-      clear_entry(pipe.data[w]);
+    if pipe.copy[w].valid & !can_hit(pipe.copy[w], cursor) then
+      pipe.drop[w] := true;
       cover "sweep invalidates" true;
     end;
+  end;
+end;
+
+function same_entry(a: entry_t; b: entry_t): boolean;
+begin
+  if !a.valid | !b.valid then
+    return a.valid = b.valid;
+  end;
+  return a.stamp = b.stamp & a.tag = b.tag;
+end;
+
+-- Fetch the set into the pipe
+procedure read_set();
+begin
+  pipe.copy := index[pipe.set];
+  if FAULT = 9 then
+    if !isundefined(held_set) then
+      if held_set = pipe.set then
+        pipe.copy := held_copy;
+      end;
+    end;
+    held_set := pipe.set;
+    held_copy := pipe.copy;
+  end;
+  pipe.insert := false;
+  for w: way_t do
+    pipe.drop[w] := false;
+  end;
+end;
+
+-- Write the whole set back
+-- Every way of the copy must still be the set's newest content, or the write
+-- would undo a write made since the read. True age is a checking aid outside
+-- the word, so a kept way takes it from the index.
+procedure write_set();
+var
+  newest: set_data_t;
+  word: set_data_t;
+  kept_live: boolean;
+  dropped: boolean;
+begin
+  newest := index[pipe.set];
+  word := pipe.copy;
+  kept_live := false;
+  dropped := false;
+  for w: way_t do
+    if pipe.insert & pipe.way = w then
+      assert same_entry(pipe.copy[w], newest[w])
+        "lost write: a replaced way was chosen on an old copy of the set";
+      word[w] := pipe.entry;
+    else
+      assert same_entry(pipe.copy[w], newest[w])
+        "lost write: a kept way differs from the newest copy of the set";
+      if pipe.drop[w] then
+        clear_entry(word[w]);
+        dropped := true;
+      elsif word[w].valid then
+        word[w].true_age := newest[w].true_age;
+        kept_live := kept_live | can_hit(word[w], cursor);
+      end;
+    end;
+  end;
+  index[pipe.set] := word;
+
+  if pipe.insert | dropped then
+    changed_set := pipe.set;
+  end;
+  if pipe.insert & kept_live then
+    cover "insert keeps a live way of its set" true;
+  end;
+  if dropped & kept_live then
+    cover "clean keeps a live way beside the one it drops" true;
   end;
 end;
 
@@ -470,7 +560,7 @@ begin
   case P_GRANT:
     pipe.stage := P_READ;
   case P_READ:
-    pipe.data := index[pipe.set];
+    read_set();
     pipe.stage := P_COMPARE;
   case P_COMPARE:
     switch pipe.op
@@ -480,7 +570,7 @@ begin
     end;
     pipe.stage := P_WRITE;
   case P_WRITE:
-    index[pipe.set] := pipe.data;
+    write_set();
     switch pipe.op
     case OP_LOOKUP: write_lookup();
     case OP_SCRUB: write_scrub();
@@ -533,6 +623,9 @@ begin
   flag_next := true;
   undefine client_slot;
   client_cursor := 0;
+  undefine held_set;
+  undefine held_copy;
+  undefine changed_set;
 end;
 
 -- Clock
@@ -541,6 +634,10 @@ ruleset prefer_lookup: boolean do
   rule "clock"
     true
   ==>
+  var
+    early: boolean;
+    last: set_t;
+    before: array [set_t] of set_data_t;
   begin
     -- Count cycles since an offer that has met no contention
     for e: engine_id_t do
@@ -549,6 +646,21 @@ ruleset prefer_lookup: boolean do
           engine[e].wait := engine[e].wait + 1;
         end;
       end;
+    end;
+
+    -- Take the set changed in the last cycle
+    undefine last;
+    if !isundefined(changed_set) then
+      last := changed_set;
+      undefine changed_set;
+    end;
+
+    -- Fault 8 finishes the write first, so that the port is free for a grant
+    -- in the same cycle
+    early := FAULT = 8 & pipe.stage = P_WRITE;
+    if early then
+      before := index;
+      step_pipe();
     end;
 
     if pipe.stage = P_IDLE then
@@ -563,7 +675,20 @@ ruleset prefer_lookup: boolean do
       end;
     end;
 
-    step_pipe();
+    -- Step the operation in the port
+    -- Under fault 8 a read in the write cycle returns the old word.
+    if !early then
+      if pipe.stage = P_READ & !isundefined(last) then
+        if last = pipe.set then
+          cover "set read in the cycle after a write changed it" true;
+        end;
+      end;
+      step_pipe();
+    elsif pipe.stage = P_READ then
+      read_set();
+      pipe.copy := before[pipe.set];
+      pipe.stage := P_COMPARE;
+    end;
   end;
 end;
 
