@@ -12,6 +12,9 @@ eco_layout = $(ECO_BUILD)/final/$(FLOW_TOP).def
 eco_netlist = $(ECO_BUILD)/final/$(FLOW_TOP).v
 eco_gds = $(ECO_BUILD)/final/$(FLOW_TOP).gds
 eco_environment = FLOW_BUILD_DIR=$(ECO_BUILD) ECO_KIT_DIR=$(KIT_DIR) ECO_START=$(ECO_START)
+eco_route_products = $(eco_route) $(ECO_BUILD)/route/$(FLOW_TOP).def $(ECO_BUILD)/route/$(FLOW_TOP).v \
+  $(ECO_BUILD)/route/summary.txt
+eco_final_products = $(eco_layout) $(eco_netlist) $(ECO_BUILD)/final/views.txt $(eco_gds)
 
 # Write the ban list, the layer RC and the extraction rules of the update
 $(kit_products) &: scripts/kit_update.py
@@ -20,18 +23,21 @@ $(kit_products) &: scripts/kit_update.py
 # Replace the banned cells, repair and route on the frozen database
 $(eco_route): $(ECO_START) $(kit_products) eco/eco.tcl $(flow_common) flow/setup_corners.tcl
 	@mkdir -p $(ECO_BUILD)/route
-	$(call run_stage,eco,$(eco_environment) $(call lay_out,eco/eco.tcl),$(ECO_BUILD)/route)
+	$(call run_stage,eco,$(eco_environment) $(call lay_out,eco/eco.tcl),$(ECO_BUILD)/route,$(eco_route_products))
 
 # Write the layout, the netlist and the GDS as the frozen flow does
 $(eco_layout) $(eco_netlist) $(eco_gds) &: $(eco_route) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 	@mkdir -p $(ECO_BUILD)/final
 	$(call run_stage,final,FLOW_BUILD_DIR=$(ECO_BUILD) $(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
 	  klayout -zz -rd def_file=$(eco_layout) -rd views=$(ECO_BUILD)/final/views.txt \
-	    -rd top_name=$(FLOW_TOP) -rd out_file=$(eco_gds) -r flow/merge_gds.py,$(ECO_BUILD)/final)
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(eco_gds) -r flow/merge_gds.py,$(ECO_BUILD)/final,$(eco_final_products))
 
 .PHONY: kit-update eco eco-check-banned eco-compare-macros eco-equivalence eco-scan-shift eco-check-route
 kit-update: $(kit_products)
-eco: $(eco_gds)
+
+# Build what the ECO's sign-off reads besides its own layout: the frozen
+# synthesis and final layout, and the kit's extraction rules
+eco: $(eco_gds) $(ECO_FROM)/synth/$(FLOW_TOP).v $(ECO_FROM)/final/$(FLOW_TOP).def $(kit_products)
 
 # No banned cell in the ECO netlist
 eco-check-banned: $(eco_netlist) $(kit_products)

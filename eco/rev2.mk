@@ -54,19 +54,26 @@ rev2_netlist = $(REV2_BUILD)/final/$(FLOW_TOP).v
 rev2_gds = $(REV2_BUILD)/final/$(FLOW_TOP).gds
 rev2_environment = FLOW_BUILD_DIR=$(REV2_BUILD) ECO_KIT_DIR=$(KIT_DIR) REV2_START=$(spare_route) \
   REV2_CANDIDATES=$(rev2_candidates)
+rev2_route_products = $(rev2_route) $(REV2_BUILD)/route/$(FLOW_TOP).def $(REV2_BUILD)/route/$(FLOW_TOP).v \
+  $(REV2_BUILD)/route/summary.txt $(REV2_BUILD)/route/spares_used.tsv
+rev2_final_products = $(rev2_layout) $(rev2_netlist) $(REV2_BUILD)/final/views.txt $(rev2_gds)
 $(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(flow_common) \
   flow/setup_corners.tcl
-	$(call run_stage,rev2,$(rev2_environment) $(call lay_out,eco/rev2.tcl),$(REV2_BUILD)/route)
+	$(call run_stage,rev2,$(rev2_environment) $(call lay_out,eco/rev2.tcl),$(REV2_BUILD)/route,$(rev2_route_products))
 
 $(rev2_layout) $(rev2_netlist) $(rev2_gds) &: $(rev2_route) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 	@mkdir -p $(REV2_BUILD)/final
 	$(call run_stage,final,FLOW_BUILD_DIR=$(REV2_BUILD) $(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
 	  klayout -zz -rd def_file=$(rev2_layout) -rd views=$(REV2_BUILD)/final/views.txt \
-	    -rd top_name=$(FLOW_TOP) -rd out_file=$(rev2_gds) -r flow/merge_gds.py,$(REV2_BUILD)/final)
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(rev2_gds) -r flow/merge_gds.py,$(REV2_BUILD)/final,$(rev2_final_products))
 
 .PHONY: rev2 rev2-check-routed rev2-check-banned rev2-compare-macros rev2-check-route rev2-equivalence rev2-scan-shift \
   rev2-compare
-rev2: $(rev2_gds)
+
+# Build what the revision's sign-off reads besides its own layout: the
+# patched RTL and bench, their synthesis, the spare base's final layout and
+# the kit's rules
+rev2: $(rev2_gds) $(rev2_files) $(rev2_bench) $(rev2_synth) $(spare_layout) $(kit_products)
 
 # Router markers and slack of the revision against signoff/pending
 rev2-check-routed: $(rev2_route)

@@ -20,6 +20,11 @@ spare_route_inputs = $(SPARE_START) $(SPARE_CHAINS_FROM) $(kit_products) $(SPARE
   $(flow_common) flow/setup_corners.tcl
 spare_final_inputs = $(spare_route) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 
+# Products of each stage, removed when the stage fails
+spare_route_products = $(spare_route) $(spare_chains) $(SPARE_BUILD)/route/$(FLOW_TOP).def \
+  $(SPARE_BUILD)/route/$(FLOW_TOP).v $(SPARE_BUILD)/route/summary.txt
+spare_final_products = $(spare_layout) $(spare_netlist) $(SPARE_BUILD)/final/views.txt $(spare_gds)
+
 # Rewrite a stage's stamp only when the content of its inputs or the tools changed
 define spare_stamp
 $(SPARE_BUILD)/$(1)/inputs.sha256: $(firstword $(spare_$(1)_inputs)) flow_always
@@ -31,17 +36,20 @@ $(foreach stage,route final,$(eval $(call spare_stamp,$(stage))))
 
 # Place the clusters, stitch their flops and route on the released ECO database
 $(spare_route) $(spare_chains) &: $(SPARE_BUILD)/route/inputs.sha256
-	$(call run_stage,spare,$(spare_environment) $(call lay_out,$(SPARE_SCRIPT)),$(SPARE_BUILD)/route)
+	$(call run_stage,spare,$(spare_environment) $(call lay_out,$(SPARE_SCRIPT)),$(SPARE_BUILD)/route,$(spare_route_products))
 
 # Write the layout, the netlist and the GDS as the frozen flow does
 $(spare_layout) $(spare_netlist) $(spare_gds) &: $(SPARE_BUILD)/final/inputs.sha256
 	$(call run_stage,final,FLOW_BUILD_DIR=$(SPARE_BUILD) $(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
 	  klayout -zz -rd def_file=$(spare_layout) -rd views=$(SPARE_BUILD)/final/views.txt \
-	    -rd top_name=$(FLOW_TOP) -rd out_file=$(spare_gds) -r flow/merge_gds.py,$(SPARE_BUILD)/final)
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(spare_gds) -r flow/merge_gds.py,$(SPARE_BUILD)/final,$(spare_final_products))
 
 .PHONY: spare spare-check-routed spare-check-banned spare-compare-macros spare-check-route \
   spare-equivalence spare-scan-shift spare-check
-spare: $(spare_gds)
+
+# Build what the spare base's sign-off reads besides its own layout: the
+# frozen synthesis, the released ECO's final layout and the kit's rules
+spare: $(spare_gds) $(ECO_FROM)/synth/$(FLOW_TOP).v $(SPARE_FROM)/final/$(FLOW_TOP).def $(kit_products)
 
 # Router markers and slack of the spare base against signoff/pending
 spare-check-routed: $(spare_route)
@@ -94,7 +102,7 @@ spare_picture = $(SPARE_BUILD)/final_picture/$(FLOW_TOP).png
 $(spare_picture): $(spare_layout) flow/pictures_spare.tcl
 	@mkdir -p $(SPARE_BUILD)/final_picture
 	$(call run_stage,final_picture,FLOW_BUILD_DIR=$(SPARE_BUILD) FLOW_PICTURE_STAGE=final FLOW_PICTURE_DIR=final_picture \
-	  $(call open_layout,flow/pictures_spare.tcl),$(SPARE_BUILD)/final_picture)
+	  $(call open_layout,flow/pictures_spare.tcl),$(SPARE_BUILD)/final_picture,$@)
 
 .PHONY: spare-picture
 spare-picture: $(spare_picture)

@@ -64,7 +64,10 @@ compact-route: compact-cts
 	$(compact_flow) route
 $(compact_layout) $(compact_netlist) &: compact-route
 	$(compact_flow) gds
-compact: $(compact_layout)
+
+# Build revision 3's patched RTL and bench, which the design file names, and
+# the compact copy of the bench beside the copy of the RTL
+compact: $(compact_layout) $(rev3_files) $(rev3_bench) $(compact_bench)
 
 # Checks of the compact design
 .PHONY: compact-check-floorplan compact-check-routed compact-check-route compact-check-banned
@@ -132,7 +135,7 @@ compact_picture = $(COMPACT_BUILD)/final_picture/$(FLOW_TOP).png
 $(compact_picture): $(compact_layout) flow/pictures_compact.tcl flow/setup.tcl $(COMPACT_CONFIG)
 	@mkdir -p $(COMPACT_BUILD)/final_picture
 	$(call run_stage,final_picture,FLOW_BUILD_DIR=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_CONFIG) FLOW_PICTURE_STAGE=final \
-	  FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures_compact.tcl),$(COMPACT_BUILD)/final_picture)
+	  FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures_compact.tcl),$(COMPACT_BUILD)/final_picture,$@)
 
 compact-picture: $(compact_picture)
 

@@ -13,6 +13,10 @@ FLOW_ROUTE_INPUTS ?=
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 export FLOW_CONFIG
 
+# Remove the target of a rule whose recipe fails, so that a source copy or
+# table cut short by an error is remade by the next make
+.DELETE_ON_ERROR:
+
 flow_sdc = $(FLOW_SDC)
 flow_common = $(FLOW_CONFIG) flow/setup.tcl $(flow_sdc) tools/tools.mk
 flow_sources = $(shell sed -e 's://.*::' -e '/^[[:space:]]*$$/d' $(FLOW_FILES) 2>/dev/null)
@@ -47,24 +51,42 @@ endef
 $(foreach stage,synth floorplan place picture check,$(eval $(call stage_stamp,$(stage))))
 
 # Run a stage with its log, print its progress and end with its status
-# $(call run_stage,STAGE,COMMAND[,FOLDER]), in $(FLOW_BUILD)/STAGE unless a folder is given
+# $(call run_stage,STAGE,COMMAND[,FOLDER[,PRODUCTS]]), in $(FLOW_BUILD)/STAGE unless a folder is given
+# The stage scripts write their products in place and may stop after the
+# database is written, so the products are removed before the stage runs and
+# again when it fails. A stage that exits 0 without writing all of them fails.
 stage_folder = $(if $(2),$(2),$(FLOW_BUILD)/$(1))
 run_stage = @echo "$(1): running, log in $(call stage_folder,$(1),$(3))/$(1).log"; \
+  rm -f $(call stage_folder,$(1),$(3))/status $(4); \
   { $(2); echo $$? > $(call stage_folder,$(1),$(3))/status; } 2>&1 | tee $(call stage_folder,$(1),$(3))/$(1).log | \
   grep --line-buffered -E '^\[[0-9]+ s\]|^(PASS|FAIL|PENDING|ERROR|Error)|floorplan check|$(tool_progress)'; \
-  status=$$(cat $(call stage_folder,$(1),$(3))/status); echo "$(1): exit $$status"; exit $$status
+  status=$$(cat $(call stage_folder,$(1),$(3))/status 2>/dev/null || echo 1); \
+  $(if $(strip $(4)),$(call check_products,$(1),$(4))) \
+  echo "$(1): exit $$status"; exit $$status
+
+# $(call check_products,STAGE,PRODUCTS), inside run_stage
+check_products = if [ "$$status" = 0 ]; then \
+    for product in $(2); do \
+      [ -s $$product ] || { echo "$(1): $$product was not written"; status=1; }; \
+    done; \
+  fi; \
+  if [ "$$status" != 0 ]; then rm -f $(2); echo "$(1): products removed, the next make reruns the stage"; fi;
+
+# Database, layout and netlist of a stage
+stage_views = $(foreach view,odb def v,$(FLOW_BUILD)/$(1)/$(FLOW_TOP).$(view))
 
 $(synth_product): $(FLOW_BUILD)/synth/inputs.sha256
-	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES),$(FLOW_CONFIG)))
+	$(call run_stage,synth,$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_FILES),$(FLOW_CONFIG)),,$@)
 
 $(floorplan_product): $(FLOW_BUILD)/floorplan/inputs.sha256
-	$(call run_stage,floorplan,$(call lay_out,$(FLOW_SCRIPTS)/floorplan.tcl))
+	$(call run_stage,floorplan,$(call lay_out,$(FLOW_SCRIPTS)/floorplan.tcl),,$(call stage_views,floorplan))
 
 $(place_product) $(place_layout) $(place_netlist) &: $(FLOW_BUILD)/place/inputs.sha256
-	$(call run_stage,place,$(call lay_out,$(FLOW_SCRIPTS)/place.tcl))
+	$(call run_stage,place,$(call lay_out,$(FLOW_SCRIPTS)/place.tcl),,$(call stage_views,place) \
+	  $(FLOW_BUILD)/place/scan_chains.txt)
 
 $(picture_product): $(FLOW_BUILD)/picture/inputs.sha256
-	$(call run_stage,picture,FLOW_PICTURE_STAGE=place FLOW_PICTURE_DIR=picture $(call open_layout,flow/pictures.tcl))
+	$(call run_stage,picture,FLOW_PICTURE_STAGE=place FLOW_PICTURE_DIR=picture $(call open_layout,flow/pictures.tcl),,$@)
 
 $(check_product): $(FLOW_BUILD)/check/inputs.sha256
 	@rm -f $@
@@ -106,20 +128,22 @@ gds_product = $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 cts_inputs = $(place_product) $(flow_common) flow/setup_corners.tcl $(FLOW_SCRIPTS)/clock.tcl flow/clock_balance.tcl tools/clock_tree.tcl
 route_inputs = $(cts_product) $(flow_common) flow/setup_corners.tcl $(FLOW_SCRIPTS)/route.tcl tools/clock_tree.tcl $(FLOW_ROUTE_INPUTS)
 final_inputs = $(route_product) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
+final_products = $(final_layout) $(FLOW_BUILD)/final/$(FLOW_TOP).v $(FLOW_BUILD)/final/views.txt $(gds_product)
 $(foreach stage,cts route final,$(eval $(call stage_stamp,$(stage))))
 
 $(cts_product): $(FLOW_BUILD)/cts/inputs.sha256
-	$(call run_stage,cts,$(call lay_out,$(FLOW_SCRIPTS)/clock.tcl))
+	$(call run_stage,cts,$(call lay_out,$(FLOW_SCRIPTS)/clock.tcl),,$(call stage_views,cts))
 
 # The route stage saves the global route in grt/ before it routes in detail
 $(route_product): $(FLOW_BUILD)/route/inputs.sha256
 	@mkdir -p $(FLOW_BUILD)/grt
-	$(call run_stage,route,$(call lay_out,$(FLOW_SCRIPTS)/route.tcl))
+	$(call run_stage,route,$(call lay_out,$(FLOW_SCRIPTS)/route.tcl),,$(call stage_views,route) \
+	  $(FLOW_BUILD)/route/summary.txt)
 
 $(final_layout) $(gds_product) &: $(FLOW_BUILD)/final/inputs.sha256
 	$(call run_stage,final,$(call lay_out,flow/$(FLOW_TOP)/finish.tcl) && \
 	  klayout -zz -rd def_file=$(final_layout) -rd views=$(FLOW_BUILD)/final/views.txt \
-	    -rd top_name=$(FLOW_TOP) -rd out_file=$(gds_product) -r flow/merge_gds.py)
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(gds_product) -r flow/merge_gds.py,,$(final_products))
 
 .PHONY: cts route gds
 cts: $(cts_product)
@@ -132,7 +156,7 @@ final_picture_inputs = $(final_layout) $(flow_common) flow/pictures.tcl
 $(eval $(call stage_stamp,final_picture))
 
 $(final_picture_product): $(FLOW_BUILD)/final_picture/inputs.sha256
-	$(call run_stage,final_picture,FLOW_PICTURE_STAGE=final FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures.tcl))
+	$(call run_stage,final_picture,FLOW_PICTURE_STAGE=final FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures.tcl),,$@)
 
 # Router markers and slack of the routed layout against signoff/pending
 check-routed: $(route_product)

@@ -40,7 +40,9 @@ rev3-route: rev3-cts
 	$(rev3_flow) route
 $(rev3_layout) $(rev3_netlist) &: rev3-route
 	$(rev3_flow) gds
-rev3: $(rev3_layout)
+
+# Build the patched RTL and bench that the revision's design file names
+rev3: $(rev3_layout) $(rev3_files) $(rev3_bench)
 
 # Checks of the revision
 .PHONY: rev3-check-floorplan rev3-check-routed rev3-check-route rev3-check-banned rev3-compare-macros
@@ -84,7 +86,7 @@ rev3_picture = $(REV3_BUILD)/final_picture/$(FLOW_TOP).png
 $(rev3_picture): $(rev3_layout) flow/pictures_rev3.tcl flow/setup.tcl $(REV3_CONFIG)
 	@mkdir -p $(REV3_BUILD)/final_picture
 	$(call run_stage,final_picture,FLOW_BUILD_DIR=$(REV3_BUILD) FLOW_CONFIG=$(REV3_CONFIG) FLOW_PICTURE_STAGE=final \
-	  FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures_rev3.tcl),$(REV3_BUILD)/final_picture)
+	  FLOW_PICTURE_DIR=final_picture $(call open_layout,flow/pictures_rev3.tcl),$(REV3_BUILD)/final_picture,$@)
 
 rev3-picture: $(rev3_picture)
 
