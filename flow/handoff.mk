@@ -1,8 +1,8 @@
 # cce_slice hand-off views
 
 # Design to hand off: eco (the late kit update), frozen, 1188 (the 1,188 MHz grade),
-# spare (the spare base), rev2 (revision 2), rev3 (revision 3) or compact
-# (revision 3 in the compact outline)
+# spare (the spare base), rev2 (revision 2), rev3 (revision 3), compact
+# (revision 3 in the compact outline) or mem256 (the wide index memories)
 HANDOFF_DESIGN ?= eco
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -37,8 +37,15 @@ else ifeq ($(HANDOFF_DESIGN),compact)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_compact
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+else ifeq ($(HANDOFF_DESIGN),mem256)
+HANDOFF_BUILD ?= build/$(FLOW_TOP)_mem256
+HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
+HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+HANDOFF_CONFIG ?= flow/$(FLOW_TOP)_mem256/config.tcl
+HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_mem256.func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/$(FLOW_TOP)_mem256.shift.sdc
 else
-$(error HANDOFF_DESIGN is eco, frozen, 1188, spare, rev2, rev3 or compact, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is eco, frozen, 1188, spare, rev2, rev3, compact or mem256, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/route/$(FLOW_TOP).odb
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/final/$(FLOW_TOP).gds
@@ -50,13 +57,16 @@ HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP).func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/$(FLOW_TOP).shift.sdc
 HANDOFF_CORE_PERIOD ?= 937.6
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_DESIGN)
+# The sessions read the views that these settings name
+HANDOFF_CONFIG ?= $(FLOW_CONFIG)
 
 handoff_corners = SS TT FF
 handoff_modes = func shift
 handoff_environment = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
   HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-  HANDOFF_FUNC_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SHIFT_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_CORE_PERIOD=$(HANDOFF_CORE_PERIOD)
-handoff_setup = flow/handoff_setup.tcl $(FLOW_CONFIG) tools/tools.mk
+  HANDOFF_FUNC_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SHIFT_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_CORE_PERIOD=$(HANDOFF_CORE_PERIOD) \
+  FLOW_CONFIG=$(HANDOFF_CONFIG)
+handoff_setup = flow/handoff_setup.tcl $(HANDOFF_CONFIG) tools/tools.mk
 
 # Views
 handoff_copies = $(addprefix $(HANDOFF_DIR)/$(FLOW_TOP),.gds .v .odb)
@@ -103,6 +113,7 @@ handoff_design_target_eco = eco
 handoff_design_target_1188 = grade GRADE=1188
 handoff_design_target_spare = spare
 handoff_design_target_rev2 = rev2
+handoff_design_target_mem256 = mem256
 handoff_design_target = $(handoff_design_target_$(HANDOFF_DESIGN))
 handoff:
 	@start=$$(date +%s); \

@@ -106,6 +106,27 @@ foreach inst $macros {
 }
 verdict "[llength $macros] macros legal" $faults
 
+# Check the macro count of each master, where the settings give them
+if {[info exists macro_counts]} {
+  set faults {}
+  set counts [dict create]
+  foreach inst $macros {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  dict for {master_name planned} $macro_counts {
+    set count [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
+    if {$count != $planned} {
+      lappend faults "$count of $master_name, plan $planned"
+    }
+  }
+  dict for {master_name count} $counts {
+    if {![dict exists $macro_counts $master_name]} {
+      lappend faults "$count of $master_name, which the plan does not have"
+    }
+  }
+  verdict "macro count and kinds, [join [lmap {master_name count} $macro_counts { string cat $count x $master_name }] {, }]" $faults
+}
+
 # Check each group's stacks against its zone, pin side and bank order
 set faults {}
 set group_masters [dict create]

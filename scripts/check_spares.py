@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--cluster-spread", type=float,
                         help="largest distance in um from a spare's centre to its cluster's centre, for clusters kept whole")
     parser.add_argument("--macro-halo", type=float, help="least gap in um between a spare and a macro")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF file of a macro that the platform's fakeram_* views leave out")
     parser.add_argument("--scan-enable-port",
                         help="a spare flop's SE may also reach this port through buffers, as on a repaired enable tree")
     arguments = parser.parse_args()
@@ -148,6 +150,7 @@ def main():
             return 1
     lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef/asap7sc7p5t_28_*_1x_*.lef")))
     lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef/fakeram_*.lef")))
+    lefs += arguments.macro_lef
     masters = read_lefs(lefs)
     banned = set(open(arguments.ban_list).read().split())
     components, nets, pin_of = read_def(arguments.layout)

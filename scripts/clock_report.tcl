@@ -75,6 +75,48 @@ dict for {clock bounds} $limits {
     $corner $clock [llength $arrivals] $earliest $latest $skew]
   puts "  earliest $earliest_pin"
   puts "  latest   $latest_pin"
+
+  # Count the tree's levels on request: the cells from the clock port to each sink
+  # A buffer or inverter is passed through its A pin, a clock gate through
+  # its CLK pin. A walk that ends anywhere but at a port fails the report.
+  if {[setting CLOCK_LEVELS 0]} {
+    set block [ord::get_db_block]
+    set depths [dict create]
+    set lost {}
+    foreach arrival $arrivals {
+      set name [lindex $arrival 1]
+      set slash [string last / $name]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]}]
+      set depth 0
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $depth < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set net NULL
+          break
+        }
+        set cell [$driver getInst]
+        set through [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set input [$cell findITerm $through]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        incr depth
+      }
+      if {$net eq "NULL" || $depth >= 64} {
+        lappend lost $name
+      } else {
+        dict incr depths $depth
+      }
+    }
+    set counts [lsort -integer -stride 2 $depths]
+    if {[llength $counts]} {
+      puts [format "%s %s: tree levels %d to %d, sinks by level: %s" $corner $clock [lindex $counts 0] \
+        [lindex $counts end-1] [join [lmap {level count} $counts { string cat $level : $count }] {, }]]
+    }
+    if {[llength $lost]} {
+      puts [format "FAIL %s %s tree levels: %d sinks not traced to a port, first %s" $corner $clock [llength $lost] [lindex $lost 0]]
+      incr failed
+    }
+  }
   if {$latest > $insertion_max} {
     puts [format "FAIL %s %s insertion %.1f ps over %.1f ps" $corner $clock $latest $insertion_max]
     incr failed

@@ -9,7 +9,10 @@ out), their area, the area of the rows in it (rows are cut around the macro
 halos, so this is the budget net of halos), the share, and the units that
 the zone's registers belong to. Pins are counted by edge.
 
-  zone_table.py --def LAYOUT --lef-dir DIR [--budget SHARE] [--csv FILE]
+  zone_table.py --def LAYOUT --lef-dir DIR [--budget SHARE] [--csv FILE] [--split X ...]
+
+With --split, a gap between columns that holds X is cut there, so that a
+channel that opens onto a wider zone is counted on its own.
 
 With --budget, a zone whose share is over the budget is named, and the
 script exits 1 if any is; zones with no rows are left out of that.
@@ -116,6 +119,8 @@ def main():
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--budget", type=float)
     parser.add_argument("--csv")
+    parser.add_argument("--split", type=float, action="append", default=[],
+                        help="x in um at which a gap between columns is cut in two, west part first")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef_dir)
@@ -162,7 +167,13 @@ def main():
         x0, x1 = edges[2 * index], edges[2 * index + 1]
         west = column_name(columns[index - 1]) if index > 0 else "core edge"
         east = column_name(columns[index]) if index < len(columns) else "core edge"
-        zones.append((f"gap {index}: {west} | {east}", x0, stack_y0, x1, stack_y1))
+        cuts = [x for x in sorted(args.split) if x0 < x < x1]
+        if not cuts:
+            zones.append((f"gap {index}: {west} | {east}", x0, stack_y0, x1, stack_y1))
+            continue
+        bounds = [x0] + cuts + [x1]
+        for part in range(len(bounds) - 1):
+            zones.append((f"gap {index}{'abcdefgh'[part]}: {west} | {east}", bounds[part], stack_y0, bounds[part + 1], stack_y1))
     for index, column in enumerate(columns):
         y = stack_y0
         for box in sorted(column[2], key=lambda b: b[1]):

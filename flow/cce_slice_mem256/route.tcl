@@ -1,0 +1,3 @@
+# cce_slice wide index memory routing
+
+source flow/cce_slice_compact/route.tcl
