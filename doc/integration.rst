@@ -669,7 +669,11 @@ placement, so build the test program from the compact design's
 read 0, as the RTL states: an AND with ``scan_mode`` holds each one. In the
 released layouts and revision 3 they show the last register of their chain,
 which is unknown after reset until a tile passes, so do not tie chip logic
-to those pins in function mode. The spare cells are the same 64 clusters of
+to those pins in function mode. The four-state check of the routed netlists
+(``runs/four_state_netlist.rst``) finds ``scan_out[7:1]`` unknown after reset
+in the frozen layout, the ECO, the 1,188 MHz grade, the spare base and
+revision 2, and ``scan_out[6:1]`` in revision 3. The other scan outputs and
+every other port are known there. The spare cells are the same 64 clusters of
 16 kinds, named as in revision 3, every kind within 22.7 um of every placed
 cell.
 

@@ -43,3 +43,17 @@ compact-four-state-planted: $(rev3_bench)
 # Routed netlist of revision 3, for comparison
 rev3-four-state-netlist: $(rev3_bench)
 	@$(call four_state_netlists,$@,final:$(REV3_BUILD)/final/$(FLOW_TOP).v,$(REV3_BUILD)/four_state_netlist)
+
+# Routed netlists of the ECO, the 1,188 MHz grade, the spare base and revision 2
+.PHONY: eco-four-state-netlist grade-four-state-netlist spare-four-state-netlist rev2-four-state-netlist
+eco-four-state-netlist: $(rev3_bench)
+	@$(call four_state_netlists,$@,final:$(eco_netlist),$(ECO_BUILD)/four_state_netlist)
+
+grade-four-state-netlist: $(rev3_bench)
+	@$(call four_state_netlists,$@,final:$(grade_netlist),$(GRADE_BUILD)/four_state_netlist)
+
+spare-four-state-netlist: $(rev3_bench)
+	@$(call four_state_netlists,$@,final:$(spare_netlist),$(SPARE_BUILD)/four_state_netlist)
+
+rev2-four-state-netlist: $(rev3_bench)
+	@$(call four_state_netlists,$@,final:$(rev2_netlist),$(REV2_BUILD)/four_state_netlist)

@@ -48,6 +48,10 @@ target                           netlists
 ``compact-four-state-planted``   copies of both with the toggle's clear cut,
                                  which must fail on the divider
 ``rev3-four-state-netlist``      ``build/cce_slice_rev3/final/cce_slice.v``
+``eco-four-state-netlist``       ``build/cce_slice_eco/final/cce_slice.v``
+``grade-four-state-netlist``     ``build/cce_slice_1188/final/cce_slice.v``
+``spare-four-state-netlist``     ``build/cce_slice_spare/final/cce_slice.v``
+``rev2-four-state-netlist``      ``build/cce_slice_rev2/final/cce_slice.v``
 ================================ ==============================================
 
 The targets are in ``flow/four_state_netlist.mk`` and write to
@@ -58,6 +62,10 @@ four threads through ``SIMULATOR_OPTIONS``::
    make compact-four-state
    make compact-four-state-planted
    make rev3-four-state-netlist
+   make eco-four-state-netlist
+   make grade-four-state-netlist
+   make spare-four-state-netlist
+   make rev2-four-state-netlist
 
 Results
 -------
@@ -71,6 +79,10 @@ compact, synthesized               70,183      pass     none
 compact, routed, run ``c3``        177,035     fail     ``scan_out[7:1]``, 64
 compact, routed, run ``c4``        177,550     pass     none
 revision 3, routed                 208,005     fail     ``scan_out[6:1]``, 64
+ECO, routed                        207,914     fail     ``scan_out[7:1]``, 64
+1,188 MHz grade, routed            208,815     fail     ``scan_out[7:1]``, 64
+spare base, routed                 208,990     fail     ``scan_out[7:1]``, 64
+revision 2, routed                 208,990     fail     ``scan_out[7:1]``, 64
 compact, synthesized, toggle cut   70,183      fail     ``axil_aclk``, 64
 compact, routed, toggle cut        177,550     fail     ``axil_aclk``, 64
 ================================== =========== ======== ==========================
@@ -111,6 +123,29 @@ every chain, and sign-off's ``structure`` passes. The equivalence check
 removes ``scan_out`` from both sides, so its result is unchanged. The
 released designs' layouts stay as they are, so revision 3's and the
 released routed netlists still fail the check on ``scan_out``.
+
+The ECO, the 1,188 MHz grade, the spare base and revision 2 fail in the
+same way. Each of them gives ``scan_out[7:1]`` unknown in all 64 cycles and
+``scan_out[0]`` known (1), and every other output, the divider toggle and
+``axil_aclk`` are known::
+
+   cycle 0: scan_out is unknown (xxxxxxx1)
+   cycle 1: scan_out is unknown (xxxxxxx1)
+   four-state check: 64 unknown values
+   four-state: FAIL (exit 1)
+
+Chain 0 ends at a ``u_axil_regs.write_addr`` register, which loads the idle
+address port after reset and so is known, and chains 1 to 7 end in bar
+engine registers without reset (``pixel``,
+``short_sig``, ``full`` and ``background``). The ECO keeps the frozen
+chains. The spare base stitches its spare flops into them and keeps their
+ends, and revision 2 keeps the spare base's chains. The grade's own stitch
+ends chains 1 to 7 in engines 4 and 5. The ECO's netlist is that
+of the released ECO route. The other three were built for this check with
+``make grade``, ``make spare`` and ``make rev2`` on four cores, and their
+route stages gave the recorded figures (grade setup +38.8 ps and hold +18.8
+ps as in ``grade_a4``, spare base setup +10.7 ps and hold +10.8 ps). The
+layouts were not changed.
 
 Planted fault
 -------------
