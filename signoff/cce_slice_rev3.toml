@@ -55,11 +55,14 @@ sdc = ["constraints/cce_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/cce_slice.shift.sdc"]
 
+# The macro models also fail a run whose macro clock rises while ce_in is low
 [[macro]]
 name = "fakeram_256x128"
+model = ["build/cce_slice_rev3/src/tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["build/cce_slice_rev3/src/tb/macros/fakeram_256x64.sv"]
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -99,9 +102,9 @@ patch = "eco/rev3/faults/tile_gate_misses_write.patch"
 fails = "bench:run/test=workload"
 
 # A memory gate open under its test pin, as mutant 17 of the revision
-# The ports show nothing of it. Only the gate edge check sees it, and that
-# check binds into the design, so the bench script runs it rather than
-# sign-off's own bench.
+# The ports show nothing of it. The macro models named above fail sign-off's
+# runs on it, and this fault holds the bench script's gate edge check, which
+# binds into the design, to it as well.
 [[fault]]
 patch = "eco/rev3/faults/memory_gate_test_pin_inverted.patch"
 command = "bash build/cce_slice_rev3/src/tb/run.sh verilator palette"

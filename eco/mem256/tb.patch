@@ -3,7 +3,7 @@ Wide index memories: a simulation model of the 256x256 macro beside revision 3's
 diff -ruN a/tb/models/fakeram7_256x256.sv b/tb/models/fakeram7_256x256.sv
 --- a/tb/models/fakeram7_256x256.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/models/fakeram7_256x256.sv	2026-12-25 14:38:50.899041717 +0000
-@@ -0,0 +1,23 @@
+@@ -0,0 +1,34 @@
 +// Single-port memory model, 256 words of 256 bits
 +module fakeram7_256x256 (
 +  output logic [255:0] rd_out,
@@ -23,6 +23,17 @@ diff -ruN a/tb/models/fakeram7_256x256.sv b/tb/models/fakeram7_256x256.sv
 +      if (we_in) begin
 +        words[addr_in] <= wd_in;
 +      end
++    end
++  end
++
++  // Fail on a clock edge in a cycle that does not enable the macro
++  // The gate enable of both wrappers is ce_in itself, so such an edge is
++  // one that the gate should have held back.
++  always @(posedge clk) begin
++    if (ce_in === 1'b0) begin
++      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
++      $error("%m: macro clocked in a cycle that does not enable it");
++      $finish;
 +    end
 +  end
 +

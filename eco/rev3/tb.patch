@@ -3,7 +3,7 @@ Revision 3: testbench expects ID 0x4343_4503, models the memory clock gate and c
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -1,20 +1,57 @@
+@@ -1,20 +1,73 @@
  Testbench
  =========
  
@@ -59,16 +59,32 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   in the cycle before 1.8760 ns, whose clock_enable was low
 +
 +The check binds into the design, which sign-off's design rules do not allow
-+in the bench that ``design_rev3.json`` names. Only ``run.sh`` compiles it,
-+so sign-off's bench, coverage, mutants and netlist runs go without it.
++in the bench that ``design_rev3.json`` names, so only ``run.sh`` compiles it.
 +Sign-off's faults check runs it through ``run.sh`` on one planted fault.
 +``make rev3-bench-planted-gate`` runs every run on a copy of the RTL with
 +``eco/rev3/faults/memory_gate_test_pin_inverted.patch``, which inverts the
 +test pin of one gate, and passes only when every run fails on that gate.
++
++Sign-off's own runs (bench, coverage, mutants and both netlists) check the
++macro clock pins instead. ``tb/macros`` holds models of ``fakeram_256x128``
++and ``fakeram_256x64`` that the sign-off files of revision 3 and of the
++designs built from it name as the macros' models. Each behaves as the model
++of the same name in ``tb/models`` and also fails the run when ``clk`` rises
++while ``ce_in`` is 0. That is a rule of the design, because every memory gate
++takes an enable that implies its macro's ``ce_in``. The tile buffer, glyph
++index and bar index gates take the macro's enable itself, and the staging
++gates take it ANDed with the packer's clock enable. A failure names the
++macro and ends the run::
++
++   BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_macro: the macro clock
++   rose at 1.4070 ns while ce_in was low
++
++This check sees a gate that passes an edge too many. A gate that misses an
++edge is left to the wrappers' assertions in RTL runs and to the read data.
  
  Running
  -------
-@@ -26,14 +63,14 @@
+@@ -26,14 +79,14 @@
  
  .. code-block:: sh
  
@@ -87,7 +103,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -52,8 +89,12 @@
+@@ -52,8 +105,12 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
@@ -101,7 +117,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -277,9 +318,17 @@
+@@ -277,9 +334,20 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
@@ -113,6 +129,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       whose ``clock_enable`` was 1 at the rising edge and in no other.
 +       Checked in ``run.sh`` builds only.
 +     - none, a rule of the RTL's memory clock gating
++   * - No macro clock pin rises while its ``ce_in`` is 0. Checked by the
++       models in ``tb/macros``, in sign-off's runs only.
++     - none, a rule of the RTL's memory clock gating
  
  The register values are checked where the run reads them: ``ID`` is
 -0x4343_4502, ``CONFIG`` is 0x0000_2006 (six engines, band height 32, other
@@ -120,7 +139,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -296,13 +345,35 @@
+@@ -296,16 +364,39 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
@@ -156,15 +175,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``fakeram_256x128`` and ``fakeram_256x64`` are single-port memories
  that register the read data at the clock edge when ``ce_in`` is 1, replace
  the word when ``we_in`` is 1, return the old word on a read during a write,
- and hold ``rd_out`` while ``ce_in`` is 0.
-@@ -329,6 +400,21 @@
+-and hold ``rd_out`` while ``ce_in`` is 0.
++and hold ``rd_out`` while ``ce_in`` is 0. ``tb/macros`` holds the same two
++memories with the clock check described above, for sign-off.
+ 
+ Timing
+ ------
+@@ -329,6 +420,23 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
 +In the draw on revision 3 the glyph tag bit, engine 1's ``any_off``, engine
 +2's ``data_valid``, the band emitter's ``rd_req`` and ``clear_done`` survive
-+as mutants 8, 25, 91, 106 and 108, and one mutant of the revision's own
-+survives with them:
++as mutants 8, 25, 91, 106 and 108. One mutant of the revision's own shows at
++no port either, but is caught inside the slice:
 +
 +Mutant 17, a memory gate's test pin inverted
 +   ``cce_memory_gate.sv`` drives pin ``SE`` of the clock gate of tile
@@ -173,8 +197,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   cycles in which ``ce_in`` is 0, where it changes no word and holds its
 +   read data, as the ungated macro of revision 2 does. Only the power
 +   differs, and no port shows that. The gate edge check of ``run.sh``
-+   catches it in the second cycle of every run, but sign-off's mutation
-+   check runs without that check.
++   catches it in the second cycle of every run. Sign-off's mutation check
++   catches it too, because the clock check of the macro models in
++   ``tb/macros`` fails the run at its second clock edge (reset_both, at
++   1.407 ns).
 +
  Mutant 8, glyph tag bit inverted
     ``cce_glyph_matcher.sv`` (``lookup_tag``) inverts bit 27 of the tag on
@@ -276,6 +302,82 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
    localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd32, 4'h0, 4'(NUM_BAR_ENGINES)};
    localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
    localparam logic [31:0] STATUS_FRAMING_ERROR = 32'h0000_0001;
+diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
+--- a/tb/macros/fakeram_256x128.sv
++++ b/tb/macros/fakeram_256x128.sv
+@@ -0,0 +1,34 @@
++// Memory macro model with clock check, 256 x 128
++module fakeram_256x128 (
++  output logic [127:0] rd_out,
++  input  logic [7:0]   addr_in,
++  input  logic         we_in,
++  input  logic [127:0] wd_in,
++  input  logic         clk,
++  input  logic         ce_in
++);
++
++  logic [127:0] words [256];
++
++  // Read the old word and write the new one
++  always_ff @(posedge clk) begin
++    if (ce_in) begin
++      rd_out <= words[addr_in];
++      if (we_in) begin
++        words[addr_in] <= wd_in;
++      end
++    end
++  end
++
++  // Fail on a clock edge in a cycle that does not enable the macro
++  // Every wrapper's gate enable implies ce_in, so such an edge is one that
++  // the gate should have held back.
++  always @(posedge clk) begin
++    if (ce_in === 1'b0) begin
++      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
++      $error("%m: macro clocked in a cycle that does not enable it");
++      $finish;
++    end
++  end
++
++endmodule
+diff -ruN a/tb/macros/fakeram_256x64.sv b/tb/macros/fakeram_256x64.sv
+--- a/tb/macros/fakeram_256x64.sv
++++ b/tb/macros/fakeram_256x64.sv
+@@ -0,0 +1,34 @@
++// Memory macro model with clock check, 256 x 64
++module fakeram_256x64 (
++  output logic [63:0]  rd_out,
++  input  logic [7:0]   addr_in,
++  input  logic         we_in,
++  input  logic [63:0]  wd_in,
++  input  logic         clk,
++  input  logic         ce_in
++);
++
++  logic [63:0] words [256];
++
++  // Read the old word and write the new one
++  always_ff @(posedge clk) begin
++    if (ce_in) begin
++      rd_out <= words[addr_in];
++      if (we_in) begin
++        words[addr_in] <= wd_in;
++      end
++    end
++  end
++
++  // Fail on a clock edge in a cycle that does not enable the macro
++  // Every wrapper's gate enable implies ce_in, so such an edge is one that
++  // the gate should have held back.
++  always @(posedge clk) begin
++    if (ce_in === 1'b0) begin
++      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
++      $error("%m: macro clocked in a cycle that does not enable it");
++      $finish;
++    end
++  end
++
++endmodule
 diff -ruN a/tb/models/ICGx8DC_ASAP7_75t_L.sv b/tb/models/ICGx8DC_ASAP7_75t_L.sv
 --- a/tb/models/ICGx8DC_ASAP7_75t_L.sv
 +++ b/tb/models/ICGx8DC_ASAP7_75t_L.sv
