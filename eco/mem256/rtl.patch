@@ -69,9 +69,9 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
 +  // The whole-set write
 +  // A 256x256 word is written whole, so no cycle may read one half of a set
 +  // while it writes the other: both halves of every request are equal.
-+  assert property (@(posedge clk) bar_enable[1] == bar_enable[0] && bar_write[1] == bar_write[0])
++  assert property (@(posedge clk) disable iff (reset) bar_enable[1] == bar_enable[0] && bar_write[1] == bar_write[0])
 +    else $error("%m: the two halves of a bar set are accessed apart");
-+  assert property (@(posedge clk) short_enable[1] == short_enable[0] && short_write[1] == short_write[0])
++  assert property (@(posedge clk) disable iff (reset) short_enable[1] == short_enable[0] && short_write[1] == short_write[0])
 +    else $error("%m: the two halves of a short-bar set are accessed apart");
 +
 +  // The newest copy of a set is the operation's own read: the write phase
