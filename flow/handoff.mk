@@ -42,6 +42,7 @@ HANDOFF_BUILD ?= build/$(FLOW_TOP)_mem256
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
 HANDOFF_CONFIG ?= flow/$(FLOW_TOP)_mem256/config.tcl
+HANDOFF_DATABASE ?= $(HANDOFF_BUILD)/eco/$(FLOW_TOP).odb
 HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_mem256.func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/$(FLOW_TOP)_mem256.shift.sdc
 else

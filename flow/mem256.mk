@@ -14,13 +14,43 @@ mem256_flow = $(MAKE) -s FLOW_BUILD=$(MEM256_BUILD) FLOW_FILES=$(mem256_files) F
   FLOW_ROUTE_INPUTS=flow/port_reference.tcl
 mem256_layout = $(MEM256_BUILD)/final/$(FLOW_TOP).def
 mem256_netlist = $(MEM256_BUILD)/final/$(FLOW_TOP).v
+mem256_database = $(MEM256_BUILD)/eco/$(FLOW_TOP).odb
 mem256_chains = $(MEM256_BUILD)/place/scan_chains.txt
 
-# Scripts that the derivative's stages source besides their own
+# Scripts and constraints that the derivative's stages read besides their own
 ifeq ($(FLOW_BUILD),$(MEM256_BUILD))
+mem256_shift_inputs = flow/$(FLOW_TOP)_mem256/shift_mode.tcl $(MEM256_SHIFT_SDC)
 place_inputs += flow/$(FLOW_TOP)_compact/place.tcl flow/$(FLOW_TOP)_compact/spares.tcl eco/spare_grid.tcl
-cts_inputs += flow/$(FLOW_TOP)_rev3/clock.tcl flow/$(FLOW_TOP)_rev3/clock_balance.tcl flow/$(FLOW_TOP)_rev3/trunk.tcl
-route_inputs += flow/$(FLOW_TOP)_compact/route.tcl flow/$(FLOW_TOP)_rev3/trunk.tcl
+cts_inputs += flow/$(FLOW_TOP)_rev3/clock.tcl flow/$(FLOW_TOP)_rev3/clock_balance.tcl flow/$(FLOW_TOP)_rev3/trunk.tcl \
+  $(mem256_shift_inputs)
+route_inputs += flow/$(FLOW_TOP)_compact/route.tcl flow/$(FLOW_TOP)_rev3/trunk.tcl $(mem256_shift_inputs)
+
+# Repair the routed database on the extracted wires, as a stage of its own
+# The targets are named apart from the released ECO's, whose make include
+# already has an eco target.
+eco_product = $(FLOW_BUILD)/eco/$(FLOW_TOP).odb
+eco_inputs = $(route_product) $(flow_common) flow/setup_corners.tcl flow/port_reference.tcl \
+  $(FLOW_SCRIPTS)/eco.tcl $(mem256_shift_inputs)
+$(eval $(call stage_stamp,eco))
+
+$(eco_product): $(FLOW_BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,$(call lay_out,$(FLOW_SCRIPTS)/eco.tcl),,$(call stage_views,eco) $(FLOW_BUILD)/eco/summary.txt)
+
+# Write the final views from the ECO
+# The released final stage reads the route, so the derivative's has a stamp
+# folder of its own and writes the same products.
+final_eco_inputs = $(eco_product) $(flow_common) $(FLOW_SCRIPTS)/finish.tcl flow/merge_gds.py
+$(eval $(call stage_stamp,final_eco))
+
+$(FLOW_BUILD)/final/views.txt: $(FLOW_BUILD)/final_eco/inputs.sha256
+	@mkdir -p $(FLOW_BUILD)/final
+	$(call run_stage,final,$(call lay_out,$(FLOW_SCRIPTS)/finish.tcl) && \
+	  klayout -zz -rd def_file=$(final_layout) -rd views=$(FLOW_BUILD)/final/views.txt \
+	    -rd top_name=$(FLOW_TOP) -rd out_file=$(gds_product) -r flow/merge_gds.py,$(FLOW_BUILD)/final,$(final_products))
+
+.PHONY: routed-eco final-from-eco
+routed-eco: $(eco_product)
+final-from-eco: $(FLOW_BUILD)/final/views.txt
 endif
 
 # The inner make, whose flow folder is the derivative's, runs the stages
@@ -50,7 +80,7 @@ check-mem256-constraints:
 	diff $(MEM256_BUILD)/constraints/shift.sdc $(MEM256_SHIFT_SDC)
 
 # Stages of the derivative, each restarting when its inputs' content changed
-.PHONY: mem256-synth mem256-floorplan mem256-place mem256-cts mem256-route mem256
+.PHONY: mem256-synth mem256-floorplan mem256-place mem256-cts mem256-route mem256-eco mem256
 mem256-synth: $(kit_products) $(mem256_files)
 	$(mem256_flow) synth
 mem256-floorplan: mem256-synth $(mem256_pin_reference)
@@ -61,8 +91,10 @@ mem256-cts: mem256-place
 	$(mem256_flow) cts
 mem256-route: mem256-cts
 	$(mem256_flow) route
-$(mem256_layout) $(mem256_netlist) &: mem256-route
-	$(mem256_flow) gds
+mem256-eco: mem256-route
+	$(mem256_flow) routed-eco
+$(mem256_layout) $(mem256_netlist) &: mem256-eco
+	$(mem256_flow) final-from-eco
 
 # Build every file that the design file and sign-off name
 mem256: $(mem256_layout) $(mem256_files) $(mem256_bench) $(mem256_pin_reference)
@@ -72,8 +104,8 @@ mem256: $(mem256_layout) $(mem256_files) $(mem256_bench) $(mem256_pin_reference)
 .PHONY: mem256-spare-check mem256-equivalence mem256-scan-shift mem256-picture mem256-zones mem256-judge
 mem256-check-floorplan: mem256-place
 	$(mem256_flow) check-floorplan
-mem256-check-routed: mem256-route
-	$(mem256_flow) check-routed
+mem256-check-routed: mem256-eco
+	python3 scripts/check_routed.py --summary $(MEM256_BUILD)/eco/summary.txt --pending signoff/pending
 mem256-check-banned: mem256
 	python3 scripts/check_banned.py --netlist $(mem256_netlist) --ban-list $(KIT_DIR)/ban_list.txt
 
@@ -90,7 +122,7 @@ mem256-equivalence: mem256
 	  $(call write_reference,$$work,$(FLOW_TOP),$(mem256_rtl_sources),$(equivalence_removed)) && \
 	  $(call check_equivalence,$$work,$(EQUIVALENCE_BUDGET_S)),$(mem256_equivalence_dir))
 mem256-scan-shift: mem256
-	$(mem256_flow) scan-shift-routed
+	$(mem256_flow) scan-shift SCAN_SHIFT_NETLIST=$(mem256_netlist) SCAN_SHIFT_DIR=$(MEM256_BUILD)/scan_shift_routed
 
 # Floorplan check with the derivative's settings on the compact placed layout, which must fail
 # Exit 1 with a failed macro count or zone row is that rejection. A crash or
@@ -146,6 +178,7 @@ mem256-check-route: mem256
 	@status=0; \
 	for corner in SS TT FF; do \
 	  FLOW_BUILD_DIR=$(MEM256_BUILD) FLOW_CONFIG=$(MEM256_CONFIG) CLOCK_CORNER=$$corner CLOCK_MACRO_PINS=1 CLOCK_LEVELS=1 \
+	    CLOCK_LAYOUT=$(mem256_database) CLOCK_GATE_BUFFERS=1 \
 	    $(call lay_out,scripts/clock_report.tcl) $(call mem256_check_verdict,clock_$$corner); \
 	done; \
 	FLOW_BUILD_DIR=$(MEM256_BUILD) FLOW_CONFIG=$(MEM256_CONFIG) $(call lay_out,scripts/slvt_share.tcl) \

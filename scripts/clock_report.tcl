@@ -158,11 +158,25 @@ dict for {clock bounds} $limits {
     lassign $macro late name inst
     set gate_text ""
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+
+    # Look through the tree builder's buffers below a gate on request
+    set buffers 0
+    if {[setting CLOCK_GATE_BUFFERS 0]} {
+      while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set input_net [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+        incr buffers
+      }
+    }
     if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
       set gate_pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/CLK]
       with_output_to_variable text [list report_arrival -digits 3 $gate_pin]
       if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> gate_late]} {
         set gate_text [format ", gate clock pin %.1f ps, gate %.1f ps" $gate_late [expr {$late - $gate_late}]]
+        if {$buffers} {
+          set gate_text [format ", gate clock pin %.1f ps, gate and %d buffer %.1f ps" $gate_late $buffers \
+            [expr {$late - $gate_late}]]
+        }
       }
     }
     set slew [get_property [get_pins [string map {[ \\[ ] \\]} $name]] slew_max_rise]
