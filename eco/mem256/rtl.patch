@@ -62,7 +62,7 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
  
    // Capture both sets in the cycle after the read
    logic [1:0][127:0] bar_row;
-@@ -771,4 +773,37 @@
+@@ -771,4 +773,42 @@
    // A clear starts only on a settled index
    assert property (@(posedge clk) disable iff (reset) clear_start |-> bars_idle);
  
@@ -85,6 +85,11 @@ diff -ruN a/rtl/cce_bar_index.sv b/rtl/cce_bar_index.sv
 +      $past(short_enable[0], 3) && !$past(short_write[0], 3) && $past(short_addr, 3) == short_addr
 +      && !$past(short_write[0], 2) && !$past(short_write[0], 1))
 +    else $error("%m: a short-bar set is written from a read that is not its newest copy");
++
++  // The copy that an operation decides on and writes from is its own read
++  assert property (@(posedge clk) disable iff (reset) op_phase == 2'd2 |->
++      bar_row == $past(bar_rdata) && short_row == $past(short_rdata))
++    else $error("%m: a set operation decides on a copy that is not its own read");
 +
 +  // Every way that a write does not replace keeps what that read returned,
 +  // its valid bit at most cleared
