@@ -20,7 +20,7 @@ cases:
 check-cases:
 	rm -rf build/cases_check
 	python3 model/gen_cases.py build/cases_check
-	diff -r -x README.rst -x rev2 tests/cases build/cases_check
+	diff -r -x README.rst -x rev2 -x mem256 tests/cases build/cases_check
 	python3 model/cce_model.py --selftest
 
 # Lint the RTL
@@ -42,8 +42,8 @@ signoff-early: place
 	signoff run signoff/cce_slice.toml --early build/cce_slice/place/cce_slice.def
 
 # Rebuild the frozen layout, its ECO, the 1,188 MHz grade, the spare base,
-# revision 2, revision 3 and the compact design, sign all seven off and run
-# the project's checks
+# revision 2, revision 3, the compact design and the wide index memory
+# derivative, sign all eight off and run the project's checks
 # Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--release
 # holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
@@ -63,7 +63,13 @@ signoff_compact_checks = compact-compare-sources compact-check-floorplan compact
   compact-check-routed compact-check-route compact-spare-check compact-check-banned compact-equivalence \
   compact-scan-shift compact-four-state compact-four-state-planted
 
-signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact
+signoff_mem256_checks = check-mem256-constraints check-mem256-cases mem256-four-state mem256-bench \
+  mem256-bench-cases mem256-faults mem256-compare-bench mem256-compare-bench-planted mem256-bench-planted-lookup \
+  mem256-check-floorplan mem256-check-floorplan-cross mem256-check-routed mem256-check-route mem256-spare-check \
+  mem256-check-banned mem256-equivalence mem256-scan-shift mem256-four-state-netlist \
+  mem256-four-state-netlist-planted
+
+signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact mem256
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -72,8 +78,9 @@ signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact
 	signoff run signoff/cce_slice_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cce_slice_mem256.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(signoff_frozen_checks) $(signoff_eco_checks) $(signoff_grade_checks) \
-	  $(signoff_spare_checks) $(signoff_rev2_checks) $(signoff_rev3_checks) $(signoff_compact_checks); do \
+	  $(signoff_spare_checks) $(signoff_rev2_checks) $(signoff_rev3_checks) $(signoff_compact_checks) $(signoff_mem256_checks); do \
 	  echo "=== $$check"; \
 	  $(MAKE) -s $$check || { status=1; echo "=== $$check: FAIL"; }; \
 	done; \
@@ -109,6 +116,8 @@ include flow/four_state_netlist.mk
 
 # Wide index memories: revision 3 with the bar indexes on 256x256 macros
 include eco/mem256.mk
+include eco/mem256_check.mk
+include flow/mem256.mk
 
 # Power breakdown and memory enable duty
 include flow/power.mk
