@@ -589,3 +589,76 @@ in the design as built, and one (DR-48) narrowed the plan's wording.
        widths and placement. The SLVT share may rise, never above 25%.
      - the floorplan check's routing layers row; sign-off ``routing``;
        ``scripts/slvt_share.tcl`` in ``make compact-check-route``
+
+Wide index memories
+-------------------
+
+The four cases were found by reading the first plan of the derivative, which
+put the glyph, bar and short-bar indexes on the kit's 256x256 macro (14
+macros), against the requirements, the whole plan and the kit's macro
+views. Two were fixed by keeping the glyph index on its four 256x128
+macros, one by extending the cycle model, and one by comparing the cycle
+of every index access. The physical budgets held when recomputed from the
+macro's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-50
+     - Two small tiles miss back to back in glyph sets 0x005 and 0x105,
+       banks 0 and 1 in revision 3 but one word of one 256x256 macro. Tile
+       N reads the word at t, tile N+1 at t+1, N writes its insert at t+2
+       and N+1 writes the word from its own read at t+3, which drops N's
+       entry. When N's glyph returns, revision 3 sends a glyph hit and the
+       derivative the whole tile.
+     - high
+     - The glyph index keeps its four 256x128 macros, each bank holding
+       whole sets. Only the bar and short-bar pairs, whose set is one row
+       of both macros, take the 256x256 macro. There every operation
+       writes the whole set from its own read, and no write to the macro
+       comes between that read and the write, so the read is the newest
+       copy of the set.
+     - the assertions of the whole-set write in ``cce_bar_index`` in every
+       bench run; ``make mem256-compare-bench``, every bench run against
+       revision 3 at the ports and at every index access; the extended
+       cycle model (``make model``); the planted stale-read fault
+   * - DR-51
+     - Revision 3 can write tile N's glyph insert to bank 0 and read tile
+       N+1's lookup in bank 1 in one cycle. On one 256x256 macro one of
+       them waits, N+1's glyph decision comes a cycle late and its first
+       beat moves.
+     - high
+     - As DR-50, the glyph index stays on four macros. Revision 3 drives
+       both macros of a bar pair alike in every cycle, so no cycle reads
+       one half of a set while it writes the other, which the derivative
+       asserts.
+     - ``make mem256-compare-bench``, which compares the issue and answer
+       cycle of every index access with revision 3
+   * - DR-52
+     - The derivative writes index state from an earlier read, the kind of
+       pipeline that the requirements have model-checked before its RTL.
+       Bench cases alone fill one half and then write the other in
+       sequence, and never open the window of DR-50.
+     - medium
+     - The cycle model of the lookup and commit pipeline is extended to the
+       whole-set write, with the operation's own read as the copy, and run
+       before the derivative's RTL. Each counterexample of its planted
+       faults became a test case.
+     - ``make model``; the cases in ``tests/cases/mem256``
+   * - DR-53
+     - An index access a cycle late that is absorbed before emission never
+       reaches a port, so the stream comparison passes while the claim of
+       the same cycles fails. That comparison does not measure the
+       four-cycle bar lookup either.
+     - low
+     - The comparison also logs the issue and answer cycle of every index
+       access in both builds and compares them, and the bar lookup
+       assertion runs in every bench run of the derivative.
+     - ``make mem256-compare-bench``, seen to fail on a planted one-cycle
+       delay (``make mem256-compare-bench-planted``)

@@ -640,6 +640,138 @@ memories' typical-only view and are estimates.
      - none
      - ``make compact-check-banned``
 
+Wide index memories
+-------------------
+
+``cce_slice-mem256`` is revision 3 with each bar and short-bar pair of
+256x128 macros replaced by one ``fakeram7_256x256``, 16 macros in all, in
+the compact design's slot. Its RTL is revision 3's patched RTL with the
+patch set in ``eco/mem256/`` applied after it (``make mem256-sources``), its
+function and ``ID`` are revision 3's, cycle for cycle at every port and
+every index access, and its testbench is revision 3's with a model of the
+new macro beside it (``doc/plan.rst`` section Wide index memories,
+``doc/design_review.rst`` DR-50 to DR-53). Its flow scripts are in
+``flow/cce_slice_mem256/``, its constraints are the released ones with the
+new macro among the derated memories (``make mem256-constraints``), and its
+sign-off configuration ``signoff/cce_slice_mem256.toml`` includes the locked
+limits unchanged, with no power window and ``[frozen]`` against the compact
+design's final layout (ports, pins, pin order and outline). The picture
+``doc/layout_mem256.png`` (``make doc/layout_mem256.png``) is drawn at the
+compact picture's scale. Its runs are recorded in
+``runs/mem256_floorplan.rst`` and ``runs/mutant_17.rst``, and its cases in
+``tests/cases/mem256/README.rst``.
+
+========================================= ==========================================
+command                                   what it does
+========================================= ==========================================
+``make mem256``                           the derivative through its GDS in
+                                          ``build/cce_slice_mem256``
+                                          (``mem256-synth`` to ``mem256-route``
+                                          stop earlier), with the RTL and bench
+                                          copies that sign-off reads
+``make mem256-bench``                     every run of revision 3's bench on the
+                                          derivative in Verilator
+``make mem256-bench-cases``               the bars, backpressure and lap runs on
+                                          the cases of ``tests/cases/mem256``
+                                          (``check-mem256-cases`` checks them
+                                          against their generator)
+``make mem256-faults``                    the four planted whole-set write faults,
+                                          each of which must fail the case runs
+``make mem256-compare-bench``             every bench run on revision 3 and on the
+                                          derivative, compared at every beat,
+                                          register response (the ``ID`` read
+                                          included) and index access with its
+                                          cycle (``mem256-compare-bench-planted``
+                                          shows it failing on a glyph write a
+                                          cycle late, which reaches no port)
+``make mem256-bench-planted-lookup``      the bar lookup assertion failing every
+                                          run on a lookup decided in its fifth
+                                          cycle
+``make mem256-four-state``                the RTL's control outputs after reset, in
+                                          four states
+``make mem256-check-floorplan``           the placed design against its own
+                                          settings, macro count and kinds
+                                          included (``-cross`` shows it rejecting
+                                          the compact placement)
+``make mem256-check-route``               insertion, skew, every macro clock pin's
+                                          arrival and slew at SS, TT and FF, the
+                                          tree's levels and the SLVT share
+``make mem256-spare-check``               the 64 spare clusters and the 25 um reach
+                                          of every kind
+``make mem256-four-state-netlist``        the four-state check on the synthesized
+                                          and routed netlists (``-planted`` shows
+                                          it failing on a cut divider clear)
+``make mem256-check-routed``              router markers and slack (and
+                                          ``mem256-check-banned``,
+                                          ``-equivalence``, ``-scan-shift``,
+                                          ``-zones``, ``-judge``, ``-picture``)
+``make handoff HANDOFF_DESIGN=mem256``    its hand-off views, read back and
+                                          checked
+========================================= ==========================================
+
+The figures below come from run ``m5`` (``runs/mem256_floorplan.rst``):
+sign-off figures from ``signoff run --only`` with every layout group, and
+the project's figures from the checks above. Power, IR drop and slack
+through a memory rest on the memories' typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - derivative
+     - source
+   * - die area
+     - 49,000 um2
+     - 48,988.8 um2, the compact design's outline and pins
+     - sign-off ``goals`` and ``frozen``
+   * - setup slack, ``func`` and ``shift`` at SS
+     - no negative slack
+     - +51.6 ps and +1,359.8 ps
+     - sign-off ``slack``
+   * - hold slack at FF and SS
+     - no negative slack
+     - +18.2 ps at FF, +41.1 ps at SS
+     - sign-off ``slack``
+   * - insertion and skew, ``core_clk``, macro pins counted
+     - 380 ps and 60 ps
+     - 312.6 ps and 34.6 ps at SS, 244.6 and 29.7 at TT, 208.6 and 26.7 at
+       FF, every macro clock pin inside the registers' spread
+     - ``make mem256-check-route``
+   * - clock slew at TT
+     - 60 ps
+     - 37.4 ps
+     - sign-off ``clocks``
+   * - power in the workload at SS
+     - 180 mW
+     - 158.1 mW (macros' own Liberty power 7.14 mW against 8.04 mW in the
+       compact design)
+     - sign-off ``power`` (estimate)
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.63%
+     - sign-off ``ir`` (estimate)
+   * - SLVT share of instances
+     - 25%
+     - 5.52%
+     - ``scripts/slvt_share.tcl``
+   * - spare reach, each of 16 kinds
+     - 25 um from every placed cell
+     - 22.7 um, 64 whole clusters
+     - ``make mem256-spare-check``
+   * - function
+     - revision 3's, cycle for cycle
+     - 13 bench runs equal to revision 3's at every beat, register response
+       and index access; routed netlist equivalent to the RTL; eight chains
+       shift; both netlists known after reset
+     - ``make mem256-compare-bench``, ``-equivalence``, ``-scan-shift``,
+       ``-four-state-netlist``
+   * - banned cells
+     - none
+     - none
+     - ``make mem256-check-banned``
+
 Continuous integration
 ----------------------
 
@@ -712,9 +844,9 @@ writes its views into ``build/handoff/eco``:
 ``make handoff HANDOFF_DESIGN=frozen`` does the same for the frozen design
 into ``build/handoff/frozen``, and ``make handoff HANDOFF_DESIGN=1188`` for
 the grade into ``build/handoff/1188``. ``HANDOFF_DESIGN=spare``,
-``HANDOFF_DESIGN=rev2``, ``HANDOFF_DESIGN=rev3`` and
-``HANDOFF_DESIGN=compact`` do it for the spare base, revision 2, revision 3
-and the compact design. The functional constraints bound the reset
+``HANDOFF_DESIGN=rev2``, ``HANDOFF_DESIGN=rev3``,
+``HANDOFF_DESIGN=compact`` and ``HANDOFF_DESIGN=mem256`` do it for the spare
+base, revision 2, revision 3, the compact design and the derivative. The functional constraints bound the reset
 pins only to the six register pins that they reach, so they take about 113
 kB instead of 6.4 MB (``runs/handoff_compact.rst``). Each view is read back
 and checked, and the logs are in ``logs`` beside them (for example

@@ -677,6 +677,60 @@ every other port are known there. The spare cells are the same 64 clusters of
 16 kinds, named as in revision 3, every kind within 22.7 um of every placed
 cell.
 
+Wide index memories
+-------------------
+
+The wide index memory derivative (``make mem256``,
+``signoff/cce_slice_mem256.toml``) is revision 3 with the bar and short-bar
+indexes on the kit's 256x256 macro, in the compact design's slot. Its
+function is revision 3's, cycle for cycle at every port, and ``ID`` reads
+0x4343_4503, so your software and the chip's tests of revision 3 apply
+unchanged. Its LEF outline, pin map and feed points are the compact
+design's, so it drops into the compact slot as built. What changes for you
+is the list of memories, their clock pins and the timing views.
+
+======================================= ========================= =========================
+memory                                  compact design            derivative
+======================================= ========================= =========================
+``fakeram_256x128``                     16                        12 (tile buffers 8,
+                                                                  glyph index 4)
+``fakeram7_256x256``                    none                      2 (bar index, short-bar
+                                                                  index)
+``fakeram_256x64``                      2                         2 (staging)
+macro clock pins, each behind its own   18                        16
+``ICGx8DC``
+======================================= ========================= =========================
+
+Take the memory instances for the chip's memory test and repair lists from
+the derivative's netlist: ``u_bar_index.u_bar_sram.u_macro`` and
+``u_bar_index.u_short_sram.u_macro`` replace the four macros of
+``u_bar_index.g_bar_bank`` and ``g_short_bank``. The 256x256 macro has no
+write mask, and each of its words holds one whole set of its index.
+
+================================ =================== =================== ==========================
+figure                           compact design      derivative          source
+================================ =================== =================== ==========================
+setup slack at SS, ``func``      +62.1 ps            +51.6 ps            sign-off ``slack``
+hold slack at FF                 +15.7 ps            +18.2 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  313.5 ps            312.6 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            35.6 ps             34.6 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 41.3 ps             37.4 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.85%               1.63%               sign-off ``ir``
+power at SS (estimate)           159.1 mW            158.1 mW            sign-off ``power``
+macros' own Liberty power        8.04 mW             7.14 mW             sign-off ``power``
+================================ =================== =================== ==========================
+
+The derivative's figures come from its run ``m5``
+(``runs/mem256_floorplan.rst``). The power figure keeps the stated macro
+power of 16 mW for each 256x256 macro, what the two 256x128 macros that it
+replaces carry, so the saving of about 1 mW shown is only what the macros'
+Liberty view and the logic give. Balance the chip's tree to the
+derivative's own views, since its tree is its own. The scan chains keep
+their ports and count, and their content follows the derivative's
+placement, so build the test program from its ``cce_slice.scan_chains.txt``
+(``make handoff HANDOFF_DESIGN=mem256``). Its scan outputs read 0 outside
+test mode, as in the compact design.
+
 Known limits and open items
 ---------------------------
 

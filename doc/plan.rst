@@ -987,3 +987,176 @@ mode. Equivalence leaves ``scan_out`` out on both sides, and the scan shift
 and the floorplan check's chain trace judge the gated chains. The released
 designs keep their layouts, and their scan outputs show the chain's last
 register in function mode.
+
+Wide index memories
+-------------------
+
+The derivative ``cce_slice-mem256`` takes the bar and short-bar indexes
+from the kit's second memory family. One ``fakeram7_256x256`` replaces each
+pair of ``fakeram_256x128`` that holds a bar or short-bar set across one
+row of both macros, so the slice carries 16 macros instead of 18, two fewer
+for the chip's memory test and repair lists and two fewer macro clock pins
+to balance. It drops into the compact design's slot with the same outline,
+pins and feed points, and its function is revision 3's, ``ID`` 0x4343_4503
+included, cycle for cycle at every port and every index access. It is built
+by ``make mem256`` from revision 3's patched RTL with the patch set in
+``eco/mem256/`` applied after it (``make mem256-sources``), and signed off
+by ``signoff/cce_slice_mem256.toml``.
+
+The macro
+~~~~~~~~~
+
+``fakeram7_256x256`` is 33.25 x 84 um, about two ``fakeram_256x128`` side
+by side (2 x 16.72 x 84 um). It has the same timing view (0.218 ns clock to
+output, 0.050 ns setup), the same 25 fF clock pin and the same 1.345 pJ on
+each clock edge. Its 523 signal pins all stand on the west edge in M4 at a
+0.144 um pitch, every third M4 track, against 267 pins at 0.288 um on a
+256x128. Read data takes the lower 37 um of the edge, write data the next
+39 um, and address, enables and clock the top 8 um. It has no write mask.
+The RTL instantiates it only through ``cce_sram_256x256``, which puts its
+own ``ICGx8DC`` memory gate in front of the clock pin, as revision 3's
+wrappers do.
+
+Index mapping
+~~~~~~~~~~~~~
+
+============ ================================= ============== =================================
+index        revision 3                        derivative     word
+============ ================================= ============== =================================
+bar          2 x 256x128 at one address, a     1 x 256x256    the whole set, four ways of 64
+             set is one row of both                           bits, bank 0 in bits 127:0
+short bar    the same                          1 x 256x256    the same
+glyph        4 x 256x128, bank = set[9:8]      unchanged
+tile buffer  8 x 256x128                       unchanged
+staging      2 x 256x64                        unchanged
+============ ================================= ============== =================================
+
+The glyph index keeps its four macros, because each bank holds whole sets
+of its own and a lookup and an insert may use two banks in one cycle. On one
+macro an insert could be written over by the next tile's insert from an
+older read (DR-50), and a lookup and an insert in one cycle would have to
+wait for each other (DR-51). The tile buffers keep their eight, because
+their four banks are read at one address but written one bank at a time,
+and the 256x256 macro has no write mask.
+
+The whole-set write
+~~~~~~~~~~~~~~~~~~~
+
+The bar index runs one set operation at a time: it reads the set in the
+cycle that takes the request, captures it in the next, compares in the
+third and writes in the fourth, and the next operation is taken no earlier
+than the cycle after that write. Revision 3 already rewrites both macros of
+a pair in every write, the ways that the operation does not change with the
+row that it read, so that the decision reaches only the write data. In the
+derivative that row is one word, and every write carries the whole set.
+
+A write must not lose another write to its set, so the ways that it does
+not replace must come from the newest copy of the set. In this pipeline
+the newest copy is the operation's own read: no other operation is in
+flight between the read and the write, the macro writes in one cycle, and
+the next operation's read comes at least a cycle after the write. A
+forwarding path from a write in flight would therefore never be selected,
+and the derivative has none. Revision 3 drives both macros of a pair with
+the same enable, write and address in every cycle, so no cycle reads one
+half of a set while it writes the other, and every access keeps its cycle.
+
+``cce_bar_index`` asserts the rule in every bench run: the two halves of
+each request are equal, each write goes to the set that was read three
+cycles before with no write to the macro in between, and every way that it
+does not replace keeps what that read returned (its valid bit at most
+cleared by a sweep or a scrub). The bar lookup assertion, a decision in the
+fourth cycle of a lookup that finds the index free, is revision 3's and
+runs in every bench run of the derivative too.
+
+Floorplan
+~~~~~~~~~
+
+The outline, core, pins, pin order, M8 and M9 grid and feed points are the
+compact design's, read from its final layout, and ``[frozen]`` in
+``signoff/cce_slice_mem256.toml`` holds the ports, pins, pin order and
+outline to it. Every zone keeps its compact width, so the glyph, tile
+buffer and staging stacks stand where they stood. Inside the 48.8 um bar
+zone the two stacks of 16.72 um and the 14.384 um channel between them give
+way to one stack of two 256x256 macros (33.25 x 168 um), short bar below,
+at the zone's east edge.
+
+The pair's pins face west, into a channel that opens onto the centre, where
+the bar engines that issue the lookups sit (3,023 of their registers in
+run ``m2``). With
+the pins facing east the channel lay between the pair and the back of the
+glyph stack, which filled it to 69.4% at placement against 66.2% and left
+the worst path at -3.6 ps on the global routes (run ``m3``,
+``runs/mem256_floorplan.rst``).
+
+======================== ======================= ======================= ===================================
+item                     compact                 derivative              why
+======================== ======================= ======================= ===================================
+bar zone                 48.800 um               48.800 um               kept, so no other stack moves
+bar columns              2 x 16.72 um            1 x 33.25 um            one macro for each pair
+bar channel              14.384 um between the   15.136 um west of the   pins on one side, open to the centre
+                         stacks                  pair
+halos facing rows        3 x 1.0 um              1 x 1.0 um, pin side    no crowding at the pin edge
+gap to glyph bank 0      0.992 um                0.878 um                macro grid
+rows net of halos        19,916.2 um2            20,325.5 um2            409.3 um2 freed, left in the channel
+======================== ======================= ======================= ===================================
+
+The channel now meets 1,046 signal pins on one edge over 168 um (523 on
+each macro) instead of about 534 on each side, about 7 pins per um as
+before. The freed rows stay in that channel, because the zone table shows
+it and the centre as the fullest zones (66.2% and 64.0% of their rows at
+placement). The open router's congestion in a 14.384 um band in front of
+the pins is 46 to 49% on average, with under 1% of gcells over 90%,
+against 52 to 55% for the compact bar channel, so the pin-side halo stays
+at 1.0 um. The read data is captured in the set rows straight from the
+macro pins and keeps over 600 ps of slack at SS in run ``m2``. The worst path to the
+write data runs from the operation phase through the whole-set merge into
+the bar macro's ``wd_in``, with +94.6 ps on the flow's extraction in run
+``m2``.
+
+With one macro channel fewer, the compact design's 29 um spare grid gives
+66 clusters, and the released 30 um gives the spare base's 64: 12 in the
+three macro channels, 6 in the input channel, 18 in the open zone, 6 in the
+output zone, 4 beside the staging stack and 9 in each strip.
+
+The derivative's constraints are the released ones with the 256x256 macro
+added to the memories that are derated by 10% for their typical-only view
+(``make mem256-constraints``). The flow reads them in every stage, scan
+shift included.
+
+Clock and closure
+~~~~~~~~~~~~~~~~~
+
+The 16 memory gates (``ICGx8DC``) stand beside their clock pins, which on
+the 256x256 macro lie at the top of the pin edge, as on the 256x128, and
+they are taps of the tree as in revision 3. On this placement the tree
+builder joins the cells in twos to fours, so the tree has 8 to 12 levels of
+about 30 ps each at SS. A gate that hangs one stage too low then places its
+macro pin about 13 ps after the registers' median, outside their spread.
+The derivative's clock stage therefore gives a gate that is still more than
+10 ps late on the global routes a buffer of its own on the net above
+(one ``BUFx12f`` for tile buffer A's south banks), so that every macro pin
+lies inside the registers' spread at SS, TT and FF.
+
+The route stage's last hold repair can leave a buffer over the slew limit
+on a long net, since no design repair follows it. A routed ECO stage of the
+derivative's own extracts the route, repairs slew and capacitance with
+every other cell locked, repairs hold again only below its margin and
+routes the changed nets, and the final views come from it.
+
+Cycle model
+~~~~~~~~~~~
+
+The cycle model (``make model``) checks the whole-set write on two sets of
+two ways, each way standing for one half of a word, and on one index in place
+of the bar and short-bar macros, which the RTL reads and writes in one
+operation. It reads and captures a set in one step, so an operation takes
+three cycles instead of four, which does not matter while no other write can
+come between an operation's read and its write. The macro is a plain array:
+its single port, read data valid for one cycle, memory gate and row clock
+gate are left out, as are the clear, which writes whole sets from no read, a
+core reset in the middle of an operation, and the glyph index. Because
+revision 3 drives both macros of a pair alike, the model never reads one half
+of a set while it writes the other. Its two planted faults, a read in the
+write cycle of the operation before and a copy reused across operations on
+one set, each end in a lost write, and ``model/models.rst`` gives every trace
+as a testbench case.

@@ -136,3 +136,8 @@ release_1_4_536806b_signoff_spare,ccc063a spare base at 536806b,signoff,86956,,6
 release_1_4_536806b_signoff_rev2,rev2 metal-only ECO at 536806b,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_4.rst
 release_1_4_536806b_signoff_rev3,rev3 patch of 0e7d660 at 536806b,signoff,82947,,64.48,81.3,0.0,18.0,,0,release_1_4.rst
 release_1_4_536806b_signoff_compact,rev3 patch of 0e7d660 in the compact outline at 536806b,signoff,85052,,76.00,62.1,0.0,15.7,,0,release_1_4.rst
+mem256_m1,mem256 patch of 4de3531 in the compact slot: first floorplan,place,,,75.3,39.3,,,0,,mem256_floorplan.rst
+mem256_m2,mem256 patch of 4de3531 in the compact slot: spare grid at 30 um,signoff,85592,35528.7,76.02,57.1,0.0,18.2,0,0,mem256_floorplan.rst
+mem256_m3,mem256 patch of 4de3531 in the compact slot: bar pair pins east (trial),place,,,75.1,35.5,,,0,,mem256_floorplan.rst
+mem256_m4,mem256 patch of 4de3531 in the compact slot: derivative's constraints,signoff,85400,35466.5,75.89,61.2,0.0,16.6,0,0,mem256_floorplan.rst
+mem256_m5,mem256 patch of 4de3531 in the compact slot: memory gate feed and routed ECO (make mem256),signoff,85478,35467.5,75.89,51.6,0.0,18.2,0,0,mem256_floorplan.rst
