@@ -775,7 +775,7 @@ estimates.
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs its steps in seven chains, side by side where they do
+``bash .ci/run`` runs its steps in nine chains, side by side where they do
 not depend on each other, and prints each chain's log when it ends.
 
 - Function, from the start: the model and the committed cases (the
@@ -787,7 +787,14 @@ not depend on each other, and prints each chain's log when it ends.
   gate edge check (and that check failing on a gate open under its test
   pin), and every bench run of both revisions compared beat by beat (and
   the comparison failing on a planted one-cycle delay).
-- Layout, beside it: the flow at full size through placement, the placed
+- The derivative's function, beside it: its patched RTL and testbench, its
+  cases against their generator, its four-state check, sign-off's design
+  and bench checks, every bench run and the case runs, the planted
+  whole-set write faults (each must fail), every bench run compared with
+  revision 3 at the ports and every index access (and the comparison
+  failing on an index access a cycle late), and the bar lookup assertion
+  failing every run on a lookup decided in its fifth cycle.
+- Layout, beside them: the flow at full size through placement, the placed
   design against the floorplan, a shift through every scan chain,
   ``signoff run --early`` on the placed DEF and the placed netlist proved
   equal to the RTL. Then come the clock trees, routing and the merged GDS, a
@@ -808,7 +815,12 @@ not depend on each other, and prints each chain's log when it ends.
     --early``, routing, then its marker and slack, clock with every macro
     clock pin, flavour, spare cluster, banned-cell, equivalence, scan shift
     and netlist four-state checks (and the four-state check failing on a
-    cut divider clear);
+    cut divider clear), then the derivative: its constraints against the
+    released ones, placement with its floorplan check and ``signoff run
+    --early``, routing and the routed ECO, then its marker and slack, clock
+    with every macro clock pin and the tree's levels, flavour, spare
+    cluster, banned-cell, equivalence, scan shift and netlist four-state
+    checks;
   - the grade: constraints, placement with the floorplan check and
     ``signoff run --early``, routing, then its marker and slack, clock,
     flavour, banned-cell, macro, equivalence and scan shift checks and its
@@ -820,9 +832,12 @@ not depend on each other, and prints each chain's log when it ends.
     flavour, banned-cell, macro, register next-state, equivalence and scan
     shift checks).
 
-It prints ``N passed, N failed`` over every chain. On a fresh clone of
-commit ``536806b`` with an empty home folder it passed 92 steps in 1,333 s,
-beside a whole ``make signoff`` in another clone.
+Last, each outline's floorplan check is run on the other's placement, and
+the derivative's on the compact placement, each of which must fail. It
+prints ``N passed, N failed`` over every chain. On a fresh clone of commit
+``5c65972`` with an empty home folder it passed 116 steps in 2,002 s, beside
+a fresh clone's ``make mem256`` and two whole sign-off runs.
+At release 1.4 (commit ``536806b``) it passed 92 steps in 1,333 s.
 
 Hand-off views
 --------------
