@@ -221,12 +221,22 @@ Not checked
 -----------
 
 - The derivative's four-state check and its ``run.sh`` runs in the
-  simulator fail, but not on the macro model. The bar index assertions
-  ``the two halves of a bar set are accessed apart`` (``cce_bar_index.sv``
-  lines 780 and 782) fire at 469 ps, the first edge, and the four-state
-  check fails the same way with the 256x256 model as committed before this
-  change. No ``macro clock`` line appears in either.
+  simulator failed at first, but not on the macro model. The bar index
+  assertions ``the two halves of a bar set are accessed apart`` fired at
+  469 ps, the first edge, while the requests were still unknown. Those
+  assertions now wait for the reset, and both ``make mem256-four-state`` and
+  the 13 simulator runs pass.
 - No fresh run of revision 3 before the change was made. Its figures are
   those of the compact design's run c4 on the same sources.
-- ``macros`` and ``faults`` ran for revision 3 only. Power and the
-  layout groups were not run for any of the three designs.
+- ``macros`` and ``faults`` ran for revision 3 only in the runs above.
+
+Whole runs after the change
+---------------------------
+
+Whole ``signoff run --record`` runs of revision 3 and the compact design
+on the main build after this change gave ``SIGNOFF PASS cce_slice-rev3: 30
+passed`` and ``SIGNOFF PASS cce_slice-compact: 29 passed`` (record not
+compared while it is written). Their recorded figures are those of release
+1.4, so ``runs/signoff.csv`` is unchanged (setup +81.3 and +62.1 ps, hold
++18.0 and +15.7 ps, 158.9 and 159.13 mW), and ``faults`` passed 18 of 18 in
+each.
