@@ -55,6 +55,20 @@ cce_slice-eco,setup_slack_ns,0.028615
 cce_slice-eco,synth_cells,71330
 cce_slice-eco,timed_endpoints,60372
 cce_slice-eco,wire_length_um,766049
+cce_slice-mem256,bench_tile_latency_cycles,6008
+cce_slice-mem256,cell_area_um2,11623.3
+cce_slice-mem256,core_area_um2,47057.2
+cce_slice-mem256,die_area_um2,48988.8
+cce_slice-mem256,excepted_endpoints,12
+cce_slice-mem256,exceptions,6
+cce_slice-mem256,hold_slack_ns,0.018208
+cce_slice-mem256,max_delays_ns,1.8752
+cce_slice-mem256,period_ns,0.9376
+cce_slice-mem256,power_mw,158.07
+cce_slice-mem256,setup_slack_ns,0.051562
+cce_slice-mem256,synth_cells,70089
+cce_slice-mem256,timed_endpoints,60630
+cce_slice-mem256,wire_length_um,791318
 cce_slice-rev2,bench_glyph_off_from_ns,61822.2
 cce_slice-rev2,bench_glyph_off_tile_latency_cycles,6008
 cce_slice-rev2,bench_glyph_off_to_ns,125173
