@@ -711,7 +711,9 @@ command                                   what it does
 
 The figures below come from run ``m5`` (``runs/mem256_floorplan.rst``):
 sign-off figures from ``signoff run --only`` with every layout group, and
-the project's figures from the checks above. Power, IR drop and slack
+the project's figures from the checks above. A fresh clone of commit
+``5c65972`` rebuilt that layout byte for byte and passed a whole sign-off
+run with the same figures (``runs/fresh_clone_mem256.rst``). Power, IR drop and slack
 through a memory rest on the memories' typical-only view and are
 estimates.
 
