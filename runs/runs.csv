@@ -141,3 +141,11 @@ mem256_m2,mem256 patch of 4de3531 in the compact slot: spare grid at 30 um,signo
 mem256_m3,mem256 patch of 4de3531 in the compact slot: bar pair pins east (trial),place,,,75.1,35.5,,,0,,mem256_floorplan.rst
 mem256_m4,mem256 patch of 4de3531 in the compact slot: derivative's constraints,signoff,85400,35466.5,75.89,61.2,0.0,16.6,0,0,mem256_floorplan.rst
 mem256_m5,mem256 patch of 4de3531 in the compact slot: memory gate feed and routed ECO (make mem256),signoff,85478,35467.5,75.89,51.6,0.0,18.2,0,0,mem256_floorplan.rst
+release_1_5_81f6c99_signoff_frozen,ccc063a layout of 7acce15 at 81f6c99,signoff,82015,,64.04,67.9,0.0,10.0,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_eco,ccc063a ECO of the layout of 7acce15 at 81f6c99,signoff,85867,,64.68,28.6,0.0,10.7,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_grade,ccc063a at 841.75 ps at 81f6c99,signoff,84067,,64.49,42.1,0.0,18.4,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_spare,ccc063a spare base at 81f6c99,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_rev2,rev2 metal-only ECO at 81f6c99,signoff,86956,,64.89,28.6,0.0,10.7,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_rev3,rev3 patch of 0e7d660 at 81f6c99,signoff,82947,,64.48,81.3,0.0,18.0,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_compact,rev3 patch of 0e7d660 in the compact outline at 81f6c99,signoff,85052,,76.00,62.1,0.0,15.7,,0,release_1_5.rst
+release_1_5_81f6c99_signoff_mem256,mem256 patch of 4de3531 in the compact slot at 81f6c99,signoff,85478,,75.89,51.6,0.0,18.2,,0,release_1_5.rst
