@@ -1,12 +1,14 @@
 Himachal-CCE designs
 ====================
 
-``cce_slice`` is built and signed off as seven designs. The frozen layout is
+``cce_slice`` is built and signed off as eight designs. The frozen layout is
 the RTL frozen since commit ``ccc063a`` (``NUM_BAR_ENGINES`` = 6), routed at
 1,066.5 MHz by the scripts of commit ``7acce15``, which ``make`` rebuilds
 exactly. The next five keep its outline, pins, pin order and macro places,
-and the compact design lays revision 3 out in a smaller outline with the
-released pin order. All six use the updated kit of the late kit update: wire capacitance
+the compact design lays revision 3 out in a smaller outline with the
+released pin order, and the wide index memory derivative puts revision 3's
+bar indexes on two 256x256 macros in the compact design's slot. All seven
+use the updated kit of the late kit update: wire capacitance
 raised by 10% on M1 to M5 and 6% on M6 and M7, and 99 cells banned. The
 releases that hold each design are listed in ``runs/releases.rst``.
 
@@ -20,10 +22,11 @@ design                build            sign-off configuration             first 
 ``cce_slice-rev2``    ``make rev2``    ``signoff/cce_slice_rev2.toml``    1.2
 ``cce_slice-rev3``    ``make rev3``    ``signoff/cce_slice_rev3.toml``    1.3
 ``cce_slice-compact`` ``make compact`` ``signoff/cce_slice_compact.toml`` 1.4
+``cce_slice-mem256``  ``make mem256``  ``signoff/cce_slice_mem256.toml``  1.5
 ===================== ================ ================================== =============
 
 Every stage of the flow restarts only when its inputs' content changed, and
-results go to ``build/``. ``make signoff`` rebuilds all seven designs, runs
+results go to ``build/``. ``make signoff`` rebuilds all eight designs, runs
 their whole sign-offs and the project's checks, and runs outside CI. The
 synthesis, router, simulator and equivalence tools of each step are named
 in ``tools/README.rst``.
@@ -149,8 +152,9 @@ same ``make signoff`` ran. They equal the recorded runs in
 1.0. The grade's closure is in ``runs/grade_closure.rst``. The release runs
 of 1.2 (commit ``dc00e5c``, and earlier ``6171683``,
 ``runs/release_1_2.rst``), of 1.3 (commit ``d469718``,
-``runs/release_1_3.rst``) and of 1.4 (commit ``536806b``,
-``runs/release_1_4.rst``) rebuilt all three to the same figures, ``record``
+``runs/release_1_3.rst``), of 1.4 (commit ``536806b``,
+``runs/release_1_4.rst``) and of 1.5 (commit ``81f6c99``,
+``runs/release_1_5.rst``) rebuilt all three to the same figures, ``record``
 passing in each. The ECO and the grade use the updated kit. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold also at
 FF. The SRAMs have a typical view only, so every figure through an SRAM,
@@ -709,11 +713,12 @@ command                                   what it does
                                           checked
 ========================================= ==========================================
 
-The figures below come from run ``m5`` (``runs/mem256_floorplan.rst``):
-sign-off figures from ``signoff run --only`` with every layout group, and
-the project's figures from the checks above. A fresh clone of commit
-``5c65972`` rebuilt that layout byte for byte and passed a whole sign-off
-run with the same figures (``runs/fresh_clone_mem256.rst``). Power, IR drop and slack
+The figures below come from the release 1.5 runs of commit ``81f6c99``
+(``runs/release_1_5.rst``): sign-off figures from ``signoff run
+--release``, and the project's figures from the checks above. They equal
+those of the development run ``m5`` (``runs/mem256_floorplan.rst``) and of
+a fresh clone of commit ``5c65972`` (``runs/fresh_clone_mem256.rst``).
+Power, IR drop and slack
 through a memory rest on the memories' typical-only view and are
 estimates.
 
@@ -836,10 +841,10 @@ not depend on each other, and prints each chain's log when it ends.
 
 Last, each outline's floorplan check is run on the other's placement, and
 the derivative's on the compact placement, each of which must fail. It
-prints ``N passed, N failed`` over every chain. On a fresh clone of commit
-``5c65972`` with an empty home folder it passed 116 steps in 2,002 s, beside
-a fresh clone's ``make mem256`` and two whole sign-off runs.
-At release 1.4 (commit ``536806b``) it passed 92 steps in 1,333 s.
+prints ``N passed, N failed`` over every chain. At release 1.5 (commit ``81f6c99``) it passed 116 steps in 1,860 s on a
+fresh clone with an empty home folder, beside the release's whole sign-off
+in another clone. At release 1.4 (commit ``536806b``) it passed 92 steps in
+1,333 s.
 
 Hand-off views
 --------------

@@ -720,7 +720,8 @@ power at SS (estimate)           159.1 mW            158.1 mW            sign-of
 macros' own Liberty power        8.04 mW             7.14 mW             sign-off ``power``
 ================================ =================== =================== ==========================
 
-The derivative's figures come from its run ``m5``
+The derivative's figures come from the release 1.5 runs of commit
+``81f6c99`` (``runs/release_1_5.rst``) and equal those of its run ``m5``
 (``runs/mem256_floorplan.rst``). The power figure keeps the stated macro
 power of 16 mW for each 256x256 macro, what the two 256x128 macros that it
 replaces carry, so the saving of about 1 mW shown is only what the macros'

@@ -4,8 +4,8 @@ Releases
 A release of ``cce_slice`` is a commit of ``main``. Fresh clones of that
 commit passed CI (``bash .ci/run``) and ``make signoff
 SIGNOFF_FLAGS=--release``, each in its own clone with no ``build/`` folder.
-You take a release by its commit, for example ``git checkout 536806b`` for
-release 1.4. Each design that a release holds is described in
+You take a release by its commit, for example ``git checkout 81f6c99`` for
+release 1.5. Each design that a release holds is described in
 ``doc/designs.rst``.
 
 ======= =========== ============================================ =========================
@@ -17,6 +17,7 @@ release commit      designs signed off                           runs
                     ``cce_slice-rev2``
 1.3     ``d469718`` those of 1.2 and ``cce_slice-rev3``          ``runs/release_1_3.rst``
 1.4     ``536806b`` those of 1.3 and ``cce_slice-compact``       ``runs/release_1_4.rst``
+1.5     ``81f6c99`` those of 1.4 and ``cce_slice-mem256``        ``runs/release_1_5.rst``
 ======= =========== ============================================ =========================
 
 Release 1.0
@@ -283,5 +284,72 @@ Open at release 1.4:
 - Revision 3's later tree (348.0 ps against 317.3 ps at SS) and its 12 tree
   levels stand as in release 1.3. The compact design's tree has 10 levels
   and arrives at 313.5 ps.
+- Power, IR drop and slack through a memory rest on the memories'
+  typical-only view and are estimates in every design.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``81f6c99``. It adds the wide index memory derivative
+(``cce_slice-mem256``, ``make mem256``): revision 3's function, cycle for
+cycle at every port and every index access, with each bar and short-bar
+pair of 256x128 macros replaced by one ``fakeram7_256x256`` (16 macros in
+all), laid out in the compact design's slot with its outline, pins and pin
+order. Its RTL is revision 3's patched RTL with the patch set of
+``eco/mem256/`` applied after it, and its bench is revision 3's with a model
+of the new macro beside it. Beside it stand the seven designs of release
+1.4, which rebuilt to their recorded figures.
+
+From fresh clones of ``81f6c99``, CI passed all 116 steps in 1,860 s.
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt all eight designs and gave
+``SIGNOFF PASS`` on each at the release bars (30 groups for the frozen
+layout and the compact design, which freeze nothing, 31 for each of the
+others), with ``record`` equal to ``runs/signoff.csv`` in all eight, and
+passed every project check in 13,040 s. The hand-off views of the derivative
+were built and checked in that clone (``runs/release_1_5.rst``). The
+derivative's figures come from these runs and equal those of its run ``m5``
+(``runs/mem256_floorplan.rst``) and of its fresh-clone run
+(``runs/fresh_clone_mem256.rst``).
+
+Signed off at release 1.5, beside the seven designs of release 1.4, which
+rebuilt to their figures: the derivative (``signoff/cce_slice_mem256.toml``,
+which includes the locked limits unchanged), with every locked limit, the
+power goal of 180 mW, the die goal of 49,000 um2, the compact design's
+ports, pins, pin order and outline kept by ``frozen``, and every project
+check: the comparison with revision 3 at every beat, register response and
+index access, the bar lookup assertion in every run, the four planted
+whole-set write faults, and the equivalence, scan shift and four-state
+checks on its synthesized and routed netlists.
+
+Closed since release 1.4: mutant 17 (a memory gate's test pin inverted) is
+caught by sign-off's ``mutants`` in revision 3, the compact design and the
+derivative, through the project's macro models (``runs/mutant_17.rst``).
+Each catches 28 of 30 mutants over all modules and 17 of 20 in control
+logic.
+
+Open at release 1.5:
+
+- DR-38 stands in ``signoff/pending`` with its three rows, as in releases
+  1.2 to 1.4 (``runs/spare_buffers.rst``). Revision 3, the compact design
+  and the derivative meet the reach (22.7 um at most).
+- In function mode the scan outputs of the released layouts' routed
+  netlists are unknown after reset (``scan_out[7:1]`` in the frozen layout,
+  the ECO, the grade, the spare base and revision 2, six outputs in revision
+  3; ``runs/four_state_netlist.rst``). The compact design and the derivative
+  hold them at 0 with ``scan_mode``; the released layouts stay as they are,
+  and ``doc/integration.rst`` tells the chip team not to use those pins in
+  function mode.
+- Revision 3's later tree (348.0 ps against 317.3 ps at SS) and its 12 tree
+  levels stand as in release 1.3, for a cause not traced.
+- Sign-off's coverage of the derivative (100% of lines, 785 of 787
+  branches, the two left being revision 3's unreachable else arms of
+  ``if (q_free)``) comes from revision 3's bench runs. The derivative's own
+  cases (``tests/cases/mem256``) add no coverage point to them; they are
+  there for the whole-set write, which the set rule assertions and the
+  planted faults judge.
+- Sign-off's ``rtl`` check left 7 to 11 compare points of about 44,200,
+  registers of the glyph matcher's signature and glyph value, to 20,000
+  random cycles instead of a proof in each design (10 of 44,211 in the
+  derivative; a note, not a failure).
 - Power, IR drop and slack through a memory rest on the memories'
   typical-only view and are estimates in every design.
