@@ -55,7 +55,7 @@ signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-ch
   spare-equivalence spare-scan-shift
 signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
   rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
-signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-planted-gate rev3-compare-bench \
+signoff_rev3_checks = check-rev3-constraints rev3-four-state rev3-bench rev3-bench-planted-gate rev3-compare-bench \
   rev3-compare-bench-planted rev3-check-floorplan \
   rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
   rev3-scan-shift
@@ -69,7 +69,7 @@ signoff_mem256_checks = check-mem256-constraints check-mem256-cases mem256-four-
   mem256-check-banned mem256-equivalence mem256-scan-shift mem256-four-state-netlist \
   mem256-four-state-netlist-planted
 
-signoff: gds eco grade spare rev2 rev2-sources rev3 rev3-sources compact mem256
+signoff: gds eco grade port-sources spare rev2 rev2-sources rev3 rev3-sources compact mem256
 	@status=0; \
 	signoff run signoff/cce_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cce_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -101,6 +101,9 @@ include eco/spare.mk
 
 # Revision 2 as a metal-only change on the spare base
 include eco/rev2.mk
+
+# The released RTL with the register port held in a core reset
+include eco/port.mk
 
 # The 1,188 MHz grade
 include flow/grade.mk

@@ -6,16 +6,18 @@ mem256_files = $(mem256_sources)/rtl/files.f
 mem256_bench = $(mem256_sources)/tb/cce_slice_tb.sv
 
 # Patch copies of the released RTL and testbench: revision 2's patch,
-# revision 3's, then the memory patch set
+# revision 3's, the memory patch set and the register port's
 # The file list of the copy names its files from the repository root, as
 # the released one does.
-$(mem256_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.patch eco/mem256/rtl.patch
+$(mem256_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.patch eco/mem256/rtl.patch \
+  eco/port/rtl.patch
 	rm -rf $(mem256_sources)/rtl
 	mkdir -p $(mem256_sources)
 	cp -r rtl $(mem256_sources)/rtl
 	patch -s -p1 -d $(mem256_sources) < eco/rev2/rtl.patch
 	patch -s -p1 -d $(mem256_sources) < eco/rev3/rtl.patch
 	patch -s -p1 -d $(mem256_sources) < eco/mem256/rtl.patch
+	patch -s -p1 -d $(mem256_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(mem256_sources)/rtl/#' $@
 
 $(mem256_bench): $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.sv) eco/rev2/tb.patch eco/rev3/tb.patch eco/mem256/tb.patch

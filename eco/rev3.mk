@@ -6,14 +6,16 @@ rev3_files = $(rev3_sources)/rtl/files.f
 rev3_bench = $(rev3_sources)/tb/cce_slice_tb.sv
 
 # Patch copies of the released RTL and testbench, revision 2's patch first
+# and the register port's last
 # The file list of the copy names its files from the repository root, as
 # the released one does.
-$(rev3_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.patch
+$(rev3_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.patch eco/port/rtl.patch
 	rm -rf $(rev3_sources)/rtl
 	mkdir -p $(rev3_sources)
 	cp -r rtl $(rev3_sources)/rtl
 	patch -s -p1 -d $(rev3_sources) < eco/rev2/rtl.patch
 	patch -s -p1 -d $(rev3_sources) < eco/rev3/rtl.patch
+	patch -s -p1 -d $(rev3_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(rev3_sources)/rtl/#' $@
 
 $(rev3_bench): $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.sv) eco/rev2/tb.patch eco/rev3/tb.patch

@@ -7,7 +7,7 @@ GRADE_BUILD ?= build/$(FLOW_TOP)_$(GRADE)
 GRADE_CONFIG = flow/$(FLOW_TOP)_$(GRADE)/config.tcl
 GRADE_SDC = constraints/$(FLOW_TOP)_$(GRADE).func.sdc
 grade_outline = build/$(FLOW_TOP)_eco/final/$(FLOW_TOP).def
-grade_flow = $(MAKE) -s FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) \
+grade_flow = $(MAKE) -s FLOW_BUILD=$(GRADE_BUILD) FLOW_FILES=$(port_files) FLOW_CONFIG=$(GRADE_CONFIG) \
   FLOW_SCRIPTS=flow/$(FLOW_TOP)_$(GRADE) FLOW_SDC=$(GRADE_SDC) \
   FLOW_FLOORPLAN_INPUTS="$(grade_outline) build/kit/ban_list.txt build/kit/setRC.tcl" \
   FLOW_ROUTE_INPUTS=flow/port_reference.tcl
@@ -15,11 +15,12 @@ grade_layout = $(GRADE_BUILD)/final/$(FLOW_TOP).def
 grade_netlist = $(GRADE_BUILD)/final/$(FLOW_TOP).v
 
 # Write the grade's functional constraints from the released ones
-# Only the core period differs, and every budget follows it as released.
-$(GRADE_SDC): constraints/$(FLOW_TOP).func.sdc
-	sed -e '1s/.*/# cce_slice functional mode, 1,188 MHz grade/' \
+# The core period differs, and every budget follows it as released. The
+# register port's ready outputs take the core reset's constraints.
+$(GRADE_SDC): constraints/$(FLOW_TOP).func.sdc constraints/core_reset_port.sdc
+	{ sed -e '1s/.*/# cce_slice functional mode, 1,188 MHz grade/' \
 	  -e '2s/^$$/# Written by make grade-constraints from the released functional constraints\n/' \
-	  -e 's/^set core_period 937.6$$/set core_period 841.75/' $< > $@
+	  -e 's/^set core_period 937.6$$/set core_period 841.75/' $<; echo; cat constraints/core_reset_port.sdc; } > $@
 	grep -q '^set core_period 841.75$$' $@
 
 .PHONY: grade-constraints check-grade-constraints
@@ -32,7 +33,7 @@ check-grade-constraints:
 
 # Stages of the grade, each restarting when its inputs' content changed
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-route grade
-grade-synth: $(kit_products)
+grade-synth: $(kit_products) $(port_files)
 	$(grade_flow) synth
 grade-floorplan: $(kit_products) $(eco_layout)
 	$(grade_flow) floorplan

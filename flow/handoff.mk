@@ -33,10 +33,12 @@ else ifeq ($(HANDOFF_DESIGN),rev3)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_rev3
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_rev3.func.sdc
 else ifeq ($(HANDOFF_DESIGN),compact)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_compact
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules
 HANDOFF_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
+HANDOFF_FUNC_SDC ?= constraints/$(FLOW_TOP)_rev3.func.sdc
 else ifeq ($(HANDOFF_DESIGN),mem256)
 HANDOFF_BUILD ?= build/$(FLOW_TOP)_mem256
 HANDOFF_RCX_RULES ?= build/kit/rcx_patterns.rules

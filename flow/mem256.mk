@@ -57,13 +57,14 @@ endif
 ifneq ($(FLOW_BUILD),$(MEM256_BUILD))
 
 # Write the derivative's constraints from the released ones
-# Only the list of derated memories differs: the 256x256 macro has a typical
-# view only, as the 256x128 and 256x64 macros have.
+# The list of derated memories differs, since the 256x256 macro has a typical
+# view only, as the 256x128 and 256x64 macros have. The register port's ready
+# outputs take the core reset's constraints in functional mode.
 mem256_sdc_edit = sed -e '1s/$$/, wide index memories/' \
   -e '2s/^$$/\# Written by make mem256-constraints from the released constraints\n/' \
   -e '/^set memories /s|fakeram_256x64}|fakeram_256x64 */fakeram7_256x256}|'
-$(MEM256_SDC): constraints/$(FLOW_TOP).func.sdc
-	$(mem256_sdc_edit) $< > $@
+$(MEM256_SDC): constraints/$(FLOW_TOP).func.sdc constraints/core_reset_port.sdc
+	{ $(mem256_sdc_edit) $<; echo; cat constraints/core_reset_port.sdc; } > $@
 	grep -q '^set memories .*fakeram7_256x256}\]$$' $@
 $(MEM256_SHIFT_SDC): constraints/$(FLOW_TOP).shift.sdc
 	$(mem256_sdc_edit) $< > $@
