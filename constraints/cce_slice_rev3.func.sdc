@@ -95,9 +95,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # through a core reset alone, passes the next axil_clk edge two or more
 # core_clk cycles after that rise. With both resets low the divider runs, but
 # the port's own reset then holds the outputs at 0. The path therefore gets
-# one axil_clk period, as the port's other outputs do, and the testbench
-# asserts that no axil_clk edge follows a rise at the next core_clk edge while
-# the port is out of reset.
+# one axil_clk period, as the port's other outputs do. An assertion in the
+# clock and reset unit checks in every bench run that no axil_clk edge
+# follows a rise at the next core_clk edge while the port is out of reset.
 set core_release [get_pins u_clock_reset?u_core_select?u_cell/Y]
 set ready_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
 set_multicycle_path -setup -start 2 -through $core_release -to $ready_outputs
