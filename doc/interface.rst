@@ -187,7 +187,10 @@ the tile's first pixel and ignored on the others.
 
 A tile always ends after ``W * H`` pixels. ``s_axis_pix_tlast`` must be 1 on
 that pixel and 0 on the others. If it is not, the slice still ends the tile
-after ``W * H`` pixels and sets ``STATUS.FRAMING_ERROR``.
+after ``W * H`` pixels. ``STATUS.FRAMING_ERROR`` is set at every pixel whose
+``tlast`` is wrong, so a clear between an early ``tlast`` and a missing last
+one is undone by the second. After a framing error the source and the slice
+can be out of step, and only a core reset brings them back in step.
 
 ``s_axis_pix_tready`` is 0 while the core is in reset, while the indexes are
 being cleared, while both tile buffers are taken, and between tiles while a
@@ -226,17 +229,23 @@ Latency
 
 With the input at full rate and the sink always ready, a tile's last beat
 is accepted within 8,192 ``core_clk`` cycles of its first pixel, whatever
-its content. The latency is counted from the cycle that accepts the first
-pixel to the cycle that accepts the last beat of its message.
+its content. The latency is the number of ``core_clk`` edges from the edge
+that accepts the first pixel to the edge that accepts the last beat of its
+message (their difference).
 
 One case has an exact figure. A raw 64x64 tile (no glyph, no bar or short
 bar hit, more than 64 colors) sent into an idle slice with six bar engines
-takes 6,008 cycles. The arrival of its 4,096 pixels and the 1,541 beats of
-its message (the descriptor and 12,319 ClearCodec bytes) account for 5,637.
-The other 371 cycles lie between the last pixel and the first beat: the
-last band's engine reads and its 64 lookups, the layer choice, the header
-and the staging FIFO. A slice that takes more cycles for this case has lost
-throughput somewhere in that pipeline, even though it meets the limit.
+and a sink that is always ready has a latency of 6,008. Its message is 1,541
+beats, the descriptor and 12,315 ClearCodec bytes. With the first pixel
+accepted at edge 480, the last pixel is accepted at edge 4,575 and the
+descriptor beat at edge 4,946. Those 371 edges hold the last band's engine
+reads and its 64 lookups, the layer choice, the header and the staging FIFO.
+No beat is taken at edge 4,947, the first data beat is taken at 4,948 and
+none at 4,949, and the other 1,539 beats follow back to back to the last at
+edge 6,488. The latency is thus 4,095 + 371 + 1,542 = 6,008 edges, or 6,009
+cycles when both end cycles are counted. A slice that takes more for this
+case has lost throughput somewhere in that pipeline, even though it meets
+the limit.
 
 ClearCodec message
 ------------------
@@ -427,7 +436,9 @@ The register port is an AXI4-Lite slave on ``axil_aclk`` with 12-bit byte
 addresses. Address bits [1:0] are ignored. An address not in the table
 answers SLVERR, with read data 0, and a write there changes nothing. In
 revision 1 that includes 0x01C, so the first unmapped address is 0x01C in
-revision 1 and 0x020 in revisions 2 and 3.
+revision 1 and 0x020 in revisions 2 and 3. A write to a read-only register
+(``ID``, ``CONFIG``, ``MESSAGE_COUNT``, ``GLYPH_HIT_COUNT``) answers OKAY and
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +469,10 @@ revision 1 and 0x020 in revisions 2 and 3.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``FRAMING_ERROR`` (write 1 to clear), [1] ``IDLE`` (no tile
-       accepted and not yet sent, no reset in progress)
+     - [0] ``FRAMING_ERROR`` (write 1 to clear), [1] ``IDLE``: 0 from the
+       edge that accepts a tile's first pixel until its message's last beat
+       is taken, and while a reset, the index clear or a cache reset is in
+       progress
    * - 0x010
      - ``MESSAGE_COUNT``
      - RO
@@ -481,7 +494,9 @@ revision 1 and 0x020 in revisions 2 and 3.
      - RW, revisions 2 and 3
      - 0
      - [0] ``GLYPH_OFF``: 1 turns glyph caching off for later tiles (see
-       Glyph control). Bits [31:1] read 0 and ignore writes.
+       Glyph control)
+
+Bits that the table does not name read 0 and ignore writes.
 
 ``CONTROL``, ``STATUS``, ``GLYPH_CONTROL`` and the counters live in the core
 domain and are reset by ``core_rst_n``. ``SCRATCH`` and the slave's own state
@@ -572,9 +587,11 @@ cache state, and every later tile after the reset. From that edge the pixel
 port accepts no first pixel of a new tile, but it completes a tile in
 progress. Once every accepted tile has been sent, the three indexes are
 cleared (256 cycles), the cursors and the replacement counters return to 0,
-``CONTROL.CACHE_RESET`` reads 0, the pixel port opens, and the next message
-carries ``CACHE_RESET``. A lookup in flight when the write arrives completes
-normally, because the clear waits for the drain.
+``CONTROL.CACHE_RESET`` reads 0, the pixel port opens (at most 546 cycles
+after the last beat of the last accepted tile), and the next message carries
+``CACHE_RESET``. A lookup in flight when the write arrives completes
+normally, because the clear waits for the drain. A cache reset requested
+while the indexes are being cleared after a core reset ends with that clear.
 
 Resets
 ------

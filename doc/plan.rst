@@ -122,7 +122,7 @@ Throughput and latency
 The requirement is a latency of 8,192 cycles from a tile's first pixel to its
 last output beat, whatever the content, with full-rate input and the sink
 ready. The largest message is an uncompressed 64x64 tile: 12,288 pixel bytes
-and 31 header bytes, 1,540 beats and one descriptor beat.
+and 27 header bytes, 1,540 beats and one descriptor beat.
 
 The budget of a worst-case 64x64 tile, in core cycles:
 
