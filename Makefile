@@ -55,7 +55,7 @@ signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-ch
   spare-equivalence spare-scan-shift
 signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
   rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
-signoff_rev3_checks = check-rev3-constraints rev3-four-state rev3-bench rev3-bench-planted-gate rev3-compare-bench \
+signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-planted-gate rev3-compare-bench \
   rev3-compare-bench-planted rev3-check-floorplan \
   rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
   rev3-scan-shift

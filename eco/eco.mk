@@ -6,12 +6,17 @@ ECO_FROM ?= $(FLOW_BUILD)
 ECO_START ?= $(ECO_FROM)/route/$(FLOW_TOP).odb
 ECO_BUILD ?= build/$(FLOW_TOP)_eco
 
+# Settings of the ECO, the spare base and revision 2: the released ones with
+# the register port's constraints
+ECO_CONFIG = flow/$(FLOW_TOP)_eco/config.tcl
+eco_common = $(ECO_CONFIG) $(PORT_SDC)
+
 kit_products = $(KIT_DIR)/ban_list.txt $(KIT_DIR)/ban_rules.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 eco_route = $(ECO_BUILD)/route/$(FLOW_TOP).odb
 eco_layout = $(ECO_BUILD)/final/$(FLOW_TOP).def
 eco_netlist = $(ECO_BUILD)/final/$(FLOW_TOP).v
 eco_gds = $(ECO_BUILD)/final/$(FLOW_TOP).gds
-eco_environment = FLOW_BUILD_DIR=$(ECO_BUILD) ECO_KIT_DIR=$(KIT_DIR) ECO_START=$(ECO_START)
+eco_environment = FLOW_BUILD_DIR=$(ECO_BUILD) FLOW_CONFIG=$(ECO_CONFIG) ECO_KIT_DIR=$(KIT_DIR) ECO_START=$(ECO_START)
 eco_route_products = $(eco_route) $(ECO_BUILD)/route/$(FLOW_TOP).def $(ECO_BUILD)/route/$(FLOW_TOP).v \
   $(ECO_BUILD)/route/summary.txt
 eco_final_products = $(eco_layout) $(eco_netlist) $(ECO_BUILD)/final/views.txt $(eco_gds)
@@ -21,7 +26,7 @@ $(kit_products) &: scripts/kit_update.py
 	python3 scripts/kit_update.py --out $(KIT_DIR)
 
 # Replace the banned cells, repair and route on the frozen database
-$(eco_route): $(ECO_START) $(kit_products) eco/eco.tcl $(flow_common) flow/setup_corners.tcl
+$(eco_route): $(ECO_START) $(kit_products) eco/eco.tcl $(flow_common) $(eco_common) flow/setup_corners.tcl
 	@mkdir -p $(ECO_BUILD)/route
 	$(call run_stage,eco,$(eco_environment) $(call lay_out,eco/eco.tcl),$(ECO_BUILD)/route,$(eco_route_products))
 
@@ -47,9 +52,9 @@ eco-check-banned: $(eco_netlist) $(kit_products)
 eco-compare-macros: $(eco_layout) $(ECO_FROM)/final/$(FLOW_TOP).def
 	python3 scripts/compare_macros.py --frozen $(ECO_FROM)/final/$(FLOW_TOP).def --layout $(eco_layout)
 
-# Equivalence of the ECO netlist with the RTL, against the frozen synthesis
-eco-equivalence: $(eco_netlist)
-	$(MAKE) -s equivalence FLOW_BUILD=$(ECO_FROM) EQUIVALENCE_NETLIST=$(eco_netlist) EQUIVALENCE_DIR=$(ECO_BUILD)/equivalence
+# Equivalence of the ECO netlist with the patched RTL, against its synthesis
+eco-equivalence: $(eco_netlist) $(port_synth)
+	$(port_flow) equivalence EQUIVALENCE_NETLIST=$(eco_netlist) EQUIVALENCE_DIR=$(ECO_BUILD)/equivalence
 
 # Scan shift of the ECO netlist through the frozen chains
 eco-scan-shift: $(eco_netlist)
@@ -64,7 +69,7 @@ eco_check_verdict = > $(call eco_check_log,$(1)) 2>&1 || status=1; grep -E '^(PA
 eco-check-route: $(eco_layout) $(kit_products)
 	@status=0; \
 	for corner in SS TT FF; do \
-	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(ECO_BUILD) CLOCK_CORNER=$$corner \
+	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(ECO_BUILD) FLOW_CONFIG=$(ECO_CONFIG) CLOCK_CORNER=$$corner \
 	    $(call lay_out,scripts/clock_report.tcl) $(call eco_check_verdict,clock_$$corner); \
 	done; \
 	FLOW_BUILD_DIR=$(ECO_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call eco_check_verdict,slvt_share); \

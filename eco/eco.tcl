@@ -204,6 +204,108 @@ dict for {master_name count} $rebuilt_by_master {
   puts "  rebuilt $count $master_name"
 }
 
+# Hold the register port while the core is in reset
+# The cells give the netlist the function of eco/port/rtl.patch: the core
+# reset's synchronizer output gates the three valid inputs and the three
+# ready outputs, and every register that a performed write loads keeps its
+# value while the core is in reset and the port is not. Each cell starts on
+# the pin it serves and is legalized with the ban's cells. The wires of the
+# nets whose pins change are taken off, so the router routes them anew.
+set port_cells 0
+set port_nets {}
+proc make_port_cell {master_name inputs anchor} {
+  set master [$::db findMaster ${master_name}_ASAP7_75t_R]
+  set inst [odb::dbInst_create $::block $master eco_port_$::port_cells]
+  set output [odb::dbNet_create $::block eco_port_net_$::port_cells]
+  incr ::port_cells
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+    lappend ::port_nets $net
+  }
+  [$inst findITerm Y] connect $output
+  lappend ::port_nets $output
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+proc port_buffer {port} {
+  set net [[$::block findBTerm $port] getNet]
+  foreach terminal [$net getITerms] {
+    set inst [$terminal getInst]
+    if {[regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "$port has no buffer"
+}
+set core_release [[[find_inst u_clock_reset.u_core_select.u_cell] findITerm Y] getNet]
+set port_release [[[find_inst u_clock_reset.u_axil_select.u_cell] findITerm Y] getNet]
+
+# Gate the valid inputs behind their input buffers
+foreach port {s_axil_awvalid s_axil_wvalid s_axil_arvalid} {
+  set buffer [port_buffer $port]
+  set valid [[$buffer findITerm Y] getNet]
+  set loads [$valid getITerms]
+  set gated [make_port_cell AND2x2 [list A $valid B $core_release] $buffer]
+  foreach terminal $loads {
+    if {[$terminal isInputSignal]} {
+      $terminal disconnect
+      $terminal connect $gated
+    }
+  }
+}
+
+# Gate the ready outputs ahead of their output buffers
+foreach port {s_axil_awready s_axil_wready s_axil_arready} {
+  set buffer [port_buffer $port]
+  set input [$buffer findITerm A]
+  set ready [$input getNet]
+  set gated [make_port_cell AND2x2 [list A $ready B $core_release] $buffer]
+  $input disconnect
+  $input connect $gated
+}
+
+# Hold the write's registers in a core reset alone
+# A register takes its next state while the core is released or the port is
+# in reset, and keeps its value otherwise. The write response's valid only
+# loses a performed write, so its bus handshake goes on.
+set select_cell [find_inst u_clock_reset.u_core_select.u_cell]
+set axil_reset [make_port_cell INVx1 [list A $port_release] $select_cell]
+set load_select [make_port_cell OR2x2 [list A $core_release B $axil_reset] $select_cell]
+set hold_select [make_port_cell INVx1 [list A $load_select] $select_cell]
+set held {u_axil_regs.write_error$_SDFFE_PP0P_}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend held "u_axil_regs.scratch\[$bit\]\$_SDFFE_PP0P_"
+}
+foreach name $held {
+  set register [find_inst $name]
+  set data [$register findITerm D]
+  set value [make_port_cell INVx1 [list A [[$register findITerm QN] getNet]] $register]
+  set next [make_port_cell AO22x1 [list A1 $load_select A2 [$data getNet] B1 $hold_select B2 $value] $register]
+  $data disconnect
+  $data connect $next
+}
+set register [find_inst {u_axil_regs.b_valid$_SDFFE_PP0P_}]
+set data [$register findITerm D]
+set valid [make_port_cell INVx1 [list A [[$register findITerm QN] getNet]] $register]
+set keep [make_port_cell OR2x2 [list A $core_release B $valid] $register]
+set next [make_port_cell AND2x2 [list A [$data getNet] B $keep] $register]
+$data disconnect
+$data connect $next
+foreach net [lsort -unique $port_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+progress "register port held in a core reset with $port_cells cells"
+
 # Place new and changed cells with every other cell locked
 # The detailed placer then moves only what the ban and the repair touched.
 proc legalize_changed {} {

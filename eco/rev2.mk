@@ -5,16 +5,18 @@ rev2_sources = $(REV2_BUILD)/src
 rev2_files = $(rev2_sources)/rtl/files.f
 rev2_bench = $(rev2_sources)/tb/cce_slice_tb.sv
 rev2_synth = $(REV2_BUILD)/synth/$(FLOW_TOP).v
-rev2_flow = $(MAKE) -s FLOW_BUILD=$(REV2_BUILD) FLOW_FILES=$(rev2_files)
+rev2_flow = $(MAKE) -s FLOW_BUILD=$(REV2_BUILD) FLOW_FILES=$(rev2_files) FLOW_CONFIG=$(ECO_CONFIG) FLOW_SDC=$(PORT_SDC) \
+  ECO_FROM=$(ECO_FROM)
 
-# Patch copies of the released RTL and testbench
+# Patch copies of the released RTL and testbench, the register port's patch last
 # The file list of the copy names its files from the repository root, as
 # the released one does.
-$(rev2_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch
+$(rev2_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/port/rtl.patch
 	rm -rf $(rev2_sources)/rtl
 	mkdir -p $(rev2_sources)
 	cp -r rtl $(rev2_sources)/rtl
 	patch -s -p1 -d $(rev2_sources) < eco/rev2/rtl.patch
+	patch -s -p1 -d $(rev2_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(rev2_sources)/rtl/#' $@
 
 $(rev2_bench): $(wildcard tb/*.sv tb/*.sh tb/models/*.sv) eco/rev2/tb.patch
@@ -34,12 +36,13 @@ $(rev2_synth): $(rev2_files) flow_always
 	$(rev2_flow) synth
 rev2-synth: $(rev2_synth)
 
-# Compare the synthesized netlists of the two revisions
+# Compare the synthesized netlists of the two revisions, both with the
+# register port's patch
 # Three registers are new and five change their next state: rdata bits 1
 # and 0, both response errors and the glyph matcher's eligibility.
 rev2_changes = $(REV2_BUILD)/synth/changed_registers.tsv
-$(rev2_changes): $(rev2_synth) $(synth_product) scripts/compare_netlists.py
-	python3 scripts/compare_netlists.py --before $(synth_product) --after $(rev2_synth) --expect 8 --out $@
+$(rev2_changes): $(rev2_synth) $(port_synth) scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --before $(port_synth) --after $(rev2_synth) --expect 8 --out $@
 
 # Find the released signals that the change reads in the spare base's netlist
 rev2_candidates = $(REV2_BUILD)/route/candidates.tcl
@@ -52,12 +55,12 @@ rev2_route = $(REV2_BUILD)/route/$(FLOW_TOP).odb
 rev2_layout = $(REV2_BUILD)/final/$(FLOW_TOP).def
 rev2_netlist = $(REV2_BUILD)/final/$(FLOW_TOP).v
 rev2_gds = $(REV2_BUILD)/final/$(FLOW_TOP).gds
-rev2_environment = FLOW_BUILD_DIR=$(REV2_BUILD) ECO_KIT_DIR=$(KIT_DIR) REV2_START=$(spare_route) \
+rev2_environment = FLOW_BUILD_DIR=$(REV2_BUILD) FLOW_CONFIG=$(ECO_CONFIG) ECO_KIT_DIR=$(KIT_DIR) REV2_START=$(spare_route) \
   REV2_CANDIDATES=$(rev2_candidates)
 rev2_route_products = $(rev2_route) $(REV2_BUILD)/route/$(FLOW_TOP).def $(REV2_BUILD)/route/$(FLOW_TOP).v \
   $(REV2_BUILD)/route/summary.txt $(REV2_BUILD)/route/spares_used.tsv
 rev2_final_products = $(rev2_layout) $(rev2_netlist) $(REV2_BUILD)/final/views.txt $(rev2_gds)
-$(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(flow_common) \
+$(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(flow_common) $(eco_common) \
   flow/setup_corners.tcl
 	$(call run_stage,rev2,$(rev2_environment) $(call lay_out,eco/rev2.tcl),$(REV2_BUILD)/route,$(rev2_route_products))
 
@@ -114,7 +117,7 @@ rev2_check_verdict = > $(call rev2_check_log,$(1)) 2>&1 || status=1; grep -E '^(
 rev2-check-route: $(rev2_layout) $(kit_products)
 	@status=0; \
 	for corner in SS TT FF; do \
-	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(REV2_BUILD) CLOCK_CORNER=$$corner \
+	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(REV2_BUILD) FLOW_CONFIG=$(ECO_CONFIG) CLOCK_CORNER=$$corner \
 	    $(call lay_out,scripts/clock_report.tcl) $(call rev2_check_verdict,clock_$$corner); \
 	done; \
 	FLOW_BUILD_DIR=$(REV2_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call rev2_check_verdict,slvt_share); \

@@ -289,7 +289,8 @@ set tile_glyph_off [take_flop tile_glyph_off {u_glyph_matcher.tile_glyph_off$_DF
 # loaded net gains a single pin.
 take_signal core_reset_n core_reset_n 1 $register_port
 take_signal axil_reset_n axil_reset_n 1 $register_port
-take_signal write_perform_n write_perform 0 $register_port
+take_signal write_perform_released_n write_perform 0 $register_port
+take_signal core_reset core_reset_n 0 $register_port
 take_signal read_held read_held 1 $register_port
 take_signal read_low_seven_n read_low_seven 0 $register_port
 take_signal read_held_n read_held 0 $register_port
@@ -306,6 +307,13 @@ foreach kind {write read} {
     take_output ${kind}_addr${bit}_n "u_axil_regs.${kind}_addr\[$bit\]\$_DFFE_PP_" QN
   }
 }
+
+# Take the performed write only while the core is released
+# The spare base holds the released write's registers through a core reset,
+# as the register port's patch does, so the new decodes must not see a write
+# that waits for the core.
+make_gate write_perform_n or2 {write_perform_released_n core_reset} $register_port
+
 set toggle [point_of [$block findInst {u_clock_reset.divider_toggle$_DFF_P_}]]
 make_gate axil_phase inv {axil_phase_n} $toggle
 

@@ -12,12 +12,12 @@ spare_chains = $(SPARE_BUILD)/route/scan_chains.txt
 spare_layout = $(SPARE_BUILD)/final/$(FLOW_TOP).def
 spare_netlist = $(SPARE_BUILD)/final/$(FLOW_TOP).v
 spare_gds = $(SPARE_BUILD)/final/$(FLOW_TOP).gds
-spare_environment = FLOW_BUILD_DIR=$(SPARE_BUILD) SPARE_KIT_DIR=$(KIT_DIR) SPARE_START=$(SPARE_START) \
+spare_environment = FLOW_BUILD_DIR=$(SPARE_BUILD) FLOW_CONFIG=$(ECO_CONFIG) SPARE_KIT_DIR=$(KIT_DIR) SPARE_START=$(SPARE_START) \
   SPARE_CHAINS=$(SPARE_CHAINS_FROM)
 
 # Inputs of each stage, the upstream product first
 spare_route_inputs = $(SPARE_START) $(SPARE_CHAINS_FROM) $(kit_products) $(SPARE_SCRIPT) eco/spare_grid.tcl tools/clock_tree.tcl \
-  $(flow_common) flow/setup_corners.tcl
+  $(flow_common) $(eco_common) flow/setup_corners.tcl
 spare_final_inputs = $(spare_route) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 
 # Products of each stage, removed when the stage fails
@@ -71,15 +71,15 @@ spare_check_verdict = > $(call spare_check_log,$(1)) 2>&1 || status=1; grep -E '
 spare-check-route: $(spare_layout) $(kit_products)
 	@status=0; \
 	for corner in SS TT FF; do \
-	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(SPARE_BUILD) CLOCK_CORNER=$$corner \
+	  FLOW_HOME=$$(realpath $(KIT_DIR)/flow) FLOW_BUILD_DIR=$(SPARE_BUILD) FLOW_CONFIG=$(ECO_CONFIG) CLOCK_CORNER=$$corner \
 	    $(call lay_out,scripts/clock_report.tcl) $(call spare_check_verdict,clock_$$corner); \
 	done; \
 	FLOW_BUILD_DIR=$(SPARE_BUILD) $(call lay_out,scripts/slvt_share.tcl) $(call spare_check_verdict,slvt_share); \
 	echo "spare-check-route: exit $$status"; exit $$status
 
-# Equivalence of the spare netlist with the RTL, against the frozen synthesis
-spare-equivalence: $(spare_netlist)
-	$(MAKE) -s equivalence FLOW_BUILD=$(ECO_FROM) EQUIVALENCE_NETLIST=$(spare_netlist) \
+# Equivalence of the spare netlist with the patched RTL, against its synthesis
+spare-equivalence: $(spare_netlist) $(port_synth)
+	$(port_flow) equivalence EQUIVALENCE_NETLIST=$(spare_netlist) \
 	  EQUIVALENCE_DIR=$(SPARE_BUILD)/equivalence
 
 # Scan shift of the spare netlist through its own chains

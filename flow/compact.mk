@@ -10,7 +10,7 @@ compact_files = $(compact_sources)/rtl/files.f
 compact_bench = $(compact_sources)/tb/cce_slice_tb.sv
 compact_pin_order = $(ECO_BUILD)/final/$(FLOW_TOP).def
 compact_flow = $(MAKE) -s FLOW_BUILD=$(COMPACT_BUILD) FLOW_FILES=$(compact_files) FLOW_CONFIG=$(COMPACT_CONFIG) \
-  FLOW_SCRIPTS=flow/$(FLOW_TOP)_compact FLOW_SDC=$(REV3_SDC) \
+  FLOW_SCRIPTS=flow/$(FLOW_TOP)_compact FLOW_SDC=$(PORT_SDC) \
   FLOW_FLOORPLAN_INPUTS="$(compact_pin_order) $(KIT_DIR)/ban_list.txt $(KIT_DIR)/setRC.tcl flow/$(FLOW_TOP)_rev3/config.tcl" \
   FLOW_ROUTE_INPUTS=flow/port_reference.tcl
 compact_layout = $(COMPACT_BUILD)/final/$(FLOW_TOP).def

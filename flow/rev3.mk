@@ -7,31 +7,14 @@
 REV3_BUILD ?= build/$(FLOW_TOP)_rev3
 REV3_FILES ?= $(rev3_files)
 REV3_CONFIG = flow/$(FLOW_TOP)_rev3/config.tcl
-REV3_SDC = constraints/$(FLOW_TOP)_rev3.func.sdc
 rev3_outline = $(ECO_BUILD)/final/$(FLOW_TOP).def
 rev3_flow = $(MAKE) -s FLOW_BUILD=$(REV3_BUILD) FLOW_FILES=$(REV3_FILES) FLOW_CONFIG=$(REV3_CONFIG) \
-  FLOW_SCRIPTS=flow/$(FLOW_TOP)_rev3 FLOW_SDC=$(REV3_SDC) \
+  FLOW_SCRIPTS=flow/$(FLOW_TOP)_rev3 FLOW_SDC=$(PORT_SDC) \
   FLOW_FLOORPLAN_INPUTS="$(rev3_outline) $(KIT_DIR)/ban_list.txt $(KIT_DIR)/setRC.tcl flow/$(FLOW_TOP)_1188/floorplan.tcl" \
   FLOW_ROUTE_INPUTS=flow/port_reference.tcl
 rev3_layout = $(REV3_BUILD)/final/$(FLOW_TOP).def
 rev3_netlist = $(REV3_BUILD)/final/$(FLOW_TOP).v
 rev3_chains = $(REV3_BUILD)/place/scan_chains.txt
-
-# Write the revision's functional constraints from the released ones
-# Only the register port's ready outputs differ, which take the core reset's
-# constraints. The compact design uses them too.
-$(REV3_SDC): constraints/$(FLOW_TOP).func.sdc constraints/core_reset_port.sdc
-	{ sed -e '1s/$$/, revision 3/' \
-	  -e '2s/^$$/# Written by make rev3-constraints from the released constraints\n/' $<; \
-	  echo; cat constraints/core_reset_port.sdc; } > $@
-
-# Check that the committed constraints are what make writes
-.PHONY: rev3-constraints check-rev3-constraints
-rev3-constraints: $(REV3_SDC)
-check-rev3-constraints:
-	@mkdir -p $(REV3_BUILD)/constraints
-	$(MAKE) -s $(REV3_BUILD)/constraints/func.sdc REV3_SDC=$(REV3_BUILD)/constraints/func.sdc
-	diff $(REV3_BUILD)/constraints/func.sdc $(REV3_SDC)
 
 # Scripts that the revision's stages source besides the released ones
 ifeq ($(FLOW_BUILD),$(REV3_BUILD))

@@ -93,79 +93,95 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axis_pix_tdata[24]", "s_axis_pix_tdata[25]", "s_axis_pix_tdata[26]", "s_axis_pix_tdata[27]", "s_axis_pix_tdata[28]", "s_axis_pix_tdata[29]", "s_axis_pix_tdata[30]", "s_axis_pix_tdata[31]"]
 reason = "registers are word-aligned and address bits [1:0] are ignored; pixel bits [31:24] are ignored, as ClearCodec codes B, G and R only (interface specification, ports and registers)"
 
-# Planted RTL faults of the design review's cases
+# Planted RTL faults of the design review's cases, which make carries into
+# the patched copy
 
 # DR-12, clear before the last message leaves
 [[fault]]
 patch = "tests/faults/cache_clear_before_sent.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=axil,seed=2"
 
 # DR-12, clear before the emission
 [[fault]]
 patch = "tests/faults/cache_clear_before_emission.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=axil,seed=2"
 
 # DR-21, cache reset taken early
 [[fault]]
 patch = "tests/faults/cache_reset_first_cycle.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=axil,seed=2"
 
 # DR-15, lookups before the commit
 [[fault]]
 patch = "tests/faults/lookup_before_commit.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=lap"
 
 # DR-14, bar age limit
 [[fault]]
 patch = "tests/faults/bar_age_off_by_one.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=lap"
 
 # DR-14, no sweep after a commit
 [[fault]]
 patch = "tests/faults/no_sweep_after_commit.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=lap"
 
 # DR-16, raw pin at the divider hold
 [[fault]]
 patch = "tests/faults/divider_raw_pin.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=reset_both,seed=5"
 
 # DR-16, raw pin at the divider clock
 [[fault]]
 patch = "tests/faults/divider_gated_by_pin.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=reset_core,seed=3"
 
 # DR-17, divider held in both resets
 [[fault]]
 patch = "tests/faults/divider_held_in_both_resets.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=reset_both,seed=5"
 
 # Lookup decided in its fifth cycle
 [[fault]]
 patch = "tests/faults/bar_lookup_fifth_cycle.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=bars"
 
 # DR-13, glyph tag of 19 bits
 [[fault]]
 patch = "tests/faults/glyph_tag_19_bits.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=glyph"
 
 # DR-18, lookups in engine order
 [[fault]]
 patch = "tests/faults/lookup_first_ready.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=bars"
 
 # DR-19, lookups before the release
 [[fault]]
 patch = "tests/faults/lookup_before_release.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=backpressure,seed=1"
 
 # DR-1, cursors kept on a drop
 [[fault]]
 patch = "tests/faults/drop_keeps_cursor.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=bars"
 
 # DR-22, pixel ready without the reset gate
 [[fault]]
 patch = "tests/faults/pixel_ready_ungated.patch"
+build = "make -s port-sources"
 fails = "bench:run/test=reset_core,seed=3"

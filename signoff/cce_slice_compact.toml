@@ -41,7 +41,7 @@ sources.VSS = [["M9", 7.160, 24.651], ["M9", 7.160, 54.651], ["M9", 7.160, 84.65
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cce_slice_rev3.func.sdc"]
+sdc = ["constraints/cce_slice_port.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -3,7 +3,7 @@
 source flow/cce_slice/config.tcl
 
 # Functional constraints with the register port's core reset paths
-set design_sdc constraints/cce_slice_rev3.func.sdc
+set design_sdc constraints/cce_slice_port.func.sdc
 
 # Updated kit
 # The kit copy links the platform's views and holds the raised layer RC and

@@ -177,10 +177,18 @@ foreach corner {ss ff} {
 progress "routed timing reported"
 
 # Report the enable slack of the memory gates on the extracted wires
+# The tree builder may put a delay buffer between a gate and its macro to
+# balance the branch, so the gate is found through the buffers.
 set enable_rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  while {[regexp {^BUF} [[$gate getMaster] getName]]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
   set pin [get_pins [string map {[ \\[ ] \\]} [$gate getName]]/ENA]
   lappend enable_rows [list [$gate getName] [get_property $pin slack_max]]
 }

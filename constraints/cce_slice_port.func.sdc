@@ -1,5 +1,5 @@
-# cce_slice functional mode, revision 3
-# Written by make rev3-constraints from the released constraints
+# cce_slice functional mode, register port held in a core reset
+# Written by make port-constraints from the released constraints
 
 set core_period 937.6
 
