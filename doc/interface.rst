@@ -506,7 +506,7 @@ are reset by ``axil_aresetn``. Byte strobes apply to ``SCRATCH``.
 
 Handshakes
    ``awready``, ``wready`` and ``arready`` are 1 while the slave is idle on
-   that channel. The slave holds one write address and one write data. At
+   that channel and neither reset is in progress. The slave holds one write address and one write data. At
    the clock edge after it holds both, it performs the write and raises
    ``bvalid``. ``awready`` and ``wready`` return to 1 after the write
    response is taken. A read is answered at the edge after its address is
@@ -623,15 +623,19 @@ Resets
      - everything
      -
 
-``core_rst_n`` is asserted asynchronously. At once ``s_axis_pix_tready`` and
-``m_axis_enc_tvalid`` fall, so no transfer is taken from that point. A tile
-in progress and a message in flight are lost. The core registers reset at the
-next ``core_clk`` edges, and the reset is released through a two-stage
-synchronizer. The divider sees the reset through its own synchronizer of
-both edges, so ``axil_aclk`` stops low only after a whole pulse, within four
-``core_clk`` cycles, and restarts after the release. The register port and
-its master, which runs on ``axil_aclk``, freeze together and resume with no
-transfer accepted, lost or cut. After the release the indexes are cleared
+``core_rst_n`` is asserted asynchronously. At once ``s_axis_pix_tready``,
+``m_axis_enc_tvalid``, ``awready``, ``wready`` and ``arready`` fall, so no
+transfer is taken from that point, and a write whose address and data the
+register port holds is not performed. A tile in progress and a message in
+flight are lost. The core registers reset at the next ``core_clk`` edges,
+and the reset is released through a two-stage synchronizer. The divider
+sees the reset through its own synchronizer of both edges, so ``axil_aclk``
+stops low only after a whole pulse, within four ``core_clk`` cycles, and
+restarts after the release. The register port and its master, which runs on
+``axil_aclk``, freeze together. Until the core reset's synchronizer has
+released the core, the ready signals stay 0 and a held write waits, so a
+transfer presented during the reset is taken once after it and no transfer
+is accepted, lost or cut. After the release the indexes are cleared
 (256 cycles) before ``s_axis_pix_tready`` can rise. The first message then
 has ``seqNumber`` 0 and ``CACHE_RESET``.
 

@@ -233,8 +233,10 @@ SDC clock      source                        ``func``     ``shift``
 Every clock has 30 ps setup and 8 ps hold uncertainty with 5% OCV. The
 divider is a clock gate whose enable is a toggle register on ``core_clk``,
 so ``axil_clk`` rises with every second core edge from the same tree. Paths
-between ``core_clk`` and ``axil_clk`` are synchronous and fully timed. The
-core acts on a register write only in the core cycle that ends at the
+between ``core_clk`` and ``axil_clk`` are synchronous and fully timed, except
+that the core reset's release reaches the register port's ready outputs in
+one ``axil_clk`` period, since the divider passes no ``axil_clk`` edge in the
+two core cycles after that release. The core acts on a register write only in the core cycle that ends at the
 ``axil_clk`` edge of the write.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
@@ -245,7 +247,11 @@ and after a whole pulse. It stops for a core reset alone and runs whenever
 synchronizer on ``axil_clk``. Registers behind the synchronizers have
 synchronous resets, since the kit's scan flops have none, and the handshake
 outputs are gated by the synchronizer outputs so nothing is accepted once a
-reset pin falls. In test mode the synchronizers are bypassed from the pins
+reset pin falls. The register port's ready outputs, its handshakes and its
+performed write are also gated by the core reset's synchronizer output,
+because the registers behind the port are the core's and the divider runs on
+for up to four core cycles after ``core_rst_n`` falls. The frozen RTL lacks
+that gate, and every later design takes it from ``eco/port/rtl.patch``. In test mode the synchronizers are bypassed from the pins
 and the divider gate is held open. Each bypass is one kit cell behind its
 own wrapper, so that synthesis cannot merge the pin into the logic behind it
 and the pin reaches only the synchronizers in functional mode.

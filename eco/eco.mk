@@ -8,8 +8,10 @@ ECO_BUILD ?= build/$(FLOW_TOP)_eco
 
 # Settings of the ECO, the spare base and revision 2: the released ones with
 # the register port's constraints
+# The stages name these files rather than the caller's, so that a make with
+# another flow configuration, such as an equivalence run, sees them unchanged.
 ECO_CONFIG = flow/$(FLOW_TOP)_eco/config.tcl
-eco_common = $(ECO_CONFIG) $(PORT_SDC)
+eco_common = $(ECO_CONFIG) flow/$(FLOW_TOP)/config.tcl flow/setup.tcl $(PORT_SDC) tools/tools.mk
 
 kit_products = $(KIT_DIR)/ban_list.txt $(KIT_DIR)/ban_rules.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 eco_route = $(ECO_BUILD)/route/$(FLOW_TOP).odb
@@ -26,7 +28,7 @@ $(kit_products) &: scripts/kit_update.py
 	python3 scripts/kit_update.py --out $(KIT_DIR)
 
 # Replace the banned cells, repair and route on the frozen database
-$(eco_route): $(ECO_START) $(kit_products) eco/eco.tcl $(flow_common) $(eco_common) flow/setup_corners.tcl
+$(eco_route): $(ECO_START) $(kit_products) eco/eco.tcl $(eco_common) flow/setup_corners.tcl
 	@mkdir -p $(ECO_BUILD)/route
 	$(call run_stage,eco,$(eco_environment) $(call lay_out,eco/eco.tcl),$(ECO_BUILD)/route,$(eco_route_products))
 

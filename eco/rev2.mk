@@ -60,7 +60,7 @@ rev2_environment = FLOW_BUILD_DIR=$(REV2_BUILD) FLOW_CONFIG=$(ECO_CONFIG) ECO_KI
 rev2_route_products = $(rev2_route) $(REV2_BUILD)/route/$(FLOW_TOP).def $(REV2_BUILD)/route/$(FLOW_TOP).v \
   $(REV2_BUILD)/route/summary.txt $(REV2_BUILD)/route/spares_used.tsv
 rev2_final_products = $(rev2_layout) $(rev2_netlist) $(REV2_BUILD)/final/views.txt $(rev2_gds)
-$(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(flow_common) $(eco_common) \
+$(rev2_route): $(spare_route) $(rev2_candidates) $(rev2_changes) $(kit_products) eco/rev2.tcl $(eco_common) \
   flow/setup_corners.tcl
 	$(call run_stage,rev2,$(rev2_environment) $(call lay_out,eco/rev2.tcl),$(REV2_BUILD)/route,$(rev2_route_products))
 

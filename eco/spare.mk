@@ -17,8 +17,8 @@ spare_environment = FLOW_BUILD_DIR=$(SPARE_BUILD) FLOW_CONFIG=$(ECO_CONFIG) SPAR
 
 # Inputs of each stage, the upstream product first
 spare_route_inputs = $(SPARE_START) $(SPARE_CHAINS_FROM) $(kit_products) $(SPARE_SCRIPT) eco/spare_grid.tcl tools/clock_tree.tcl \
-  $(flow_common) $(eco_common) flow/setup_corners.tcl
-spare_final_inputs = $(spare_route) $(flow_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
+  $(eco_common) flow/setup_corners.tcl
+spare_final_inputs = $(spare_route) $(eco_common) flow/$(FLOW_TOP)/finish.tcl flow/merge_gds.py
 
 # Products of each stage, removed when the stage fails
 spare_route_products = $(spare_route) $(spare_chains) $(SPARE_BUILD)/route/$(FLOW_TOP).def \
