@@ -797,6 +797,23 @@ module cce_slice_tb #(
     cycle <= cycle + 1;
   end
 
+  // Core reset as the register port sees it
+  // The ready outputs fall with core_rst_n and rise only when its release has passed the two-stage
+  // synchronizer, so an edge sees the core released after two core_clk edges with core_rst_n high.
+  int core_high_edges = 0;
+
+  always @(posedge core_clk) begin : core_release_watch
+    if (core_rst_n !== 1'b1) begin
+      core_high_edges <= 0;
+    end else if (core_high_edges < 2) begin
+      core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  function automatic bit core_in_reset();
+    return core_rst_n !== 1'b1 || core_high_edges < 2;
+  endfunction
+
   // Register port monitor
   bit monitor_aw_held = 1'b0;
   bit monitor_w_held = 1'b0;
@@ -813,6 +830,8 @@ module cce_slice_tb #(
   logic [1:0] monitor_rresp;
 
   always @(posedge axil_aclk) begin : axil_monitor
+    bit core_held;
+    core_held = core_in_reset();
     if (axil_aclk !== 1'b1) begin
       axil_unknown_edges <= axil_unknown_edges + 1;
       if (power_on_release_cycle >= 0 && cycle - power_on_release_cycle > POWER_ON_UNKNOWN_CLOCK_EDGES) begin
@@ -869,13 +888,17 @@ module cce_slice_tb #(
       if (monitor_ar_held && s_axil_arready) begin
         bench_fail($sformatf("axil edge %0d: arready while a read is held", axil_edges));
       end
-      if (!monitor_aw_held && monitor_aw_ready_seen && !s_axil_awready) begin
+      if (core_held && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+        bench_fail($sformatf("axil edge %0d: awready wready arready are %b while the core is in reset", axil_edges,
+                             {s_axil_awready, s_axil_wready, s_axil_arready}));
+      end
+      if (!core_held && !monitor_aw_held && monitor_aw_ready_seen && !s_axil_awready) begin
         bench_fail($sformatf("axil edge %0d: awready low on an idle channel", axil_edges));
       end
-      if (!monitor_w_held && monitor_w_ready_seen && !s_axil_wready) begin
+      if (!core_held && !monitor_w_held && monitor_w_ready_seen && !s_axil_wready) begin
         bench_fail($sformatf("axil edge %0d: wready low on an idle channel", axil_edges));
       end
-      if (!monitor_ar_held && monitor_ar_ready_seen && !s_axil_arready) begin
+      if (!core_held && !monitor_ar_held && monitor_ar_ready_seen && !s_axil_arready) begin
         bench_fail($sformatf("axil edge %0d: arready low on an idle channel", axil_edges));
       end
       monitor_aw_ready_seen = monitor_aw_ready_seen || s_axil_awready;
@@ -906,7 +929,12 @@ module cce_slice_tb #(
         axil_handshakes++;
         axil_ar_handshakes++;
       end
-      monitor_write_age = monitor_aw_held && monitor_w_held ? monitor_write_age + 1 : 0;
+      // Age a held write only on edges that see the core released, since the write waits for the release
+      if (!(monitor_aw_held && monitor_w_held)) begin
+        monitor_write_age = 0;
+      end else if (monitor_write_age == 0 || !core_held) begin
+        monitor_write_age++;
+      end
       monitor_read_age = monitor_ar_held ? monitor_read_age + 1 : 0;
       monitor_b_stalled = s_axil_bvalid && !s_axil_bready;
       monitor_bresp = s_axil_bresp;
