@@ -419,6 +419,8 @@ module cce_slice_tb #(
   int axil_edges_at_core_assert = 0;
   bit core_fall_anywhere = 1'b0;
   logic [31:0] reset_offset_state = 32'h1;
+  int core_fall_offset_ps = 0;
+  realtime core_fall_time = -1.0;
   int core_falls_in_pulse = 0;
   int axil_edges_in_reset = 0;
   bit axil_release_check = 1'b0;
@@ -631,15 +633,21 @@ module cce_slice_tb #(
     int offset_ps;
     if (!core_fall_anywhere) begin
       core_rst_n <= 1'b0;
+      core_fall_time = $realtime;
       return;
     end
-    reset_offset_state = next_random(reset_offset_state);
-    offset_ps = 1 + int'(reset_offset_state % 32'(int'(period_ns * 1000.0) - 2));
+    if (core_fall_offset_ps > 0) begin
+      offset_ps = core_fall_offset_ps;
+    end else begin
+      reset_offset_state = next_random(reset_offset_state);
+      offset_ps = 1 + int'(reset_offset_state % 32'(int'(period_ns * 1000.0) - 2));
+    end
     fork
       begin
         #(offset_ps * 1ps);
         core_falls_in_pulse += int'(axil_aclk === 1'b1);
         core_rst_n = 1'b0;
+        core_fall_time = $realtime;
       end
     join_none
   endtask
@@ -1964,6 +1972,272 @@ module cce_slice_tb #(
     end
   endtask
 
+  // Register port in a core reset
+  localparam int PORT_PLACES = 5;
+  localparam int PORT_TILES = 2;
+  localparam int PORT_MESSAGES_BEFORE = 2;
+  localparam int PORT_GLYPH_HITS_BEFORE = 1;
+
+  typedef enum int {
+    PRESENTED_BEFORE,
+    PRESENTED_STOPPED,
+    PRESENTED_AT_RELEASE,
+    PRESENTED_AFTER
+  } port_place_t;
+
+  logic [11:0] port_reads [$] = '{REG_CONTROL, REG_STATUS, REG_MESSAGE_COUNT, REG_GLYPH_HIT_COUNT};
+  logic [11:0] port_writes [$] = '{REG_CONTROL, REG_STATUS};
+  int port_trials = 0;
+  int port_places_seen [4] = '{0, 0, 0, 0};
+
+  function automatic string port_register_name(input logic [11:0] address);
+    case (address)
+      REG_CONTROL: return "CONTROL";
+      REG_STATUS: return "STATUS";
+      REG_MESSAGE_COUNT: return "MESSAGE_COUNT";
+      REG_GLYPH_HIT_COUNT: return "GLYPH_HIT_COUNT";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // Value of a core register before the reset, once port_prepare has run
+  function automatic logic [31:0] port_value_before(input logic [11:0] address);
+    case (address)
+      REG_CONTROL: return 32'h1;
+      REG_STATUS: return STATUS_IDLE;
+      REG_MESSAGE_COUNT: return PORT_MESSAGES_BEFORE;
+      REG_GLYPH_HIT_COUNT: return PORT_GLYPH_HITS_BEFORE;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Value read back after a write of 1 performed once the core is released, during the index clear
+  function automatic logic [31:0] port_value_written(input logic [11:0] address);
+    case (address)
+      REG_CONTROL: return 32'h1;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Give a register its value before the reset
+  task automatic port_prepare(input logic [11:0] address);
+    case (address)
+      REG_CONTROL: check_write(REG_CONTROL, 32'h1, 4'h1, RESP_OKAY, "CONTROL.CACHE_RESET before a core reset");
+      default: ;
+    endcase
+  endtask
+
+  // Place the fall of core_rst_n against a transfer
+  // The sequence starts at an axil_aclk edge S. The master presents the transfer at the edge `place` + 2 after S,
+  // and core_rst_n falls after core_clk edge 6 + axil_low after S, a quarter of a cycle in when core_low is 0 and
+  // three quarters in when it is 1. Places 0 and 1 are the last two edges before the fall, and the higher places
+  // reach up to the divider's stop and past it.
+  task automatic port_trial(input bit write, input logic [11:0] address, input int place, input bit axil_low,
+                            input bit core_low, input int case_index);
+    string what;
+    realtime start_time;
+    realtime planned_fall;
+    realtime presented_time;
+    realtime taken_time;
+    realtime answered_time;
+    realtime released_time;
+    realtime previous_time;
+    realtime period;
+    bit fell;
+    bit done;
+    bit answer_seen;
+    int aw_taken;
+    int w_taken;
+    int ar_taken;
+    port_place_t presented;
+    port_place_t expected;
+    logic [31:0] data;
+    logic [31:0] value_before;
+    logic [1:0] response;
+    bit lost;
+    what = $sformatf("%s of %s presented at place %0d, core_rst_n falling in the %s phase of core_clk and the %s phase of axil_aclk",
+                     {text_if(write, "write"), text_if(!write, "read")}, port_register_name(address), place,
+                     {text_if(core_low, "low"), text_if(!core_low, "high")},
+                     {text_if(axil_low, "low"), text_if(!axil_low, "high")});
+
+    // Start from an idle slice that has sent its first messages
+    @(negedge core_clk);
+    while (messages_done < PORT_MESSAGES_BEFORE || s_axis_pix_tready !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(16);
+    value_before = port_value_before(address);
+    if (!write) begin
+      port_prepare(address);
+      check_read(address, value_before, RESP_OKAY, {port_register_name(address), " before a core reset"});
+    end
+
+    // Run the master, the reset and a watch of the port from one axil_aclk edge
+    period = core_period > 0.0 ? core_period : period_ns;
+    @(negedge core_clk);
+    @(posedge axil_aclk);
+    start_time = $realtime;
+    planned_fall = start_time + (6.0 + axil_low + (core_low ? 0.75 : 0.25)) * period;
+    done = 1'b0;
+    fell = 1'b0;
+    answer_seen = 1'b0;
+    aw_taken = 0;
+    w_taken = 0;
+    ar_taken = 0;
+    presented_time = -1.0;
+    taken_time = -1.0;
+    answered_time = -1.0;
+    released_time = -1.0;
+    previous_time = -1.0;
+    fork
+      begin
+        repeat (5 + axil_low) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        core_fall_offset_ps = int'((core_low ? 0.75 : 0.25) * period * 1000.0);
+        restart_case = case_index;
+        core_reset_request = CORE_RESET_CYCLES;
+      end
+      begin
+        repeat (place) begin
+          @(posedge axil_aclk);
+        end
+        if (write) begin
+          axil_write(address, 32'h1, 4'hF, 0, 0, response, lost);
+        end else begin
+          axil_read(address, 0, 1'b0, data, response, lost);
+        end
+        done = 1'b1;
+      end
+      while (!done || released_time < 0.0) begin
+        @(posedge axil_aclk);
+        fell = fell || core_rst_n !== 1'b1;
+        if (fell && released_time < 0.0 && !core_in_reset()) begin
+          released_time = $realtime;
+        end
+        if (presented_time < 0.0 && (s_axil_awvalid === 1'b1 || s_axil_arvalid === 1'b1)) begin
+          presented_time = $realtime;
+        end
+        if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+          aw_taken++;
+          taken_time = $realtime;
+        end
+        if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+          w_taken++;
+        end
+        if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+          ar_taken++;
+          taken_time = $realtime;
+        end
+        if (!answer_seen && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1)) begin
+          answer_seen = 1'b1;
+          answered_time = previous_time;
+        end
+        previous_time = $realtime;
+      end
+    join
+    core_fall_offset_ps = 0;
+    port_trials++;
+
+    // Check that the fall and the transfer met as planned
+    if (core_fall_time < planned_fall - 0.002 || core_fall_time > planned_fall + 0.002 || released_time < 0.0) begin
+      bench_fail($sformatf("%s: core_rst_n fell at %0.3f ns instead of %0.3f ns", what, core_fall_time, planned_fall));
+    end
+    if (presented_time < core_fall_time) begin
+      presented = PRESENTED_BEFORE;
+    end else if (presented_time < released_time) begin
+      presented = PRESENTED_STOPPED;
+    end else if (presented_time == released_time) begin
+      presented = PRESENTED_AT_RELEASE;
+    end else begin
+      presented = PRESENTED_AFTER;
+    end
+    if (place < 2) begin
+      expected = PRESENTED_BEFORE;
+    end else if (place < 3 + axil_low) begin
+      expected = PRESENTED_STOPPED;
+    end else if (place == 3 + axil_low) begin
+      expected = PRESENTED_AT_RELEASE;
+    end else begin
+      expected = PRESENTED_AFTER;
+    end
+    if (presented != expected) begin
+      bench_fail($sformatf("%s: presented at %0.3f ns, %s, with the fall at %0.3f ns and the release seen at %0.3f ns",
+                           what, presented_time, presented.name(), core_fall_time, released_time));
+    end
+    port_places_seen[presented]++;
+
+    // Check that the transfer was taken exactly once, and never in the reset
+    if (write ? aw_taken != 1 || w_taken != 1 : ar_taken != 1) begin
+      bench_fail($sformatf("%s: taken %0d times", what, write ? (aw_taken > w_taken ? aw_taken : w_taken) : ar_taken));
+    end
+    if (taken_time > core_fall_time && taken_time < released_time) begin
+      bench_fail($sformatf("%s: taken at %0.3f ns, in the core reset from %0.3f ns to %0.3f ns", what, taken_time,
+                           core_fall_time, released_time));
+    end
+    if (taken_time != (presented == PRESENTED_STOPPED ? released_time : presented_time)) begin
+      bench_fail($sformatf("%s: taken at %0.3f ns, expected at %0.3f ns", what, taken_time,
+                           presented == PRESENTED_STOPPED ? released_time : presented_time));
+    end
+    if (lost || response !== RESP_OKAY) begin
+      bench_fail($sformatf("%s: response %0d%s", what, response, text_if(lost, " (lost)")));
+    end
+
+    // Check the write's edge and its effect
+    if (write) begin
+      if (answered_time > core_fall_time && answered_time < released_time) begin
+        bench_fail($sformatf("%s: write performed at %0.3f ns, in the core reset from %0.3f ns to %0.3f ns", what,
+                             answered_time, core_fall_time, released_time));
+      end
+      check_read(address, answered_time < core_fall_time ? 32'h0 : port_value_written(address), RESP_OKAY,
+                 {port_register_name(address), " after a ", what});
+      $display("cycle %0d: %s taken at %0.3f ns, performed at %0.3f ns, reset from %0.3f ns to %0.3f ns", cycle, what,
+               taken_time, answered_time, core_fall_time, released_time);
+      return;
+    end
+
+    // Check the read data: the value before the reset, the reset value, or either for a read answered in the reset
+    if (answered_time < core_fall_time ? data !== value_before
+        : answered_time >= released_time ? data !== 32'h0 : data !== value_before && data !== 32'h0) begin
+      bench_fail($sformatf("%s: read %h, answered at %0.3f ns, the value before the reset is %h and the reset value 0",
+                           what, data, answered_time, value_before));
+    end
+    $display("cycle %0d: %s taken at %0.3f ns, answered at %0.3f ns with %h, reset from %0.3f ns to %0.3f ns", cycle,
+             what, taken_time, answered_time, data, core_fall_time, released_time);
+  endtask
+
+  task automatic run_reset_port();
+    int index;
+    load_case("cache_reset", index);
+    if (case_tiles[index] <= PORT_TILES || case_glyph_hits[index] == 0) begin
+      bench_fail("cache_reset does not start with the tiles that this run expects");
+    end
+    pix_hold_tile = PORT_TILES;
+    restart_case = index;
+    core_fall_anywhere = 1'b1;
+    wait_resets_released();
+
+    // Every core register, read and written, at each place of each fall
+    foreach (port_reads[i]) begin
+      for (int fall = 0; fall < 4; fall++) begin
+        for (int place = 0; place < PORT_PLACES; place++) begin
+          port_trial(1'b0, port_reads[i], place, fall[1], fall[0], index);
+        end
+      end
+    end
+    foreach (port_writes[i]) begin
+      for (int fall = 0; fall < 4; fall++) begin
+        for (int place = 0; place < PORT_PLACES; place++) begin
+          port_trial(1'b1, port_writes[i], place, fall[1], fall[0], index);
+        end
+      end
+    end
+    $display("%0d transfers against a core reset: %0d presented before the fall, %0d while the divider ran or stood, %0d at the release, %0d after it",
+             port_trials, port_places_seen[PRESENTED_BEFORE], port_places_seen[PRESENTED_STOPPED],
+             port_places_seen[PRESENTED_AT_RELEASE], port_places_seen[PRESENTED_AFTER]);
+  endtask
+
   // Sequencer
   initial begin : sequencer
     void'($value$plusargs("test=%s", test_name));
@@ -1982,6 +2256,7 @@ module cce_slice_tb #(
       "reset_core": run_reset(1'b0);
       "reset_axil": run_reset_axil();
       "reset_both": run_reset(1'b1);
+      "reset_port": run_reset_port();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d tiles sent, %0d messages checked, %0d core resets, %0d register port resets, %0d cycles", total_tiles_sent,

@@ -22,6 +22,7 @@ runs=(
   "reset_axil=+test=reset_axil +seed=4"
   "reset_both=+test=reset_both +seed=5"
   "latency=+test=latency"
+  "reset_port=+test=reset_port +seed=7"
 )
 
 # Check the names given
