@@ -34,7 +34,7 @@ for name in "$@"; do
 done
 
 period="+period_ns=${PERIOD_NS:-0.9376}"
-build=build/tb/$simulator
+build=${BENCH_BUILD:-build/tb}/$simulator
 threads=${THREADS:-4}
 mkdir -p "$build"
 
