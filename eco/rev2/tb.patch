@@ -3,7 +3,7 @@ Revision 2: testbench runs of GLYPH_CONTROL, ID 0x4343_4502
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -1,31 +1,39 @@
+@@ -1,32 +1,40 @@
  Testbench
  =========
  
@@ -47,21 +47,27 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The script prints one line a run with the verdict and the time, and exits
  non-zero if any run failed. A run passes only if it exits cleanly and its
  last line is ``BENCH PASS``. Logs and build products go to
--``build/tb/verilator`` or ``build/tb/simulator``.
-+``build/cce_slice_rev2/tb/verilator`` or ``build/cce_slice_rev2/tb/simulator``.
+-``build/tb/verilator`` or ``build/tb/simulator`` unless ``BENCH_BUILD``
+-names another folder.
++``build/cce_slice_rev2/tb/verilator`` or ``build/cce_slice_rev2/tb/simulator``
++unless ``BENCH_BUILD`` names another folder.
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -44,7 +52,7 @@
+@@ -45,10 +53,10 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
 -     - ``rtl/files.f``
 +     - ``build/cce_slice_rev2/src/rtl/files.f``
       - file list of the design
+    * - ``BENCH_BUILD``
+-     - ``build/tb``
++     - ``build/cce_slice_rev2/tb``
+      - folder of the logs and build products, for example of a run on a
+        patched copy of the RTL
     * - ``PLUSARGS``
-      - none
-@@ -72,7 +80,10 @@
+@@ -77,7 +85,10 @@
       - ``core_clk`` period in ns
     * - ``+cases=DIR``
       - ``tests/cases``
@@ -73,10 +79,49 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+cycle_limit=N``
       - 50,000,000
       - core cycles after which the run fails
-@@ -180,6 +191,37 @@
-        Then as reset_core without ``reset_c``, with both resets low for 16
-        cycles and released in the same cycle, so ``SCRATCH`` reads 0
-        afterwards. Core resets fall just after the edge here.
+@@ -190,24 +201,58 @@
+      - ``cache_reset``
+      - Sends tiles 0 and 1 (two messages, one glyph hit) after every core
+        reset and holds tile 2. Then reads ``CONTROL``, ``STATUS``,
+-       ``MESSAGE_COUNT`` and ``GLYPH_HIT_COUNT`` and writes 1 to ``CONTROL``
+-       and ``STATUS``, each against a core reset of 8 cycles. The fall comes
+-       a quarter or three quarters into a ``core_clk`` cycle, in the high or
+-       the low phase of ``axil_aclk``. For each of these four falls the
+-       transfer is presented at the last two ``axil_aclk`` edges before it,
+-       at each edge up to the divider's stop, at the first edge after the
+-       release and at the next one (120 transfers). Before a read of
+-       ``CONTROL`` the bench requests a cache reset, so that ``CONTROL``
+-       reads 1. Each transfer must be taken exactly once, at the edge where
+-       it is presented if that comes before the fall, else at the first
+-       edge that sees the core released. A write must not be performed in
+-       the reset. A read answered before the fall returns the value before
+-       the reset, one answered after the release the reset value, and one
+-       answered in the reset either of them. After a write of ``CONTROL``
+-       that was performed after the release, ``CONTROL`` must read 1, since
+-       the cache reset waits for the index clear. After any other write
+-       the register reads 0. The run also checks that each transfer met the
+-       fall where it was meant to.
++       ``MESSAGE_COUNT``, ``GLYPH_HIT_COUNT`` and ``GLYPH_CONTROL`` and
++       writes 1 to ``CONTROL``, ``STATUS`` and ``GLYPH_CONTROL``, each
++       against a core reset of 8 cycles. The fall comes a quarter or three
++       quarters into a ``core_clk`` cycle, in the high or the low phase of
++       ``axil_aclk``. For each of these four falls the transfer is
++       presented at the last two ``axil_aclk`` edges before it, at each edge
++       up to the divider's stop, at the first edge after the release and at
++       the next one (160 transfers). Before a read of ``CONTROL`` the bench
++       requests a cache reset, so that ``CONTROL`` reads 1, and before a
++       read of ``GLYPH_CONTROL`` it sets ``GLYPH_OFF``. Each transfer must
++       be taken exactly once, at the edge where it is presented if that
++       comes before the fall, else at the first edge that sees the core
++       released. A write must not be performed in the reset. A read
++       answered before the fall returns the value before the reset, one
++       answered after the release the reset value, and one answered in the
++       reset either of them. After a write of ``CONTROL`` or
++       ``GLYPH_CONTROL`` that was performed after the release, the register
++       must read 1 (the cache reset waits for the index clear, and
++       ``GLYPH_OFF`` is set). After any other write the register reads 0.
++       The run also checks that each transfer met the fall where it was
++       meant to.
 +   * - glyph_control
 +     - ``+test=glyph_control +seed=6``
 +     - ``glyph_control``, ``glyph_restart``
@@ -111,7 +156,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Checks
  ------
-@@ -237,7 +279,7 @@
+@@ -271,7 +316,7 @@
       - none
  
  The register values are checked where the run reads them: ``ID`` is
@@ -120,7 +165,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -245,6 +287,11 @@
+@@ -279,6 +324,11 @@
  window, ``STATUS.IDLE`` must read 0. ``STATUS.FRAMING_ERROR`` must read 1
  once the message of a tile with a ``tlast`` fault has been sent.
  
@@ -218,7 +263,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
  
    int latency_max = -1;
    int latency_max_tile = -1;
-@@ -515,6 +524,7 @@
+@@ -517,6 +526,7 @@
      count = tile_pixels(pix_case, pix_tile);
      if (pix_line == first) begin
        tile_start_cycle[tiles_started] = cycle;
@@ -226,7 +271,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
        tiles_started++;
        pix_in_tile = 1'b1;
      end
-@@ -563,6 +573,7 @@
+@@ -565,6 +575,7 @@
          latency_max_tile = out_tile;
        end
        message_done_cycle[messages_done] = cycle;
@@ -234,7 +279,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
        message_latency[messages_done] = latency;
        message_glyph_hit[messages_done] = tile_glyph_hit[case_tile_base[out_case] + out_tile];
        if (message_glyph_hit[messages_done]) begin
-@@ -701,7 +712,8 @@
+@@ -709,7 +720,8 @@
        return;
      end
      if (!core_low_next && pix_case >= 0 && pix_line < case_pix_lines[pix_case]) begin
@@ -244,7 +289,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
          present = 1'b0;
        end else if (core_releasing || pix_gap_left == 0) begin
          present = 1'b1;
-@@ -811,6 +823,9 @@
+@@ -836,6 +848,9 @@
    logic [1:0] monitor_bresp;
    logic [31:0] monitor_rdata;
    logic [1:0] monitor_rresp;
@@ -253,8 +298,8 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
 +  realtime bvalid_rise_time = -1.0;
  
    always @(posedge axil_aclk) begin : axil_monitor
-     if (axil_aclk !== 1'b1) begin
-@@ -837,6 +852,7 @@
+     bit core_held;
+@@ -864,6 +879,7 @@
        monitor_ar_ready_seen = 1'b0;
        monitor_b_stalled = 1'b0;
        monitor_r_stalled = 1'b0;
@@ -262,7 +307,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
      end else begin
        axil_edges <= axil_edges + 1;
        if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
-@@ -913,7 +929,14 @@
+@@ -949,7 +965,14 @@
        monitor_r_stalled = s_axil_rvalid && !s_axil_rready;
        monitor_rdata = s_axil_rdata;
        monitor_rresp = s_axil_rresp;
@@ -277,7 +322,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
    end
  
    // Clock phase watch
-@@ -1396,11 +1419,11 @@
+@@ -1432,11 +1455,11 @@
    endtask
  
    task automatic check_unmapped();
@@ -291,8 +336,51 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
      check_write(12'h118, ~scratch_model, 4'hF, RESP_SLVERR, "an unmapped address");
      check_write(12'h818, ~scratch_model, 4'hF, RESP_SLVERR, "an unmapped address");
      check_read(REG_SCRATCH, scratch_model, RESP_OKAY, "SCRATCH");
-@@ -1936,11 +1959,313 @@
-     end
+@@ -1985,8 +2008,8 @@
+     PRESENTED_AFTER
+   } port_place_t;
+ 
+-  logic [11:0] port_reads [$] = '{REG_CONTROL, REG_STATUS, REG_MESSAGE_COUNT, REG_GLYPH_HIT_COUNT};
+-  logic [11:0] port_writes [$] = '{REG_CONTROL, REG_STATUS};
++  logic [11:0] port_reads [$] = '{REG_CONTROL, REG_STATUS, REG_MESSAGE_COUNT, REG_GLYPH_HIT_COUNT, REG_GLYPH_CONTROL};
++  logic [11:0] port_writes [$] = '{REG_CONTROL, REG_STATUS, REG_GLYPH_CONTROL};
+   int port_trials = 0;
+   int port_places_seen [4] = '{0, 0, 0, 0};
+ 
+@@ -1996,6 +2019,7 @@
+       REG_STATUS: return "STATUS";
+       REG_MESSAGE_COUNT: return "MESSAGE_COUNT";
+       REG_GLYPH_HIT_COUNT: return "GLYPH_HIT_COUNT";
++      REG_GLYPH_CONTROL: return "GLYPH_CONTROL";
+       default: return $sformatf("register %h", address);
+     endcase
+   endfunction
+@@ -2007,6 +2031,7 @@
+       REG_STATUS: return STATUS_IDLE;
+       REG_MESSAGE_COUNT: return PORT_MESSAGES_BEFORE;
+       REG_GLYPH_HIT_COUNT: return PORT_GLYPH_HITS_BEFORE;
++      REG_GLYPH_CONTROL: return 32'h1;
+       default: return 32'h0;
+     endcase
+   endfunction
+@@ -2015,6 +2040,7 @@
+   function automatic logic [31:0] port_value_written(input logic [11:0] address);
+     case (address)
+       REG_CONTROL: return 32'h1;
++      REG_GLYPH_CONTROL: return 32'h1;
+       default: return 32'h0;
+     endcase
+   endfunction
+@@ -2023,6 +2049,7 @@
+   task automatic port_prepare(input logic [11:0] address);
+     case (address)
+       REG_CONTROL: check_write(REG_CONTROL, 32'h1, 4'h1, RESP_OKAY, "CONTROL.CACHE_RESET before a core reset");
++      REG_GLYPH_CONTROL: check_write(REG_GLYPH_CONTROL, 32'h1, 4'h1, RESP_OKAY, "GLYPH_OFF before a core reset");
+       default: ;
+     endcase
+   endtask
+@@ -2238,11 +2265,313 @@
+              port_places_seen[PRESENTED_AT_RELEASE], port_places_seen[PRESENTED_AFTER]);
    endtask
  
 +  // Revision 2: GLYPH_CONTROL
@@ -605,10 +693,10 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      core_random_state = 32'h9E37_79B9 ^ 32'(seed);
-@@ -1954,6 +2279,8 @@
-       "reset_core": run_reset(1'b0);
+@@ -2257,6 +2586,8 @@
        "reset_axil": run_reset_axil();
        "reset_both": run_reset(1'b1);
+       "reset_port": run_reset_port();
 +      "glyph_control": run_glyph_control();
 +      "glyph_workload": run_glyph_workload();
        default: bench_fail($sformatf("unknown test %s", test_name));
@@ -633,21 +721,21 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  
  simulator=verilator
  if [ "${1:-}" = verilator ] || [ "${1:-}" = simulator ]; then
-@@ -22,6 +28,8 @@
-   "reset_axil=+test=reset_axil +seed=4"
+@@ -23,6 +29,8 @@
    "reset_both=+test=reset_both +seed=5"
    "latency=+test=latency"
+   "reset_port=+test=reset_port +seed=7"
 +  "glyph_control=+test=glyph_control +seed=6"
 +  "glyph_workload=+test=glyph_workload"
  )
  
  # Check the names given
-@@ -33,16 +41,16 @@
+@@ -34,16 +42,16 @@
  done
  
  period="+period_ns=${PERIOD_NS:-0.9376}"
--build=build/tb/$simulator
-+build=build/cce_slice_rev2/tb/$simulator
+-build=${BENCH_BUILD:-build/tb}/$simulator
++build=${BENCH_BUILD:-build/cce_slice_rev2/tb}/$simulator
  threads=${THREADS:-4}
  mkdir -p "$build"
  

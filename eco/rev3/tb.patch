@@ -84,7 +84,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running
  -------
-@@ -26,14 +79,14 @@
+@@ -26,15 +79,14 @@
  
  .. code-block:: sh
  
@@ -98,26 +98,29 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The script prints one line a run with the verdict and the time, and exits
  non-zero if any run failed. A run passes only if it exits cleanly and its
  last line is ``BENCH PASS``. Logs and build products go to
--``build/cce_slice_rev2/tb/verilator`` or ``build/cce_slice_rev2/tb/simulator``.
+-``build/cce_slice_rev2/tb/verilator`` or ``build/cce_slice_rev2/tb/simulator``
+-unless ``BENCH_BUILD`` names another folder.
 +``build/cce_slice_rev3/bench/verilator`` or ``build/cce_slice_rev3/bench/simulator``.
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -52,8 +105,12 @@
+@@ -53,12 +105,12 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
 -     - ``build/cce_slice_rev2/src/rtl/files.f``
 +     - ``build/cce_slice_rev3/src/rtl/files.f``
       - file list of the design
-+   * - ``BENCH_BUILD``
+    * - ``BENCH_BUILD``
+-     - ``build/cce_slice_rev2/tb``
 +     - ``build/cce_slice_rev3/bench``
-+     - folder of the logs and build products, for example of a run on a
+      - folder of the logs and build products, for example of a run on a
+-       patched copy of the RTL
 +       copy with a planted fault
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -277,9 +334,20 @@
+@@ -314,9 +366,20 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
@@ -139,7 +142,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -296,16 +364,39 @@
+@@ -333,16 +396,39 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
@@ -181,7 +184,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Timing
  ------
-@@ -329,6 +420,23 @@
+@@ -367,6 +453,23 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
@@ -412,16 +415,16 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  set -u
  
  # Run from the repository root, since the file lists and the cases are named from there
-@@ -41,7 +41,7 @@
+@@ -42,7 +42,7 @@
  done
  
  period="+period_ns=${PERIOD_NS:-0.9376}"
--build=build/cce_slice_rev2/tb/$simulator
+-build=${BENCH_BUILD:-build/cce_slice_rev2/tb}/$simulator
 +build=${BENCH_BUILD:-build/cce_slice_rev3/bench}/$simulator
  threads=${THREADS:-4}
  mkdir -p "$build"
  
-@@ -51,6 +51,7 @@
+@@ -52,6 +52,7 @@
    sed 's/#.*//' "${RTL_FILES:-$bench/../rtl/files.f}" | grep -v '^[[:space:]]*$'
    ls "$bench"/models/*.sv
    echo "$bench/cce_slice_tb.sv"
@@ -429,7 +432,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  } > "$files"
  
  # Find the simulator's command, which takes FILE_LIST TOP SEED PLUSARG...
-@@ -64,7 +65,8 @@
+@@ -65,7 +66,8 @@
  if [ "$simulator" = verilator ]; then
    echo "building the bench in $build"
    start=$(date +%s%N)
@@ -439,7 +442,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
        --top-module cce_slice_tb -Mdir "$build/obj" -j "$threads" -f "$files" > "$build/build.log" 2>&1; then
      grep -m 20 '%Error' "$build/build.log"
      echo "build failed, see $build/build.log"
-@@ -105,7 +107,7 @@
+@@ -106,7 +108,7 @@
      failed=$((failed + 1))
    fi
    printf '%-14s %s %4d.%01d s  %s\n' "$name" "$verdict" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) \
