@@ -79,7 +79,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+cycle_limit=N``
       - 50,000,000
       - core cycles after which the run fails
-@@ -190,24 +201,58 @@
+@@ -190,24 +201,59 @@
       - ``cache_reset``
       - Sends tiles 0 and 1 (two messages, one glyph hit) after every core
         reset and holds tile 2. Then reads ``CONTROL``, ``STATUS``,
@@ -120,8 +120,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ``GLYPH_CONTROL`` that was performed after the release, the register
 +       must read 1 (the cache reset waits for the index clear, and
 +       ``GLYPH_OFF`` is set). After any other write the register reads 0.
-+       The run also checks that each transfer met the fall where it was
-+       meant to.
++       The bench then clears ``GLYPH_OFF`` before the first tile is taken,
++       since the case expects glyph caching on. The run also checks that
++       each transfer met the fall where it was meant to.
 +   * - glyph_control
 +     - ``+test=glyph_control +seed=6``
 +     - ``glyph_control``, ``glyph_restart``
@@ -156,7 +157,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Checks
  ------
-@@ -271,7 +316,7 @@
+@@ -271,7 +317,7 @@
       - none
  
  The register values are checked where the run reads them: ``ID`` is
@@ -165,7 +166,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -279,6 +324,11 @@
+@@ -279,6 +325,11 @@
  window, ``STATUS.IDLE`` must read 0. ``STATUS.FRAMING_ERROR`` must read 1
  once the message of a tile with a ``tlast`` fault has been sent.
  
@@ -379,7 +380,22 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
        default: ;
      endcase
    endtask
-@@ -2238,11 +2265,313 @@
+@@ -2192,6 +2219,14 @@
+       end
+       check_read(address, answered_time < core_fall_time ? 32'h0 : port_value_written(address), RESP_OKAY,
+                  {port_register_name(address), " after a ", what});
++
++      // Clear GLYPH_OFF again before the first tile, whose expected message has glyph caching on
++      if (address == REG_GLYPH_CONTROL) begin
++        check_write(REG_GLYPH_CONTROL, 32'h0, 4'h1, RESP_OKAY, "GLYPH_CONTROL back to 0");
++        if (tiles_started != 0) begin
++          bench_fail($sformatf("%s: GLYPH_OFF was cleared after the first tile started", what));
++        end
++      end
+       $display("cycle %0d: %s taken at %0.3f ns, performed at %0.3f ns, reset from %0.3f ns to %0.3f ns", cycle, what,
+                taken_time, answered_time, core_fall_time, released_time);
+       return;
+@@ -2238,11 +2273,313 @@
               port_places_seen[PRESENTED_AT_RELEASE], port_places_seen[PRESENTED_AFTER]);
    endtask
  
@@ -693,7 +709,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      core_random_state = 32'h9E37_79B9 ^ 32'(seed);
-@@ -2257,6 +2586,8 @@
+@@ -2257,6 +2594,8 @@
        "reset_axil": run_reset_axil();
        "reset_both": run_reset(1'b1);
        "reset_port": run_reset_port();

@@ -120,7 +120,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -314,9 +366,20 @@
+@@ -315,9 +367,20 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
@@ -142,7 +142,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -333,16 +396,39 @@
+@@ -334,16 +397,39 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
@@ -184,7 +184,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Timing
  ------
-@@ -367,6 +453,23 @@
+@@ -368,6 +454,23 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
