@@ -16,3 +16,54 @@ $(port_files): rtl/files.f $(wildcard rtl/*.sv) eco/port/rtl.patch
 
 .PHONY: port-sources
 port-sources: $(port_files)
+
+# ---------------------------------------------------------------------------
+# Function of the patched copy: every bench run, the fault seen on the
+# released RTL, and the release assertion seen on a planted fault
+
+port_bench = $(PORT_BUILD)/bench
+port_bench_released = $(PORT_BUILD)/bench_released
+port_planted_release = $(PORT_BUILD)/planted_release
+port_released_fail = ^BENCH FAIL: axil edge [0-9]*: awready wready arready are [01]* while the core is in reset
+port_release_message = axil_clk edge one core_clk cycle after the core release
+
+.PHONY: port-bench port-bench-released port-bench-planted-release
+
+# Every run of the released bench on the patched copy, in Verilator
+port-bench: $(port_files)
+	RTL_FILES=$(port_files) BENCH_BUILD=$(port_bench) bash tb/run.sh verilator
+
+# The reset_port run must fail on the released RTL, at the first axil_aclk
+# edge whose ready outputs are high in a core reset
+port-bench-released:
+	@rm -rf $(port_bench_released); mkdir -p $(port_bench_released); \
+	RTL_FILES=rtl/files.f BENCH_BUILD=$(port_bench_released) bash tb/run.sh verilator reset_port \
+	  | tee $(port_bench_released)/runs.log; \
+	log=$(port_bench_released)/verilator/reset_port.log; \
+	if grep -q '^reset_port *FAIL ' $(port_bench_released)/runs.log && grep -q '$(port_released_fail)' $$log; then \
+	  echo "port-bench-released: PASS, reset_port fails on the released RTL: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	else \
+	  echo "port-bench-released: FAIL, reset_port did not fail on the released RTL's ready outputs"; exit 1; \
+	fi
+
+# Cut the divider's core pin synchronizer to one stage in a copy of the
+# patched RTL, so that the divider restarts a core_clk cycle early
+# The reset_core run must then fail on the release assertion of the clock
+# and reset unit.
+port-bench-planted-release: $(port_files)
+	rm -rf $(port_planted_release)
+	mkdir -p $(port_planted_release)/src
+	cp -r $(port_sources)/rtl $(port_planted_release)/src/rtl
+	perl -0pi -e 's/\.STAGES(\s*)\(2\),(\s*\.ASYNC_CLEAR\s*\(0\)\s*\)\s*u_sync_core_pin\b)/.STAGES$$1(1),$$2/' \
+	  $(port_planted_release)/src/rtl/cce_clock_reset.sv
+	grep -Pzq '\.STAGES\s*\(1\),\s*\.ASYNC_CLEAR\s*\(0\)\s*\)\s*u_sync_core_pin' \
+	  $(port_planted_release)/src/rtl/cce_clock_reset.sv
+	sed -i 's#^$(port_sources)/#$(port_planted_release)/src/#' $(port_planted_release)/src/rtl/files.f
+	@RTL_FILES=$(port_planted_release)/src/rtl/files.f BENCH_BUILD=$(port_planted_release) \
+	  bash tb/run.sh verilator reset_core | tee $(port_planted_release)/runs.log; \
+	log=$(port_planted_release)/verilator/reset_core.log; \
+	if grep -q '^reset_core *FAIL ' $(port_planted_release)/runs.log && grep -q '$(port_release_message)' $$log; then \
+	  echo "port-bench-planted-release: PASS, reset_core fails on the release assertion: $$(grep -m 1 '$(port_release_message)' $$log)"; \
+	else \
+	  echo "port-bench-planted-release: FAIL, reset_core did not fail on the release assertion"; exit 1; \
+	fi
