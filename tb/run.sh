@@ -22,6 +22,7 @@ runs=(
   "reset_axil=+test=reset_axil +seed=4"
   "reset_both=+test=reset_both +seed=5"
   "latency=+test=latency"
+  "reset_port=+test=reset_port +seed=7"
 )
 
 # Check the names given
@@ -33,7 +34,7 @@ for name in "$@"; do
 done
 
 period="+period_ns=${PERIOD_NS:-0.9376}"
-build=build/tb/$simulator
+build=${BENCH_BUILD:-build/tb}/$simulator
 threads=${THREADS:-4}
 mkdir -p "$build"
 
