@@ -240,9 +240,9 @@ def main():
             if any(instance == "PIN" and pin == port for instance, pin in nets.get(net, [])):
                 return inversions % 2 == 0
             source = driver(net)
-            if source is None or not re.match(r"(BUF|HB|INV)", components[source[0]][0]):
+            if source is None or not re.match(r"(BUF|HB|INV|CKINVDC)", components[source[0]][0]):
                 return False
-            inversions += components[source[0]][0].startswith("INV")
+            inversions += bool(re.match(r"(INV|CKINVDC)", components[source[0]][0]))
             net = pin_of[source[0]].get("A")
         return False
 
