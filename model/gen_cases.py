@@ -1048,6 +1048,18 @@ def build_reset_c():
     return case
 
 
+# Scan shift
+
+def build_scan_shift():
+    case = Case("scan_shift", 11)
+    background = case.unique_color()
+    stripe = case.unique_color()
+    small = case.send(4, 4, [background if index % 4 in (0, 2) else stripe for index in range(16)])
+    expect(small.width == 4 and small.height == 4 and small.flags & CACHE_RESET and small.sequence == 0, case,
+           "one 4x4 tile after a reset")
+    return case
+
+
 # Latency
 
 def missing_bars_tile(case):
@@ -1395,7 +1407,7 @@ RUNS = [
     ("workload", ["workload"]), ("backpressure", ["mixed"]), ("glyph", ["glyph"]), ("bars", ["bars"]),
     ("lap", ["lap"]), ("palette", ["palette"]), ("axil", ["mixed_short", "cache_reset"]),
     ("reset_core", ["reset_a", "reset_b", "reset_c*65"]), ("reset_axil", ["mixed_short"]),
-    ("reset_both", ["reset_a", "reset_b"]), ("latency", ["latency"]),
+    ("reset_both", ["reset_a", "reset_b"]), ("latency", ["latency"]), ("scan_shift", ["scan_shift"]),
 ]
 
 
@@ -1419,6 +1431,8 @@ def main():
     cases["reset_b"] = build_reset_b(reset_a_content)
     print("gen_cases: building reset_c", flush=True)
     cases["reset_c"] = build_reset_c()
+    print("gen_cases: building scan_shift", flush=True)
+    cases["scan_shift"] = build_scan_shift()
 
     # Check the short case against the prefix of mixed
     short = cases["mixed_short"]
