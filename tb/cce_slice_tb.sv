@@ -43,6 +43,7 @@ module cce_slice_tb #(
   localparam int LATENCY_LIMIT = 8192;
   // Raw 64x64 tile into an idle slice with six engines, full rate, sink ready
   localparam int RAW_IDLE_LATENCY = 6008;
+  localparam int SCAN_SHIFT_CYCLES = 400;
 
   // Ports
   logic core_clk = 1'b0;
@@ -462,10 +463,13 @@ module cce_slice_tb #(
   endtask
 
   task automatic check_divider();
+    int divided_edges;
+    // In test mode the divider gate is held open, so axil_aclk follows core_clk
+    divided_edges = scan_mode === 1'b1 ? 2 : 1;
     if (core_rst_n === 1'b1 && core_reset_left == 0 && core_release_cycle >= 0 && cycle - core_release_cycle >= 12) begin
-      if (axil_edges - axil_edges_two_ago != 1) begin
-        bench_fail($sformatf("cycle %0d: axil_aclk gave %0d rising edges in two core cycles", cycle,
-                             axil_edges - axil_edges_two_ago));
+      if (axil_edges - axil_edges_two_ago != divided_edges) begin
+        bench_fail($sformatf("cycle %0d: axil_aclk gave %0d rising edges in two core cycles, not %0d", cycle,
+                             axil_edges - axil_edges_two_ago, divided_edges));
       end
     end
     if (core_rst_n !== 1'b1 && axil_aresetn === 1'b1 && axil_reset_left == 0) begin
@@ -1580,6 +1584,32 @@ module cce_slice_tb #(
     end
   endtask
 
+  task automatic run_scan_shift();
+    int index;
+
+    // Send one tile in test mode from power-up
+    scan_mode = 1'b1;
+    load_case("scan_shift", index);
+    restart_case = index;
+    wait_resets_released();
+    wait_case_done(index);
+    expect_idle_stream(16);
+
+    // Shift random data with every other input idle
+    out_ready_percent = 0;
+    @(negedge core_clk);
+    $display("cycle %0d: scan shift for %0d cycles", cycle, SCAN_SHIFT_CYCLES);
+    scan_en = 1'b1;
+    repeat (SCAN_SHIFT_CYCLES) begin
+      scan_in = 8'(sequence_random(256));
+      @(negedge core_clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_cycles(4);
+    $display("cycle %0d: scan shift done", cycle);
+  endtask
+
   task automatic run_axil();
     int first_case;
     int second_case;
@@ -1951,6 +1981,7 @@ module cce_slice_tb #(
       "backpressure": run_traffic("mixed", 1'b1);
       "glyph", "bars", "lap", "palette", "latency": run_traffic(test_name, 1'b0);
       "axil": run_axil();
+      "scan_shift": run_scan_shift();
       "reset_core": run_reset(1'b0);
       "reset_axil": run_reset_axil();
       "reset_both": run_reset(1'b1);

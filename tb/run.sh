@@ -17,6 +17,7 @@ runs=(
   "bars=+test=bars"
   "lap=+test=lap"
   "palette=+test=palette"
+  "scan_shift=+test=scan_shift +seed=8"
   "axil=+test=axil +seed=2"
   "reset_core=+test=reset_core +seed=3"
   "reset_axil=+test=reset_axil +seed=4"
