@@ -55,8 +55,8 @@ signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-ch
   spare-equivalence spare-scan-shift
 signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
   rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
-signoff_rev3_checks = check-rev3-constraints rev3-four-state rev3-bench rev3-bench-planted-gate rev3-compare-bench \
-  rev3-compare-bench-planted rev3-check-floorplan \
+signoff_rev3_checks = check-rev3-constraints rev3-four-state rev3-bench rev3-bench-planted-gate \
+  rev3-bench-planted-test-pin rev3-compare-bench rev3-compare-bench-planted rev3-check-floorplan \
   rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
   rev3-scan-shift
 signoff_compact_checks = compact-compare-sources compact-check-floorplan compact-check-floorplan-cross \
@@ -65,6 +65,7 @@ signoff_compact_checks = compact-compare-sources compact-check-floorplan compact
 
 signoff_mem256_checks = check-mem256-constraints check-mem256-cases mem256-four-state mem256-bench \
   mem256-bench-cases mem256-faults mem256-compare-bench mem256-compare-bench-planted mem256-bench-planted-lookup \
+  mem256-bench-planted-test-pin \
   mem256-check-floorplan mem256-check-floorplan-cross mem256-check-routed mem256-check-route mem256-spare-check \
   mem256-check-banned mem256-equivalence mem256-scan-shift mem256-four-state-netlist \
   mem256-four-state-netlist-planted

@@ -436,6 +436,11 @@ command                           what it does
 ``make rev3-bench``               every run of revision 3's bench
 ``make rev3-bench-planted-gate``  the bench's gate edge check, shown
                                   failing on a gate open under its test pin
+                                  (``rev3-bench-planted-test-pin`` shows the
+                                  clock check of sign-off's macro models
+                                  failing on the same gate, and
+                                  ``rev3-bench-macros`` runs the bench with
+                                  those models)
 ``make rev3-four-state``          the four-state check of revision 3's RTL
 ``make rev3-compare-bench``       every bench run of both revisions on
                                   revision 2 and revision 3, each stream beat
@@ -691,6 +696,10 @@ command                                   what it does
 ``make mem256-bench-planted-lookup``      the bar lookup assertion failing every
                                           run on a lookup decided in its fifth
                                           cycle
+``make mem256-bench-planted-test-pin``    the clock check of sign-off's macro
+                                          models failing the workload on a tile
+                                          buffer gate and on a 256x256 gate,
+                                          each open under its test pin
 ``make mem256-four-state``                the RTL's control outputs after reset, in
                                           four states
 ``make mem256-check-floorplan``           the placed design against its own

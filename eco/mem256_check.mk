@@ -71,3 +71,34 @@ mem256-bench-planted-lookup: $(mem256_files) $(mem256_bench) $(mem256_planted_lo
 	else \
 	  echo "mem256-bench-planted-lookup: FAIL, $$caught of $$runs runs failed on the bar lookup assertion"; exit 1; \
 	fi
+
+# Run the workload on copies of the derivative with one memory gate open
+# under its test pin, with sign-off's macro models
+# The gate of mutant 17 drives a 256x128 tile buffer macro and the short-bar
+# gate a 256x256 one. Each copy must fail on the clock check of its own
+# macro's model.
+mem256_bench_planted_test_pin = $(MEM256_BUILD)/bench_planted_test_pin
+mem256_planted_short_gate = eco/mem256/faults/short_gate_test_pin_inverted.patch
+mem256_planted_test_pins = $(rev3_planted_gate):$(rev3_planted_wrapper) \
+  $(mem256_planted_short_gate):u_bar_index.u_short_sram
+
+.PHONY: mem256-bench-planted-test-pin
+mem256-bench-planted-test-pin: $(mem256_files) $(mem256_bench) $(rev3_planted_gate) $(mem256_planted_short_gate)
+	@status=0; \
+	for pair in $(mem256_planted_test_pins); do \
+	  fault=$${pair%%:*}; macro=cce_slice_tb.dut.$${pair#*:}.u_macro; \
+	  copy=$(mem256_bench_planted_test_pin)/$$(basename $$fault .patch); \
+	  echo "mem256-bench-planted-test-pin: $$fault"; \
+	  $(call bench_with_macro_models,$(mem256_sources),$$copy); \
+	  patch -s -p4 -d $$copy/src < $$fault || { status=1; continue; }; \
+	  BENCH_BUILD=$$copy bash $$copy/src/tb/run.sh verilator workload; \
+	  log=$$copy/verilator/workload.log; \
+	  if grep -F -q "BENCH FAIL: $$macro: the macro clock rose at" $$log \
+	      && grep -F -q "$$macro: macro clocked in a cycle that does not enable it" $$log; then \
+	    echo "mem256-bench-planted-test-pin: the model of $$macro failed the workload"; \
+	  else \
+	    echo "mem256-bench-planted-test-pin: the workload did not fail on the model of $$macro"; \
+	    grep -m 2 'BENCH FAIL\|%Error' $$log; status=1; \
+	  fi; \
+	done; \
+	echo "mem256-bench-planted-test-pin: exit $$status"; exit $$status

@@ -58,3 +58,44 @@ rev3-bench-planted-gate: $(rev3_files) $(rev3_bench) $(rev3_planted_gate)
 	else \
 	  echo "rev3-bench-planted-gate: FAIL, $$caught of $$runs runs failed on the gate edge check of $(rev3_planted_wrapper)"; exit 1; \
 	fi
+
+# Bench copies with sign-off's macro models
+# $(call bench_with_macro_models,SOURCES,COPY) copies the patched RTL and
+# bench to COPY/src, with the models of tb/macros in place of the plain ones
+# of tb/models, so that run.sh checks the macro clock pins as sign-off does.
+bench_with_macro_models = rm -rf $(2); \
+  mkdir -p $(2)/src; \
+  cp -r $(1)/rtl $(1)/tb $(2)/src/; \
+  cp $(1)/tb/macros/*.sv $(2)/src/tb/models/; \
+  sed -i "s\#^$(1)/\#$(2)/src/\#" $(2)/src/rtl/files.f
+
+# Run the patched bench with sign-off's macro models, every run or those of REV3_MACRO_RUNS
+rev3_macro_bench = $(REV3_BUILD)/bench_macros
+REV3_MACRO_RUNS ?=
+
+.PHONY: rev3-bench-macros
+rev3-bench-macros: $(rev3_files) $(rev3_bench)
+	@$(call bench_with_macro_models,$(rev3_sources),$(rev3_macro_bench))
+	BENCH_BUILD=$(rev3_macro_bench) bash $(rev3_macro_bench)/src/tb/run.sh verilator $(REV3_MACRO_RUNS)
+
+# Run the workload on a copy of revision 3 with the memory gate of mutant 17
+# open under its test pin, with sign-off's macro models
+# The run must fail on the clock check of that gate's macro model, which
+# holds the gate to its enable while scan_en is 0. The gate edge check of
+# the bench would only fail half a cycle later.
+rev3_bench_planted_test_pin = $(REV3_BUILD)/bench_planted_test_pin
+rev3_planted_macro = cce_slice_tb.dut.$(rev3_planted_wrapper).u_macro
+
+.PHONY: rev3-bench-planted-test-pin
+rev3-bench-planted-test-pin: $(rev3_files) $(rev3_bench) $(rev3_planted_gate)
+	@$(call bench_with_macro_models,$(rev3_sources),$(rev3_bench_planted_test_pin))
+	patch -s -p4 -d $(rev3_bench_planted_test_pin)/src < $(rev3_planted_gate)
+	@BENCH_BUILD=$(rev3_bench_planted_test_pin) bash $(rev3_bench_planted_test_pin)/src/tb/run.sh verilator workload; \
+	log=$(rev3_bench_planted_test_pin)/verilator/workload.log; \
+	if grep -F -q 'BENCH FAIL: $(rev3_planted_macro): the macro clock rose at' $$log \
+	    && grep -F -q '$(rev3_planted_macro): macro clocked in a cycle that does not enable it' $$log; then \
+	  echo "rev3-bench-planted-test-pin: PASS, the model of $(rev3_planted_macro) failed the workload"; \
+	else \
+	  echo "rev3-bench-planted-test-pin: FAIL, the workload did not fail on the model of $(rev3_planted_macro)"; \
+	  grep -m 2 'BENCH FAIL\|%Error' $$log; exit 1; \
+	fi
