@@ -3,7 +3,7 @@ Wide index memories: a simulation model of the 256x256 macro beside revision 3's
 diff -ruN a/tb/models/fakeram7_256x256.sv b/tb/models/fakeram7_256x256.sv
 --- a/tb/models/fakeram7_256x256.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/models/fakeram7_256x256.sv	2026-12-25 14:38:50.899041717 +0000
-@@ -0,0 +1,34 @@
+@@ -0,0 +1,38 @@
 +// Single-port memory model, 256 words of 256 bits
 +module fakeram7_256x256 (
 +  output logic [255:0] rd_out,
@@ -27,10 +27,14 @@ diff -ruN a/tb/models/fakeram7_256x256.sv b/tb/models/fakeram7_256x256.sv
 +  end
 +
 +  // Fail on a clock edge in a cycle that does not enable the macro
-+  // The gate enable of both wrappers is ce_in itself, so such an edge is
-+  // one that the gate should have held back.
++  // The gate enable of both wrappers is ce_in itself, so in functional
++  // operation such an edge is one that the gate should have held back. While
++  // scan_en is high the test pin holds every gate open, and the macro ignores
++  // the edge. scan_en is read at the port of cce_slice by an upward
++  // reference, since the gate's own test pin would hide a test connection
++  // wired wrong.
 +  always @(posedge clk) begin
-+    if (ce_in === 1'b0) begin
++    if (ce_in === 1'b0 && cce_slice.scan_en !== 1'b1) begin
 +      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
 +      $error("%m: macro clocked in a cycle that does not enable it");
 +      $finish;

@@ -3,7 +3,7 @@ Revision 3: testbench expects ID 0x4343_4503, models the memory clock gate and c
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -1,20 +1,73 @@
+@@ -1,20 +1,91 @@
  Testbench
  =========
  
@@ -70,21 +70,39 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +and ``fakeram_256x64`` that the sign-off files of revision 3 and of the
 +designs built from it name as the macros' models. Each behaves as the model
 +of the same name in ``tb/models`` and also fails the run when ``clk`` rises
-+while ``ce_in`` is 0. That is a rule of the design, because every memory gate
-+takes an enable that implies its macro's ``ce_in``. The tile buffer, glyph
-+index and bar index gates take the macro's enable itself, and the staging
-+gates take it ANDed with the packer's clock enable. A failure names the
-+macro and ends the run::
++while ``ce_in`` and ``scan_en`` are both 0. In functional operation that is
++a rule of the design, because every memory gate takes an enable that implies
++its macro's ``ce_in``. The tile buffer, glyph index and bar index gates take
++the macro's enable itself, and the staging gates take it ANDed with the
++packer's clock enable. While ``scan_en`` is 1 the test pin holds every gate
++open, so the macro sees every edge and ignores those without ``ce_in``. The
++model reads ``scan_en`` at the port of ``cce_slice``, by an upward reference
++to that module, rather than at the gate's test pin, so that a gate whose
++test pin is wired wrong still fails in functional operation. Any build that
++compiles these models must therefore have ``cce_slice`` above them or as its
++top. A failure names the macro and ends the run::
 +
 +   BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_macro: the macro clock
 +   rose at 1.4070 ns while ce_in was low
 +
 +This check sees a gate that passes an edge too many. A gate that misses an
 +edge is left to the wrappers' assertions in RTL runs and to the read data.
++The derivative's ``fakeram7_256x256`` model in ``tb/models`` carries the
++same check, and ``run.sh`` compiles it.
++
++``make rev3-bench-macros`` runs the bench with the models of ``tb/macros`` in
++place of the plain ones, every run or those that ``REV3_MACRO_RUNS`` names
++(``REV3_MACRO_RUNS=scan_shift`` gives the models 400 cycles of shift).
++``make rev3-bench-planted-test-pin`` runs the workload on a copy of the RTL
++with ``eco/rev3/faults/memory_gate_test_pin_inverted.patch`` and these
++models, and passes only when that gate's macro model fails the run.
++``make mem256-bench-planted-test-pin`` does the same on the derivative, with
++that fault and with ``eco/mem256/faults/short_gate_test_pin_inverted.patch``,
++whose gate drives a ``fakeram7_256x256``.
  
  Running
  -------
-@@ -26,14 +79,14 @@
+@@ -26,14 +97,14 @@
  
  .. code-block:: sh
  
@@ -103,7 +121,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -52,8 +105,12 @@
+@@ -52,8 +123,12 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
@@ -117,7 +135,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -277,9 +334,20 @@
+@@ -277,9 +352,21 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
@@ -129,8 +147,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       whose ``clock_enable`` was 1 at the rising edge and in no other.
 +       Checked in ``run.sh`` builds only.
 +     - none, a rule of the RTL's memory clock gating
-+   * - No macro clock pin rises while its ``ce_in`` is 0. Checked by the
-+       models in ``tb/macros``, in sign-off's runs only.
++   * - No macro clock pin rises while its ``ce_in`` and ``scan_en`` are 0.
++       Checked by the models in ``tb/macros``, in sign-off's runs and in
++       ``make rev3-bench-macros``.
 +     - none, a rule of the RTL's memory clock gating
  
  The register values are checked where the run reads them: ``ID`` is
@@ -139,7 +158,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -296,16 +364,39 @@
+@@ -296,16 +383,39 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
@@ -181,7 +200,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Timing
  ------
-@@ -329,6 +420,23 @@
+@@ -329,6 +439,23 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
@@ -305,7 +324,7 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
 diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 --- a/tb/macros/fakeram_256x128.sv
 +++ b/tb/macros/fakeram_256x128.sv
-@@ -0,0 +1,34 @@
+@@ -0,0 +1,37 @@
 +// Memory macro model with clock check, 256 x 128
 +module fakeram_256x128 (
 +  output logic [127:0] rd_out,
@@ -329,10 +348,13 @@ diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 +  end
 +
 +  // Fail on a clock edge in a cycle that does not enable the macro
-+  // Every wrapper's gate enable implies ce_in, so such an edge is one that
-+  // the gate should have held back.
++  // Every memory gate enable implies ce_in, so in functional operation such
++  // an edge is one that the gate should have held back. While scan_en is
++  // high the test pin holds every gate open, and the macro ignores the edge.
++  // scan_en is read at the port of cce_slice by an upward reference, since
++  // the gate's own test pin would hide a test connection wired wrong.
 +  always @(posedge clk) begin
-+    if (ce_in === 1'b0) begin
++    if (ce_in === 1'b0 && cce_slice.scan_en !== 1'b1) begin
 +      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
 +      $error("%m: macro clocked in a cycle that does not enable it");
 +      $finish;
@@ -343,7 +365,7 @@ diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 diff -ruN a/tb/macros/fakeram_256x64.sv b/tb/macros/fakeram_256x64.sv
 --- a/tb/macros/fakeram_256x64.sv
 +++ b/tb/macros/fakeram_256x64.sv
-@@ -0,0 +1,34 @@
+@@ -0,0 +1,37 @@
 +// Memory macro model with clock check, 256 x 64
 +module fakeram_256x64 (
 +  output logic [63:0]  rd_out,
@@ -367,10 +389,13 @@ diff -ruN a/tb/macros/fakeram_256x64.sv b/tb/macros/fakeram_256x64.sv
 +  end
 +
 +  // Fail on a clock edge in a cycle that does not enable the macro
-+  // Every wrapper's gate enable implies ce_in, so such an edge is one that
-+  // the gate should have held back.
++  // Every memory gate enable implies ce_in, so in functional operation such
++  // an edge is one that the gate should have held back. While scan_en is
++  // high the test pin holds every gate open, and the macro ignores the edge.
++  // scan_en is read at the port of cce_slice by an upward reference, since
++  // the gate's own test pin would hide a test connection wired wrong.
 +  always @(posedge clk) begin
-+    if (ce_in === 1'b0) begin
++    if (ce_in === 1'b0 && cce_slice.scan_en !== 1'b1) begin
 +      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
 +      $error("%m: macro clocked in a cycle that does not enable it");
 +      $finish;
