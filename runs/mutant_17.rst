@@ -240,3 +240,11 @@ compared while it is written). Their recorded figures are those of release
 1.4, so ``runs/signoff.csv`` is unchanged (setup +81.3 and +62.1 ps, hold
 +18.0 and +15.7 ps, 158.9 and 159.13 mW), and ``faults`` passed 18 of 18 in
 each.
+
+Scan shift
+----------
+
+The check as first written failed every edge without ``ce_in``, and so
+also stopped the scan_shift run, in which the test pin holds every gate
+open. It now skips edges while ``scan_en`` is 1 at the port of
+``cce_slice`` (``runs/scan_shift_models.rst``).
