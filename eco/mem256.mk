@@ -14,19 +14,19 @@ $(mem256_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rt
 	rm -rf $(mem256_sources)/rtl
 	mkdir -p $(mem256_sources)
 	cp -r rtl $(mem256_sources)/rtl
-	patch -s -p1 -d $(mem256_sources) < eco/rev2/rtl.patch
-	patch -s -p1 -d $(mem256_sources) < eco/rev3/rtl.patch
-	patch -s -p1 -d $(mem256_sources) < eco/mem256/rtl.patch
-	patch -s -p1 -d $(mem256_sources) < eco/port/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/rev2/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/rev3/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/mem256/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(mem256_sources)/rtl/#' $@
 
 $(mem256_bench): $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.sv) eco/rev2/tb.patch eco/rev3/tb.patch eco/mem256/tb.patch
 	rm -rf $(mem256_sources)/tb
 	mkdir -p $(mem256_sources)
 	cp -r tb $(mem256_sources)/tb
-	patch -s -p1 -d $(mem256_sources) < eco/rev2/tb.patch
-	patch -s -p1 -d $(mem256_sources) < eco/rev3/tb.patch
-	patch -s -p1 -d $(mem256_sources) < eco/mem256/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/rev2/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/rev3/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(mem256_sources) < eco/mem256/tb.patch
 
 .PHONY: mem256-sources mem256-rtl-sources mem256-bench
 mem256-sources: $(mem256_files) $(mem256_bench)

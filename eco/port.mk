@@ -11,7 +11,7 @@ $(port_files): rtl/files.f $(wildcard rtl/*.sv) eco/port/rtl.patch
 	rm -rf $(port_sources)/rtl
 	mkdir -p $(port_sources)
 	cp -r rtl $(port_sources)/rtl
-	patch -s -p1 -d $(port_sources) < eco/port/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(port_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(port_sources)/rtl/#' $@
 
 .PHONY: port-sources

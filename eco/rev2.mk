@@ -15,15 +15,15 @@ $(rev2_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/port/rtl.
 	rm -rf $(rev2_sources)/rtl
 	mkdir -p $(rev2_sources)
 	cp -r rtl $(rev2_sources)/rtl
-	patch -s -p1 -d $(rev2_sources) < eco/rev2/rtl.patch
-	patch -s -p1 -d $(rev2_sources) < eco/port/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev2_sources) < eco/rev2/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev2_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(rev2_sources)/rtl/#' $@
 
 $(rev2_bench): $(wildcard tb/*.sv tb/*.sh tb/models/*.sv) eco/rev2/tb.patch
 	rm -rf $(rev2_sources)/tb
 	mkdir -p $(rev2_sources)
 	cp -r tb $(rev2_sources)/tb
-	patch -s -p1 -d $(rev2_sources) < eco/rev2/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev2_sources) < eco/rev2/tb.patch
 
 .PHONY: rev2-sources rev2-synth
 rev2-sources: $(rev2_files) $(rev2_bench)

@@ -13,17 +13,17 @@ $(rev3_files): rtl/files.f $(wildcard rtl/*.sv) eco/rev2/rtl.patch eco/rev3/rtl.
 	rm -rf $(rev3_sources)/rtl
 	mkdir -p $(rev3_sources)
 	cp -r rtl $(rev3_sources)/rtl
-	patch -s -p1 -d $(rev3_sources) < eco/rev2/rtl.patch
-	patch -s -p1 -d $(rev3_sources) < eco/rev3/rtl.patch
-	patch -s -p1 -d $(rev3_sources) < eco/port/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev3_sources) < eco/rev2/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev3_sources) < eco/rev3/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev3_sources) < eco/port/rtl.patch
 	sed -i 's#^rtl/#$(rev3_sources)/rtl/#' $@
 
 $(rev3_bench): $(wildcard tb/*.sv tb/*.sh tb/*.rst tb/models/*.sv) eco/rev2/tb.patch eco/rev3/tb.patch
 	rm -rf $(rev3_sources)/tb
 	mkdir -p $(rev3_sources)
 	cp -r tb $(rev3_sources)/tb
-	patch -s -p1 -d $(rev3_sources) < eco/rev2/tb.patch
-	patch -s -p1 -d $(rev3_sources) < eco/rev3/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev3_sources) < eco/rev2/tb.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(rev3_sources) < eco/rev3/tb.patch
 
 .PHONY: rev3-sources rev3-rtl-sources rev3-bench rev3-four-state
 rev3-sources: $(rev3_files) $(rev3_bench)
