@@ -48,14 +48,15 @@ signoff-early: place
 # holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
 signoff_frozen_checks = check-floorplan check-routed check-route equivalence-routed scan-shift-routed four-state
-signoff_eco_checks = eco-check-routed eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
+signoff_eco_checks = check-port-constraints port-bench port-bench-released port-bench-planted-release \
+  eco-check-routed eco-check-banned eco-compare-macros eco-check-route eco-equivalence eco-scan-shift
 signoff_grade_checks = check-grade-constraints grade-check-floorplan grade-check-routed grade-check-route \
   grade-check-banned grade-compare-macros grade-equivalence grade-scan-shift
 signoff_spare_checks = spare-check-routed spare-check spare-check-route spare-check-banned spare-compare-macros \
   spare-equivalence spare-scan-shift
 signoff_rev2_checks = check-rev2-cases rev2-four-state rev2-check-routed rev2-check-route rev2-check-banned \
   rev2-compare-macros rev2-compare rev2-equivalence rev2-scan-shift
-signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-planted-gate rev3-bench-planted-test-pin \
+signoff_rev3_checks = rev3-four-state rev3-bench rev3-bench-macros rev3-bench-planted-gate rev3-bench-planted-test-pin \
   rev3-compare-bench rev3-compare-bench-planted rev3-check-floorplan \
   rev3-check-routed rev3-check-route rev3-spare-check rev3-check-banned rev3-compare-macros rev3-equivalence \
   rev3-scan-shift
