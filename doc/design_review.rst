@@ -662,3 +662,21 @@ macro's views.
        assertion runs in every bench run of the derivative.
      - ``make mem256-compare-bench``, seen to fail on a planted one-cycle
        delay (``make mem256-compare-bench-planted``)
+   * - DR-54
+     - The divider runs on for up to four core cycles after ``core_rst_n``
+       falls, and the register port gates its ready outputs with its own
+       reset alone. A write of ``STATUS`` presented at an ``axil_aclk``
+       edge before the fall is taken at the next edge and performed two
+       core cycles later, while the core is in reset, with OKAY. A cache
+       reset request, a ``GLYPH_OFF`` write or a counter read is lost or
+       answered from a core in reset in the same way.
+     - high
+     - The core reset's synchronizer output gates ``awready``, ``wready``
+       and ``arready``, the three handshakes and the performed write
+       (``eco/port/rtl.patch``). The released layouts take it by their ECO,
+       the spare base on that ECO and revision 2 by one more spare, and the
+       grade, revision 3, the compact design and the derivative by new runs.
+       The frozen layout keeps its RTL.
+     - run ``reset_port``; ``make port-bench-released``, seen to fail on the
+       released RTL; the release assertion of the clock and reset unit
+       (``make port-bench-planted-release``)

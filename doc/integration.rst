@@ -160,11 +160,25 @@ may release both pins together. The section also tells what each reset alone
 clears, and that the register port keeps running on ``axil_aclk`` while
 ``axil_aresetn`` is low.
 
+While ``core_rst_n`` is low, and until its release has passed the
+synchronizer, ``awready``, ``wready`` and ``arready`` are 0 and a write whose
+address and data the port holds waits, so the register port's master sees
+each transfer taken once, after the reset. ``axil_aclk`` runs on for up to
+four ``core_clk`` cycles after the fall, and your master must not take the
+ready outputs as 1 in those edges. The frozen layout takes transfers in
+those edges and is not the design that the chip integrates (section Known
+limits and open items).
+
 In functional mode the reset pins reach registers only inside the clock and
 reset unit: the clear pins of both stages of the two reset synchronizers, and
 the first stages of the two plain synchronizers that tell the divider about
 each reset. Those paths are bounded at 1,875.2 ps (two ``core_clk`` periods)
-and not checked for hold.
+and not checked for hold. The core reset's release reaches the three ready
+outputs with one ``axil_clk`` period (two ``core_clk`` periods), because the
+divider passes no ``axil_aclk`` edge in the two ``core_clk`` cycles after that
+release. The functional constraints of every design but the frozen layout
+carry it as a multicycle path (``constraints/core_reset_port.sdc``), and the
+hand-off constraints keep it.
 
 Port budgets
 ------------
@@ -373,7 +387,13 @@ The abstract blocks M1 to M8 over the whole die and leaves M9 open, where
 the only shapes are the supply pins. The timing models are written from the
 functional constraints, one session for each corner with that corner's
 parasitics, and without the driving cells of the constraints, so you add
-your own drivers at the chip. The models' arcs carry no OCV derate, so your
+your own drivers at the chip. They describe the block with the core
+released: the core reset's synchronizer output is held at 1 while they are
+written, because the model writer keeps one arc from ``core_clk`` to each
+output and would keep the release's arc to ``awready``, ``wready`` and
+``arready`` (about 150 ps earlier at SS) in place of the register port's
+own. Time the release's paths to those outputs and to ``s_axis_pix_tready``
+flat, with the hand-off constraints, which keep their multicycle paths. The models' arcs carry no OCV derate, so your
 derates apply to them, and they give the block's clock insertion delay as a
 clock tree path of ``core_clk``, which counts only where your clock is
 propagated. The parasitics of the three corners hold the

@@ -39,6 +39,15 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $undriven
 set_propagated_clock [all_clocks]
+
+# Hold the core released while the model is written
+# The model writer keeps one arc from the core_clk pin to each output. Where
+# the core reset's release gates an output beside a register of the port's
+# own clock, as at awready, wready and arready, it kept the release's arc,
+# which is 150 ps earlier at SS, and dropped the register's. The model
+# describes the core released, and the hand-off constraints time the
+# release's paths flat.
+set_case_analysis 1 [get_pins u_clock_reset?u_core_select?u_cell/Y]
 read_spef $spef
 progress "constraints read without $dropped set_driving_cell line"
 report_worst_slack -max
