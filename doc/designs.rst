@@ -38,8 +38,20 @@ Common commands
 command                         what it does
 =============================== ==========================================
 ``make cases``                  regenerate ``tests/cases`` from the model
-``make bench``                  the eleven bench runs in Verilator
+``make bench``                  the thirteen bench runs on the released
+                                RTL in Verilator, where ``axil``,
+                                ``reset_core`` and ``reset_port`` fail
 ``make bench-simulator``        the same runs in the simulator
+``make port-sources``           the released RTL with the register port
+                                patch, in ``build/cce_slice_port/src``
+``make port-bench``             every bench run on that copy
+                                (``port-bench-released`` shows
+                                ``reset_port`` failing on the released RTL,
+                                ``port-bench-planted-release`` the release
+                                assertion failing on a late release)
+``make port-constraints``       the functional constraints with the
+                                register port's core reset paths
+                                (``check-port-constraints`` compares)
 ``make four-state``             control outputs and the divider after the
                                 power-up reset, four states
 ``make kit-update``             the updated kit copy in ``build/kit``: ban
@@ -49,10 +61,8 @@ command                         what it does
                                 ``POWER_BEFORE`` to compare)
 ``make memory-duty``            each macro's enable duty and each gate's
                                 open share in the workload run
-``make signoff``                the frozen layout, its ECO, the grade, the
-                                spare base, revision 2, revision 3 and the
-                                compact design, seven whole sign-offs and
-                                the project's checks
+``make signoff``                all eight designs, their whole sign-offs
+                                and the project's checks
 ``make model``                  the protocol models (outside CI)
 =============================== ==========================================
 
