@@ -95,7 +95,11 @@ ECO of the late kit update
 --------------------------
 
 The ECO design ``cce_slice-eco`` is the frozen layout after the late kit
-update, taken by ECO on the frozen route in ``build/cce_slice_eco``. It is
+update, taken by ECO on the frozen route in ``build/cce_slice_eco``. The same
+ECO script adds 78 cells that hold the register port while the core is in
+reset, the function of ``eco/port/rtl.patch``, so its RTL is the released
+RTL with that patch (``make port-sources``, ``design_eco.json``) and its
+functional constraints are ``constraints/cce_slice_port.func.sdc``. It is
 the design that the chip integrates (``doc/integration.rst``). Its ports,
 pin shapes, pin order and outline are kept by sign-off's ``frozen`` check,
 and every macro is kept in place by ``make eco-compare-macros``. The kit
@@ -113,15 +117,16 @@ command                         what it does
 ``make eco-check-routed``       router markers and slack of the ECO
 ``make eco-check-route``        insertion, skew and SLVT share of the ECO
                                 under the updated RC
-``make eco-equivalence``        the ECO netlist against the RTL
+``make eco-equivalence``        the ECO netlist against the patched RTL
 ``make eco-scan-shift``         a shift through every chain of the ECO
 =============================== ==========================================
 
 Speed grade of 1,188 MHz
 ------------------------
 
-The grade ``cce_slice-1188`` runs the same RTL at 1,188 MHz in the same
-outline, pins and macro places. ``core_clk`` runs at 1,188.0 MHz and the
+The grade ``cce_slice-1188`` runs the ECO's RTL, the released RTL with the
+register port patch, at 1,188 MHz in the same outline, pins and macro
+places. ``core_clk`` runs at 1,188.0 MHz and the
 register port at 594.0 MHz for a head with the 594 MHz pixel clock of the
 television timing, with its bench and power at its own period
 (``design_1188.json``, ``doc/plan.rst`` section Speed grade of 1,188 MHz).
@@ -270,7 +275,7 @@ and the IR drop, which rests on the stated macro power, is an estimate.
 Spare base
 ----------
 
-The spare base ``cce_slice-spare`` is the released ECO layout with 64
+The spare base ``cce_slice-spare`` is the ECO layout with 64
 clusters of spare cells added, ready for metal-only changes (``make spare``,
 ``doc/plan.rst`` section Spare cells, ``runs/spare_base.rst``). The picture
 ``doc/layout_spare.png`` shows the spare base with its clusters marked
@@ -308,7 +313,9 @@ Revision 2
 Revision 2 ``cce_slice-rev2`` is a metal-only change on the spare base that
 adds ``GLYPH_CONTROL`` at 0x01C (``doc/plan.rst`` section Revision 2). It is
 wired from 63 spares, 3 of them flops, all within the clusters that the
-spare check passes (``runs/rev2_eco.rst``). Its function and bench are
+spare check passes (``runs/rev2_eco.rst``). One of them, an ``OR2``, gates
+the performed write that the new decodes read with the core reset, since
+its RTL takes the register port patch after its own (``runs/port_reset.rst``). Its function and bench are
 recorded in ``runs/rev2_function.rst``.
 
 =============================== ==========================================
@@ -431,9 +438,11 @@ register groups, and the spare cells placed with the design, in the
 released ECO's outline, pins, pin order, macro places and grid
 (``doc/plan.rst`` section Revision 3). Its RTL and bench are the released
 ones with the patches of revision 2 and then revision 3
-(``eco/rev3/rtl.patch``, ``eco/rev3/tb.patch``). The picture
+(``eco/rev3/rtl.patch``, ``eco/rev3/tb.patch``), and its RTL takes the
+register port patch last, with the functional constraints of
+``constraints/cce_slice_port.func.sdc``. The picture
 ``doc/layout_rev3.png`` (``make doc/layout_rev3.png``) was added with its
-layout in commit ``276f8b8``. Its runs are recorded in
+first layout in commit ``276f8b8``. Its runs are recorded in
 ``runs/rev3_function.rst``, ``runs/rev3_layout.rst`` and
 ``runs/rev3_power.rst``.
 

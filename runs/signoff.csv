@@ -42,19 +42,20 @@ cce_slice-compact,synth_cells,70165
 cce_slice-compact,timed_endpoints,60674
 cce_slice-compact,wire_length_um,825956
 cce_slice-eco,bench_tile_latency_cycles,6008
-cce_slice-eco,cell_area_um2,11579.1
+cce_slice-eco,cell_area_um2,11585.5
 cce_slice-eco,core_area_um2,55283.9
 cce_slice-eco,die_area_um2,57376
-cce_slice-eco,excepted_endpoints,12
-cce_slice-eco,exceptions,6
+cce_slice-eco,excepted_endpoints,18
+cce_slice-eco,exceptions,8
 cce_slice-eco,hold_slack_ns,0.010701
 cce_slice-eco,max_delays_ns,1.8752
+cce_slice-eco,multicycles,3
 cce_slice-eco,period_ns,0.9376
 cce_slice-eco,power_mw,207.632
-cce_slice-eco,setup_slack_ns,0.028615
-cce_slice-eco,synth_cells,71330
+cce_slice-eco,setup_slack_ns,0.038265
+cce_slice-eco,synth_cells,71356
 cce_slice-eco,timed_endpoints,60372
-cce_slice-eco,wire_length_um,766049
+cce_slice-eco,wire_length_um,766209
 cce_slice-mem256,bench_tile_latency_cycles,6008
 cce_slice-mem256,cell_area_um2,11623.3
 cce_slice-mem256,core_area_um2,47057.2
