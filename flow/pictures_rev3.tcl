@@ -19,7 +19,7 @@ proc centre {inst} {
 
 # Find the spare clusters and the memory gates
 # A cluster is marked at the mean of its cells, a memory gate as the clock
-# gate that drives a macro's clock pin.
+# gate that drives a macro's clock pin, through the tree builder's buffers.
 set cluster_cells [dict create]
 set memory_gates {}
 foreach inst [$block getInsts] {
@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
   }
   if {[[$inst getMaster] isBlock]} {
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
       lappend memory_gates [$driver getInst]
     }
