@@ -121,3 +121,10 @@ run on the compact design or the derivative. The four-state check of the
 derivative's netlists and ``scripts/scan_shift.py``, which models the
 memories from their LEF, were not run either. ``make mem256-four-state``
 passed with the new 256x256 model.
+
+Once the register port monitor's core reset rule was merged
+(``runs/port_reset.rst``), ``make rev3-bench``, ``make rev3-bench-macros``,
+``make mem256-bench``, both planted targets and ``make
+mem256-compare-bench`` passed every run, and the whole sign-offs of revision
+3, the compact design and the derivative that the same record gives ran
+gatesim, mutants and faults on their routed netlists.
