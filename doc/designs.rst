@@ -811,24 +811,31 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` runs its steps in nine chains, side by side where they do
-not depend on each other, and prints each chain's log when it ends.
+not depend on each other, and prints each chain's log when it ends. Before
+the chains it makes the released RTL's copy with the register port patch
+and synthesizes it, since several chains read both.
 
 - Function, from the start: the model and the committed cases (the
   released cases must regenerate byte for byte), the revision's cases, the
-  four-state check, ``signoff run --only lock,design,bench,coverage,mutants``,
-  sign-off's design and bench checks of the grade at its period, the
+  four-state check, the bench runs on the patched copy (and ``reset_port``
+  failing on the released RTL, and the release assertion failing on a core
+  release two cycles late), ``signoff run --only
+  lock,design,bench,coverage,mutants`` on the frozen design, whose listed
+  misses leave it open, sign-off's design and bench checks of the grade at
+  its period, the
   patched copies of revisions 2 and 3, their four-state checks, sign-off's
   design and bench checks of revisions 2 and 3, revision 3's bench with its
-  gate edge check (and that check failing on a gate open under its test
-  pin), and every bench run of both revisions compared beat by beat (and
+  gate edge check and with the macro models (and each failing on a gate
+  open under its test pin), and every bench run of both revisions compared beat by beat (and
   the comparison failing on a planted one-cycle delay).
 - The derivative's function, beside it: its patched RTL and testbench, its
   cases against their generator, its four-state check, sign-off's design
   and bench checks, every bench run and the case runs, the planted
   whole-set write faults (each must fail), every bench run compared with
   revision 3 at the ports and every index access (and the comparison
-  failing on an index access a cycle late), and the bar lookup assertion
-  failing every run on a lookup decided in its fifth cycle.
+  failing on an index access a cycle late), the bar lookup assertion
+  failing every run on a lookup decided in its fifth cycle, and the macro
+  models failing the workload on gates open under their test pins.
 - Layout, beside them: the flow at full size through placement, the placed
   design against the floorplan, a shift through every scan chain,
   ``signoff run --early`` on the placed DEF and the placed netlist proved
