@@ -159,18 +159,14 @@ command                         what it does
 Targets of the frozen layout, the ECO and the grade
 ---------------------------------------------------
 
-Every figure below comes from the release runs of commit ``5fbf178``
-(``runs/release_1_1.rst``). Sign-off figures come from the three ``signoff
-run --release`` runs, and the project's figures from the checks that the
-same ``make signoff`` ran. They equal the recorded runs in
-``runs/signoff.csv``, and for the frozen and ECO designs those of release
-1.0. The grade's closure is in ``runs/grade_closure.rst``. The release runs
-of 1.2 (commit ``dc00e5c``, and earlier ``6171683``,
-``runs/release_1_2.rst``), of 1.3 (commit ``d469718``,
-``runs/release_1_3.rst``), of 1.4 (commit ``536806b``,
-``runs/release_1_4.rst``) and of 1.5 (commit ``81f6c99``,
-``runs/release_1_5.rst``) rebuilt all three to the same figures, ``record``
-passing in each. The ECO and the grade use the updated kit. Timing is at SS
+The frozen layout's figures come from the release runs of commit
+``5fbf178`` (``runs/release_1_1.rst``), which the release runs of 1.2 to
+1.5 rebuilt to the same figures. The ECO's and the grade's come from their
+runs with the register port's hold (``runs/port_reset.rst``): sign-off
+figures from their whole ``signoff run --record`` runs, which rewrote
+their rows of ``runs/signoff.csv``, and the project's figures from their
+checks. The grade's first closure is in ``runs/grade_closure.rst``. The ECO
+and the grade use the updated kit. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold also at
 FF. The SRAMs have a typical view only, so every figure through an SRAM,
 and the IR drop, which rests on the stated macro power, is an estimate.
@@ -200,45 +196,45 @@ and the IR drop, which rests on the stated macro power, is an estimate.
    * - setup slack, both modes
      - no negative slack
      - +67.9 ps at SS in ``func``, +1,452.3 ps in ``shift``
-     - +28.6 ps at SS in ``func``
-     - +42.1 ps at SS in ``func``, +1,298.2 ps in ``shift``
+     - +38.3 ps at SS in ``func``, +1,385.9 ps in ``shift``
+     - +34.7 ps at SS in ``func``, +1,484.2 ps in ``shift``
      - sign-off ``slack``
    * - hold slack, SS and FF, both modes
      - no negative slack
      - +10.0 ps at FF, +25.0 ps at SS
      - +10.7 ps at FF, +26.9 ps at SS
-     - +18.4 ps at FF, +36.2 ps at SS
+     - +14.0 ps at FF, +38.0 ps at SS
      - sign-off ``slack``
    * - insertion delay at SS
      - 380 ps on ``core_clk``, 450 ps through the divider
      - 311.1 ps and 302.0 ps
-     - 317.3 ps and 307.8 ps
-     - 309.8 ps and 298.3 ps
+     - 317.3 ps and 307.9 ps
+     - 328.1 ps and 302.9 ps
      - ``scripts/clock_report.tcl``
    * - skew per domain, every corner
      - 60 ps
      - 32.5 ps ``core_clk``, 1.4 ps ``axil_clk`` (SS, the worst)
      - 32.8 ps and 1.5 ps (SS)
-     - 31.9 ps and 3.9 ps (SS)
+     - 46.3 ps and 2.1 ps (SS)
      - ``scripts/clock_report.tcl``
    * - SLVT share of instances
      - 25%
      - 7.15%
-     - 6.97%
-     - 9.24%
+     - 6.96%
+     - 10.71%
      - ``scripts/slvt_share.tcl``
    * - static IR drop at SS
      - 3% per rail
      - 1.64% on each rail
      - 1.64%
-     - 1.77% on VDD, 1.69% on VSS
+     - 2.10% on VDD, 2.39% on VSS
      - sign-off ``ir``
    * - outline
      - 1.5 : 1 at 62% starting utilization, die at most 58,000 um2
      - die 292.302 x 196.290 um (57,376 um2), core 287.982 x 191.970 um,
        61.92% utilization after routing
      - identical (sign-off ``frozen``)
-     - identical to the ECO (sign-off ``frozen``), 62.00% starting
+     - identical to the ECO (sign-off ``frozen``), 61.96% starting
        utilization of its own netlist
      - ``scripts/utilization.tcl``, sign-off ``goals``
    * - signal layers
@@ -256,8 +252,8 @@ and the IR drop, which rests on the stated macro power, is an estimate.
    * - size
      - about 82,000 placed cells
      - 71,330 synthesized and 82,015 placed as sign-off counts them
-     - 85,867 placed
-     - 71,401 synthesized and 84,067 placed
+     - 85,943 placed
+     - 70,928 synthesized and 83,694 placed
      - sign-off ``placement`` and ``size``
    * - banned cells of the kit update
      - none

@@ -11,7 +11,8 @@ test the block in the chip.
 
 The chip integrates the ECO design: the frozen layout with the late kit
 update taken by ECO (banned cells replaced, wire capacitance raised by 10% on
-M1 to M5 and by 6% on M6 and M7). Outline, pins, macros, power grid and scan
+M1 to M5 and by 6% on M6 and M7) and the register port held while the core
+is in reset (section Resets). Outline, pins, macros, power grid and scan
 chains are those of the frozen layout. A second speed grade of 1,188 MHz fits
 the same slot, and section 1,188 MHz grade tells what differs in it.
 Revision 3, a low-power spin that replaces revision 2 at the next all-layer
@@ -755,6 +756,10 @@ test mode, as in the compact design.
 Known limits and open items
 ---------------------------
 
+- The frozen layout's register port takes transfers in the core cycles
+  after ``core_rst_n`` falls, and so fails the bench's core reset rule. Its
+  RTL and scripts stay as released, and it is not signed off. Every other
+  design holds the port.
 - Hold at FF has thin margins: +10.0 ps in the frozen layout and +10.7 ps
   after the ECO (sign-off ``slack``). The worst path runs between two
   registers of a bar engine, into a scan data pin. Flat timing at the top

@@ -14,19 +14,20 @@ cce_slice,synth_cells,71330
 cce_slice,timed_endpoints,60372
 cce_slice,wire_length_um,757772
 cce_slice-1188,bench_tile_latency_cycles,6008
-cce_slice-1188,cell_area_um2,11475.8
+cce_slice-1188,cell_area_um2,11462.7
 cce_slice-1188,core_area_um2,55283.9
 cce_slice-1188,die_area_um2,57376
-cce_slice-1188,excepted_endpoints,12
-cce_slice-1188,exceptions,6
-cce_slice-1188,hold_slack_ns,0.018396
+cce_slice-1188,excepted_endpoints,18
+cce_slice-1188,exceptions,8
+cce_slice-1188,hold_slack_ns,0.014003
 cce_slice-1188,max_delays_ns,1.6835
+cce_slice-1188,multicycles,3
 cce_slice-1188,period_ns,0.84175
-cce_slice-1188,power_mw,216.053
-cce_slice-1188,setup_slack_ns,0.042089
-cce_slice-1188,synth_cells,71401
+cce_slice-1188,power_mw,216.179
+cce_slice-1188,setup_slack_ns,0.034664
+cce_slice-1188,synth_cells,70928
 cce_slice-1188,timed_endpoints,60372
-cce_slice-1188,wire_length_um,792654
+cce_slice-1188,wire_length_um,781087
 cce_slice-compact,bench_tile_latency_cycles,6008
 cce_slice-compact,cell_area_um2,11605.8
 cce_slice-compact,core_area_um2,47057.2
