@@ -106,16 +106,17 @@ cce_slice-rev3,synth_cells,70165
 cce_slice-rev3,timed_endpoints,60682
 cce_slice-rev3,wire_length_um,790503
 cce_slice-spare,bench_tile_latency_cycles,6008
-cce_slice-spare,cell_area_um2,11698.8
+cce_slice-spare,cell_area_um2,11705.2
 cce_slice-spare,core_area_um2,55283.9
 cce_slice-spare,die_area_um2,57376
-cce_slice-spare,excepted_endpoints,12
-cce_slice-spare,exceptions,6
-cce_slice-spare,hold_slack_ns,0.010701
+cce_slice-spare,excepted_endpoints,18
+cce_slice-spare,exceptions,8
+cce_slice-spare,hold_slack_ns,0.010383
 cce_slice-spare,max_delays_ns,1.8752
+cce_slice-spare,multicycles,3
 cce_slice-spare,period_ns,0.9376
-cce_slice-spare,power_mw,207.84
-cce_slice-spare,setup_slack_ns,0.028583
-cce_slice-spare,synth_cells,71330
+cce_slice-spare,power_mw,207.841
+cce_slice-spare,setup_slack_ns,0.038248
+cce_slice-spare,synth_cells,71356
 cce_slice-spare,timed_endpoints,60628
-cce_slice-spare,wire_length_um,769683
+cce_slice-spare,wire_length_um,769855
