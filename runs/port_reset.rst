@@ -86,9 +86,67 @@ them.
 Results
 -------
 
-RESULTS
+The layouts were built in one tree whose flow, RTL, bench and constraints
+equal those of commit ``1cac814``; the later commits of this work change
+documents, pictures, the picture script and ``signoff/pending``. Each design
+had one whole ``signoff run --record``, which rewrote its rows of
+``runs/signoff.csv``, and the project's checks of ``make signoff`` ran one
+by one, every one passing. Sign-off figures are at SS in ``func`` for setup
+and at FF for hold; power is in the workload at SS and, like every figure
+through a memory, an estimate.
+
+================== ================= =============== =============== ============= ==================
+design             verdict           setup (ps),     hold (ps),      power (mW),   failing check
+                                     1.5 to now      1.5 to now      1.5 to now
+================== ================= =============== =============== ============= ==================
+``cce_slice-eco``  ``SIGNOFF PASS``  +28.6, +38.3    +10.7, +10.7    207.6, 207.6
+grade              ``SIGNOFF PASS``  +42.1, +34.7    +18.4, +14.0    216.1, 216.2
+spare base         ``SIGNOFF PASS``  +28.6, +38.2    +10.7, +10.4    207.8, 207.8
+revision 2         ``SIGNOFF FAIL``  +28.6, +38.3    +10.7, +10.4    204.7, 204.7  ``electrical``
+ROW_REV3
+ROW_COMPACT
+derivative         ``SIGNOFF FAIL``  +51.6, +40.7    +18.2, +18.3    158.1, 157.9  ``macros``
+================== ================= =============== =============== ============= ==================
+
+The ECO's flow figures name its 78 cells: after the ban's 28,550 resizes
+and 3,675 rebuilds, the route ended at +21.3 ps of setup and +10.8 ps of
+hold on the updated wires with no router marker. The grade's clock tree
+has 46.3 ps of skew at SS (31.9 ps at release 1.5) and its IR drop 2.39%
+on VSS (1.77%), both inside their limits. The derivative's route stage
+ended at -16.8 ps, and its ECO stage on the routed database brought it to
++16.9 ps before sign-off's +40.7 ps. Revision 3's tree now arrives at 317.3
+ps at SS, against 348.0 ps at release 1.5.
+
+Revision 2 fails ``electrical``: its metal change splits the released net of
+the write address's top bits, which a weak ``NAND2`` drives, onto a spare
+buffer in cluster 47, and the slew there reaches 401.6 ps at SS against 320
+ps (four pins, in both modes). The one more spare that gates the performed
+write took the ``OR2`` of cluster 45, so the later gates took other spares.
+A trial that decoded those bits from their registers with one more spare
+left a worse route (a net at 604 ps, setup at -87 ps) and was dropped; the
+layout signed off is the first one, rebuilt. ``signoff/pending`` lists the
+miss.
+
+Revision 3, the compact design and the derivative fail ``macros``: the
+models of ``tb/macros`` and the 256x256 model read ``scan_en`` at the port
+of ``cce_slice`` by an upward reference (``runs/scan_shift_models.rst``),
+which sign-off's ``macros`` check cannot elaborate, since it builds each
+model alone. The bench, gatesim and mutants read the models inside the
+slice and pass. ``signoff/pending`` lists the three.
+
+The frozen layout is unchanged. ROW_FROZEN
 
 Not run or not checked
 ----------------------
 
-NOTRUN
+The simulator (``make bench-simulator``) ran the scan_shift run but not
+``reset_port`` or the changed monitor. ``make signoff`` was not run as one
+command: its sign-offs and checks ran one by one in the same tree, and the
+sign-off of revision 3 ran twice, since the first was stopped by the machine
+running out of memory beside two other runs. Hand-off views were built and
+checked for the ECO alone. The four-state netlist checks of the ECO, the
+grade, the spare base, revision 2 and revision 3 were run and still find
+their scan outputs unknown, as before. CI ran on a fresh clone of commit
+``1cac814`` with an empty home folder and passed 125 of 125 steps in 4,549
+s, beside two whole sign-offs in the working tree, so its time says nothing
+of CI alone.

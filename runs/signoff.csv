@@ -58,19 +58,20 @@ cce_slice-eco,synth_cells,71356
 cce_slice-eco,timed_endpoints,60372
 cce_slice-eco,wire_length_um,766209
 cce_slice-mem256,bench_tile_latency_cycles,6008
-cce_slice-mem256,cell_area_um2,11623.3
+cce_slice-mem256,cell_area_um2,11563.9
 cce_slice-mem256,core_area_um2,47057.2
 cce_slice-mem256,die_area_um2,48988.8
-cce_slice-mem256,excepted_endpoints,12
-cce_slice-mem256,exceptions,6
-cce_slice-mem256,hold_slack_ns,0.018208
+cce_slice-mem256,excepted_endpoints,18
+cce_slice-mem256,exceptions,8
+cce_slice-mem256,hold_slack_ns,0.018323
 cce_slice-mem256,max_delays_ns,1.8752
+cce_slice-mem256,multicycles,3
 cce_slice-mem256,period_ns,0.9376
-cce_slice-mem256,power_mw,158.07
-cce_slice-mem256,setup_slack_ns,0.051562
-cce_slice-mem256,synth_cells,70089
+cce_slice-mem256,power_mw,157.9
+cce_slice-mem256,setup_slack_ns,0.040699
+cce_slice-mem256,synth_cells,70798
 cce_slice-mem256,timed_endpoints,60630
-cce_slice-mem256,wire_length_um,791318
+cce_slice-mem256,wire_length_um,798681
 cce_slice-rev2,bench_glyph_off_from_ns,61822.2
 cce_slice-rev2,bench_glyph_off_tile_latency_cycles,6008
 cce_slice-rev2,bench_glyph_off_to_ns,125173
@@ -78,19 +79,20 @@ cce_slice-rev2,bench_glyph_on_from_ns,264.985
 cce_slice-rev2,bench_glyph_on_tile_latency_cycles,6008
 cce_slice-rev2,bench_glyph_on_to_ns,61822.2
 cce_slice-rev2,bench_tile_latency_cycles,6008
-cce_slice-rev2,cell_area_um2,11698.8
+cce_slice-rev2,cell_area_um2,11705.2
 cce_slice-rev2,core_area_um2,55283.9
 cce_slice-rev2,die_area_um2,57376
-cce_slice-rev2,excepted_endpoints,12
-cce_slice-rev2,exceptions,6
-cce_slice-rev2,hold_slack_ns,0.010701
+cce_slice-rev2,excepted_endpoints,18
+cce_slice-rev2,exceptions,8
+cce_slice-rev2,hold_slack_ns,0.010399
 cce_slice-rev2,max_delays_ns,1.8752
+cce_slice-rev2,multicycles,3
 cce_slice-rev2,period_ns,0.9376
-cce_slice-rev2,power_mw,204.679
-cce_slice-rev2,setup_slack_ns,0.028585
-cce_slice-rev2,synth_cells,71634
+cce_slice-rev2,power_mw,204.68
+cce_slice-rev2,setup_slack_ns,0.038251
+cce_slice-rev2,synth_cells,71573
 cce_slice-rev2,timed_endpoints,60634
-cce_slice-rev2,wire_length_um,773365
+cce_slice-rev2,wire_length_um,773769
 cce_slice-rev3,bench_tile_latency_cycles,6008
 cce_slice-rev3,cell_area_um2,11468.9
 cce_slice-rev3,core_area_um2,55283.9
