@@ -132,7 +132,15 @@ models of ``tb/macros`` and the 256x256 model read ``scan_en`` at the port
 of ``cce_slice`` by an upward reference (``runs/scan_shift_models.rst``),
 which sign-off's ``macros`` check cannot elaborate, since it builds each
 model alone. The bench, gatesim and mutants read the models inside the
-slice and pass. ``signoff/pending`` lists the three.
+slice and pass. A trial that moved the check out of the models into a
+checker that the bench binds into each macro, with ``scan_en`` from the
+testbench, passed the planted test pin target and the scan_shift run, but
+sign-off's ``design`` check refused it::
+
+   fail bench/inside: 2 places where the bench reaches inside the design: .../tb/cce_macro_clock_check.sv:40 bind fakeram_256x128, .../tb/cce_macro_clock_check.sv:46 bind fakeram_256x64
+
+so the models keep their check and ``signoff/pending`` lists the three
+``macros`` misses.
 
 The frozen layout is unchanged. ROW_FROZEN
 
@@ -148,5 +156,5 @@ checked for the ECO alone. The four-state netlist checks of the ECO, the
 grade, the spare base, revision 2 and revision 3 were run and still find
 their scan outputs unknown, as before. CI ran on a fresh clone of commit
 ``1cac814`` with an empty home folder and passed 125 of 125 steps in 4,549
-s, beside two whole sign-offs in the working tree, so its time says nothing
-of CI alone.
+s, beside whole sign-offs in the working tree, so its time says nothing of
+CI alone.
