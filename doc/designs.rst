@@ -335,13 +335,11 @@ command                         what it does
 Targets of the spare base and revision 2
 ----------------------------------------
 
-Every figure in this section comes from the release runs of commit
-``dc00e5c`` (``runs/release_1_2.rst``). Sign-off figures come from its
-``signoff run --release`` of each design, which equal the recorded rows in
-``runs/signoff.csv``, and the project's figures from the checks that the
-same ``make signoff`` ran. The runs of commit ``6171683`` gave the same
-figures. Power and IR drop rest on the memories' typical-only view and are
-estimates.
+Every figure in this section comes from the runs with the register port's
+hold (``runs/port_reset.rst``): sign-off figures from each design's whole
+``signoff run --record``, which rewrote its rows of ``runs/signoff.csv``,
+and the project's figures from their checks. Power and IR drop rest on the
+memories' typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -353,23 +351,23 @@ estimates.
      - source
    * - verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 31 groups
-     - ``SIGNOFF PASS``, 31 groups
-     - ``signoff run --release``
+     - ``SIGNOFF PASS``, 30 groups
+     - ``SIGNOFF FAIL``, 29 groups and ``electrical`` (slew, listed)
+     - ``signoff run``
    * - setup slack at SS, ``func`` and ``shift``
      - no negative slack
-     - +28.6 ps, +1,436.5 ps
-     - +28.6 ps, +1,416.2 ps
+     - +38.2 ps, +1,385.9 ps
+     - +38.3 ps, +1,372.8 ps
      - sign-off ``slack``
    * - hold slack at FF and SS
      - no negative slack
-     - +10.7 ps, +26.9 ps
-     - +10.7 ps, +26.9 ps
+     - +10.4 ps, +26.9 ps
+     - +10.4 ps, +26.9 ps
      - sign-off ``slack``
    * - ``core_clk`` insertion and skew at SS
      - 380 ps, 60 ps
-     - 317.9 ps, 33.1 ps
-     - 318.8 ps, 33.7 ps
+     - 318.2 ps, 33.6 ps
+     - 319.8 ps, 34.3 ps
      - ``make spare-check-route``, ``make rev2-check-route``
    * - clock slew at TT
      - 60 ps
@@ -378,18 +376,18 @@ estimates.
      - sign-off ``clocks``
    * - SLVT share
      - 25%
-     - 6.88%
-     - 6.88%
+     - 6.87%
+     - 6.87%
      - ``scripts/slvt_share.tcl``
    * - static IR drop at SS
      - 3% per rail
-     - 1.73%
-     - 1.68%
+     - 1.72%
+     - 1.67%
      - sign-off ``ir`` (estimate)
    * - power, workload at SS
      -
      - 207.8 mW
-     - 204.7 mW with ``GLYPH_OFF`` at 0, 205.1 mW at 1
+     - 204.7 mW with ``GLYPH_OFF`` at 0
      - sign-off ``power`` (estimate)
    * - tile latency
      - 8,192 cycles
@@ -399,26 +397,28 @@ estimates.
    * - cells kept
      - spare base: every released cell in place; revision 2: no cell
        added, moved or resized, fill included
-     - 1,089 added (1,024 spares, 65 hold buffers), none moved or removed
-     - none added, moved, removed or resized; 528 nets rerouted
+     - 1,088 added (1,024 spares, 64 hold buffers), none moved or removed
+     - none added, moved, removed or resized
      - sign-off ``frozen`` (``placement``, ``base_layers``)
    * - spares
      - 60 to 80 clusters, every cell within 25 um of a free spare of each
        kind
      - 64 clusters of 16; 13 kinds within 23.0 um, the flops within
        79.5 and 80.7 um and the TIELO within 79.6 um (listed miss, DR-38)
-     - 63 spares used, 3 of them flops
+     - 63 spares used, 3 of them flops, 12 nets split for load
      - ``make spare-check``, ``runs/rev2_eco.rst``
    * - function
      - the specification of revision 2
      -
-     - bench, coverage 100% of lines and 99.6% of branches, mutants 28 of
+     - bench, coverage 100% of lines and 99.7% of branches, mutants 28 of
        30 and 17 of 20, 16 planted faults caught, equivalence with the
        patched RTL
      - sign-off, ``make rev2-equivalence``
 
-Both release runs passed every group, ``record`` included. The spare base's
-one miss is a project check's, DR-38, and ``runs/releases.rst`` (section
+Revision 2's run fails ``electrical`` on one net of its metal change, whose
+slew reaches 401.6 ps at SS against 320 ps (``signoff/pending``,
+``runs/port_reset.rst``). The spare base's one miss is a project check's,
+DR-38, and ``runs/releases.rst`` (section
 Release 1.2) gives it in full. The spare flops and the TIELO of 35 east
 clusters stand beside an ungated clock leaf, so a cell of the southeast
 corner lies up to 80.7 um from the nearest spare flop. The check reports
