@@ -149,3 +149,7 @@ release_1_5_81f6c99_signoff_rev2,rev2 metal-only ECO at 81f6c99,signoff,86956,,6
 release_1_5_81f6c99_signoff_rev3,rev3 patch of 0e7d660 at 81f6c99,signoff,82947,,64.48,81.3,0.0,18.0,,0,release_1_5.rst
 release_1_5_81f6c99_signoff_compact,rev3 patch of 0e7d660 in the compact outline at 81f6c99,signoff,85052,,76.00,62.1,0.0,15.7,,0,release_1_5.rst
 release_1_5_81f6c99_signoff_mem256,mem256 patch of 4de3531 in the compact slot at 81f6c99,signoff,85478,,75.89,51.6,0.0,18.2,,0,release_1_5.rst
+port_reset_1cac814_signoff_eco,port patch of 063dfcc by 78 ECO cells on the frozen route at 1cac814,signoff,85943,,64.69,38.3,0.0,10.7,,0,port_reset.rst
+port_reset_1cac814_signoff_1188,port patch of 063dfcc at 1188 MHz at 1cac814,signoff,83694,,64.47,34.7,0.0,14.0,,0,port_reset.rst
+port_reset_1cac814_signoff_spare,spare base on the ECO of port_reset at 1cac814,signoff,87031,,64.90,38.2,0.0,10.4,,0,port_reset.rst
+port_reset_1cac814_signoff_rev2,rev2 metal-only change with the port patch at 1cac814,signoff,87031,,64.90,38.3,0.0,10.4,,0,port_reset.rst
