@@ -413,8 +413,8 @@ the session, so the functional file is about as small as the shift one
 
 The grade runs ``core_clk`` at 1,188.0 MHz (841.75 ps), so ``axil_aclk`` runs
 at 594.0 MHz (1,683.5 ps), for a head with the 594 MHz pixel clock of the
-CTA-861 television timing. It is the same RTL laid out again on the updated
-kit (``make grade``), and it fits the released slot exactly: the die, the
+CTA-861 television timing. It is the ECO's RTL, the released RTL with the
+register port's hold, laid out again on the updated kit (``make grade``), and it fits the released slot exactly: the die, the
 core, every pin's shape, layer and place, every macro's place and
 orientation, the M8 and M9 straps and the feed points are those of the ECO
 design (sign-off ``frozen`` against the ECO's routed layout, and ``make
@@ -431,29 +431,29 @@ grade, apart from the figures below.
      - FF
      - source
    * - ``core_clk`` insertion at its sinks, latest
-     - 309.8
-     - 243.8
-     - 213.2
+     - 328.1
+     - 258.4
+     - 221.2
      - ``make grade-check-route``
    * - ``core_clk`` skew
-     - 31.9
-     - 26.9
-     - 29.0
+     - 46.3
+     - 37.3
+     - 32.9
      - ``make grade-check-route``
    * - ``axil_clk`` insertion and skew
-     - 298.3, 3.9
-     - 233.3, 2.7
-     - 198.5, 2.0
+     - 302.9, 2.1
+     - 237.2, 2.0
+     - 202.7, 1.9
      - ``make grade-check-route``
    * - mean ``core_clk`` arrival at the registers
-     - 261.8
-     - 206.1
-     - 177.0
+     - 267.6
+     - 209.6
+     - 179.1
      - corner logs of ``make handoff HANDOFF_DESIGN=1188``
    * - ``axil_aclk`` rising at its pin, early to late
-     - 295.3 to 341.4
-     - 228.7 to 263.1
-     - 192.5 to 220.8
+     - 299.7 to 345.7
+     - 232.4 to 266.8
+     - 196.3 to 224.7
      - corner logs of ``make handoff HANDOFF_DESIGN=1188``
 
 The port budgets that are fixed times stay as released, and those that
@@ -476,15 +476,15 @@ bounded at 1,683.5 ps. The constraints are
 count in ``core_clk`` cycles and hold as they are.
 
 The grade's static IR drop at SS, fed at the released points with the
-stated memory power, is 1.77% (11.2 mV) on VDD and 1.69% (10.6 mV) on VSS
+stated memory power, is 2.10% (13.2 mV) on VDD and 2.39% (15.1 mV) on VSS
 against the limit of 3% (sign-off ``ir`` of the grade's whole run recorded
-in ``runs/signoff.csv``). It is an estimate, as for the released designs.
-Its power at SS on the bench's workload is 216.1 mW against 207.1 mW for the
-frozen design at 1,066.5 MHz.
+in ``runs/signoff.csv``, ``runs/port_reset.rst``). It is an estimate, as for
+the released designs. Its power at SS on the bench's workload is 216.2 mW
+against 207.1 mW for the frozen design at 1,066.5 MHz.
 
 ``make handoff HANDOFF_DESIGN=1188`` writes and checks the same views as for
-the ECO into ``build/handoff/1188`` in about 75 s (functional constraints
-112 kB). Its scan chains have the released lengths and ports, with the
+the ECO into ``build/handoff/1188`` in about 131 s beside two whole
+sign-offs (functional constraints 115 kB). Its scan chains have the released lengths and ports, with the
 grade's own order of instances, so read them from its chain list.
 
 Spare cells and revision 2
