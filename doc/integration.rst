@@ -551,19 +551,19 @@ HANDOFF_DESIGN=rev2`` (``HANDOFF_DESIGN=spare`` for the spare base).
 ================================ ================= =================== ==========================
 figure                           spare base        revision 2          source
 ================================ ================= =================== ==========================
-setup slack at SS, ``func``      +28.6 ps          +28.6 ps            sign-off ``slack``
-hold slack at FF                 +10.7 ps          +10.7 ps            sign-off ``slack``
-``core_clk`` insertion, skew, SS 317.9 ps, 33.1 ps 318.8 ps, 33.7 ps   ``scripts/clock_report.tcl``
+setup slack at SS, ``func``      +38.2 ps          +38.3 ps            sign-off ``slack``
+hold slack at FF                 +10.4 ps          +10.4 ps            sign-off ``slack``
+``core_clk`` insertion, skew, SS 318.2 ps, 33.6 ps 319.8 ps, 34.3 ps   ``scripts/clock_report.tcl``
 clock slew at TT                 49.4 ps           49.8 ps             sign-off ``clocks``
-IR drop at SS (estimate)         1.73%             1.68%               sign-off ``ir``
+IR drop at SS (estimate)         1.72%             1.67%               sign-off ``ir``
 power at SS (estimate)           207.8 mW          204.7 mW            sign-off ``power``
-placed cells                     86,956            86,956              sign-off ``placement``
+placed cells                     87,031            87,031              sign-off ``placement``
 ================================ ================= =================== ==========================
 
-The figures come from the runs recorded in ``runs/signoff.csv``
-(``runs/spare_base.rst``, ``runs/rev2_eco.rst``). The release runs of
-release 1.2, commit ``dc00e5c`` (``runs/release_1_2.rst``), gave the same
-figures, and built and checked the hand-off views of both designs. The spare flops and TIELO of
+The figures come from the runs with the register port's hold, recorded in
+``runs/signoff.csv`` (``runs/port_reset.rst``). Revision 2's run fails
+sign-off's ``electrical`` on one net of its metal change, whose slew reaches
+401.6 ps at SS against 320 ps, and is not signed off. The spare flops and TIELO of
 the east clusters miss the 25 um reach (up to 80.7 um, DR-38 of
 ``doc/design_review.rst``), an open item of release 1.2: a change there
 that needs a register takes a spare flop up to 81 um away. Revision 2's
