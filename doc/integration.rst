@@ -567,9 +567,7 @@ sign-off's ``electrical`` on one net of its metal change, whose slew reaches
 the east clusters miss the 25 um reach (up to 80.7 um, DR-38 of
 ``doc/design_review.rst``), an open item of release 1.2: a change there
 that needs a register takes a spare flop up to 81 um away. Revision 2's
-power is that
-of the glyph workload's half with ``GLYPH_OFF`` at 0; the half at 1 reads
-205.1 mW.
+power is that of the glyph workload's half with ``GLYPH_OFF`` at 0.
 
 Revision 3
 ----------
