@@ -476,13 +476,11 @@ command                           what it does
                                   ``-scan-shift``, ``-picture``)
 ================================= ==========================================
 
-The figures below come from the release runs of commit ``d469718``
-(``runs/release_1_3.rst``). Sign-off figures come from ``signoff run
---release`` of ``cce_slice-rev3``, and the project's figures from the checks
-that the same ``make signoff`` ran. They equal those of run ``a4``
-(``runs/rev3_layout.rst``), whose final DEF the release rebuilt byte for
-byte. Power and IR drop rest on the memories' typical-only view and are
-estimates.
+The figures below come from the run with the register port's hold
+(``runs/port_reset.rst``): sign-off figures from ``signoff run --record`` of
+``cce_slice-rev3``, which gives ``SIGNOFF OPEN`` on the listed ``macros``
+miss, and the project's figures from its checks. Power and IR drop rest on
+the memories' typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -493,32 +491,32 @@ estimates.
      - source
    * - setup slack, ``func`` and ``shift`` at SS
      - no negative slack
-     - +81.3 ps and +1,158.2 ps
+     - +59.2 ps and +1,422.5 ps
      - sign-off ``slack``
    * - hold slack at FF and SS
      - no negative slack
-     - +18.0 ps at FF (released ECO +10.7 ps), +41.4 ps at SS
+     - +18.5 ps at FF (ECO +10.7 ps), +39.0 ps at SS
      - sign-off ``slack``
    * - insertion and skew, ``core_clk``, macro pins counted
      - 380 ps and 60 ps
-     - 348.0 ps and 32.3 ps at SS, every macro clock pin within 10.5 ps of
-       the registers' median at SS, TT and FF
+     - 317.3 ps and 46.3 ps at SS, every macro clock pin inside the
+       registers' spread at SS, TT and FF (within 23.2 ps of their median)
      - ``make rev3-check-route``
    * - clock slew at TT
      - 60 ps
-     - 35.0 ps
+     - 36.6 ps
      - sign-off ``clocks``
    * - power in the workload at SS
      - 180 mW
-     - 158.9 mW (released ECO 207.6 mW)
+     - 159.4 mW (ECO 207.6 mW)
      - sign-off ``power`` (estimate, ``runs/rev3_power.rst``)
    * - static IR drop at SS
      - 3% per rail
-     - 1.47% on VDD, 1.43% on VSS
+     - 1.45% on VDD, 1.42% on VSS
      - sign-off ``ir`` (estimate)
    * - SLVT share of instances
      - 25%
-     - 6.10%
+     - 8.05%
      - ``scripts/slvt_share.tcl``
    * - spare reach, each of 16 kinds
      - 25 um from every placed cell
@@ -539,7 +537,8 @@ estimates.
 
 Revision 3's open items at release 1.3 (the surviving mutant 17, its later
 clock tree and its 12 tree levels) are given in full in
-``runs/releases.rst``, section Release 1.3.
+``runs/releases.rst``, section Release 1.3. Mutant 17 is caught since
+release 1.5, and the new run's tree arrives at 317.3 ps.
 
 Compact outline
 ---------------

@@ -594,27 +594,25 @@ What you take from revision 3 in place of revision 2:
   program must be built from revision 3's ``cce_slice.scan_chains.txt``.
   Every clock gate, the 21 new ones included, is open while ``scan_en`` is
   high.
-- A lower power figure for the chip's budget: 158.9 mW at SS in the
-  workload, against 207.6 mW for the released ECO (estimate, since the
-  memories have a typical-only view; ``runs/rev3_power.rst``).
+- A lower power figure for the chip's budget: 159.4 mW at SS in the
+  workload, against 207.6 mW for the ECO (estimate, since the memories have
+  a typical-only view; ``runs/port_reset.rst``).
 
 ================================ ================= =================== ==========================
-figure                           released ECO      revision 3          source
+figure                           ECO               revision 3          source
 ================================ ================= =================== ==========================
-setup slack at SS, ``func``      +28.6 ps          +81.3 ps            sign-off ``slack``
-hold slack at FF                 +10.7 ps          +18.0 ps            sign-off ``slack``
-``core_clk`` latest arrival, SS  317.3 ps          348.0 ps            ``scripts/clock_report.tcl``
-``core_clk`` skew, SS            32.8 ps           32.3 ps             ``scripts/clock_report.tcl``
-clock slew at TT                 34.8 ps           35.0 ps             sign-off ``clocks``
-IR drop at SS (estimate)         1.64%             1.47%               sign-off ``ir``
-power at SS (estimate)           207.6 mW          158.9 mW            sign-off ``power``
-placed cells                     85,867            82,965              sign-off ``placement``
+setup slack at SS, ``func``      +38.3 ps          +59.2 ps            sign-off ``slack``
+hold slack at FF                 +10.7 ps          +18.5 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  317.3 ps          317.3 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            32.8 ps           46.3 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 34.8 ps           36.6 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.64%             1.45%               sign-off ``ir``
+power at SS (estimate)           207.6 mW          159.4 mW            sign-off ``power``
+placed cells                     85,943            83,963              sign-off ``placement``
 ================================ ================= =================== ==========================
 
-The revision 3 figures come from run ``a4`` of ``runs/rev3_layout.rst``,
-and the release runs of release 1.3, commit ``d469718``
-(``runs/release_1_3.rst``), rebuilt it byte for byte and gave the same
-figures.
+The figures of both designs come from their runs with the register port's
+hold (``runs/port_reset.rst``).
 Its spare cells are the spare base's 64 clusters of 16 kinds on the same
 grid, named ``spare_cNN_<kind>`` as there, with every kind within 25 um of
 every placed cell (22.7 um at most). The spare flops are ordinary sinks of

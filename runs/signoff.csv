@@ -94,19 +94,20 @@ cce_slice-rev2,synth_cells,71573
 cce_slice-rev2,timed_endpoints,60634
 cce_slice-rev2,wire_length_um,773769
 cce_slice-rev3,bench_tile_latency_cycles,6008
-cce_slice-rev3,cell_area_um2,11468.9
+cce_slice-rev3,cell_area_um2,11534.7
 cce_slice-rev3,core_area_um2,55283.9
 cce_slice-rev3,die_area_um2,57376
-cce_slice-rev3,excepted_endpoints,12
-cce_slice-rev3,exceptions,6
-cce_slice-rev3,hold_slack_ns,0.018033
+cce_slice-rev3,excepted_endpoints,18
+cce_slice-rev3,exceptions,8
+cce_slice-rev3,hold_slack_ns,0.018482
 cce_slice-rev3,max_delays_ns,1.8752
+cce_slice-rev3,multicycles,3
 cce_slice-rev3,period_ns,0.9376
-cce_slice-rev3,power_mw,158.901
-cce_slice-rev3,setup_slack_ns,0.081348
-cce_slice-rev3,synth_cells,70165
+cce_slice-rev3,power_mw,159.439
+cce_slice-rev3,setup_slack_ns,0.059154
+cce_slice-rev3,synth_cells,70173
 cce_slice-rev3,timed_endpoints,60682
-cce_slice-rev3,wire_length_um,790503
+cce_slice-rev3,wire_length_um,783903
 cce_slice-spare,bench_tile_latency_cycles,6008
 cce_slice-spare,cell_area_um2,11705.2
 cce_slice-spare,core_area_um2,55283.9
