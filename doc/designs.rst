@@ -591,13 +591,13 @@ command                                 what it does
                                         checked
 ======================================= ==========================================
 
-The figures below come from the release runs of commit ``536806b``
-(``runs/release_1_4.rst``): sign-off figures from ``signoff run --release``
-of ``cce_slice-compact``, and the project's figures from the checks that the
-same ``make signoff`` ran. They equal those of run ``c4``
-(``runs/compact_floorplan.rst``), whose final DEF the release rebuilt byte
-for byte. Power, IR drop and slack through a memory rest on the
-memories' typical-only view and are estimates.
+The figures below come from the run with the register port's hold
+(``runs/port_reset.rst``): sign-off figures from ``signoff run --record`` of
+``cce_slice-compact``, which gives ``SIGNOFF OPEN`` on the listed ``macros``
+miss, and the project's figures from its checks. Its clock stage gave the
+clock pin of ``u_glyph_index.g_bank[2]`` a tree buffer of its own, since
+the taps left it 31 ps early. Power, IR drop and slack through a memory
+rest on the memories' typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -612,36 +612,32 @@ memories' typical-only view and are estimates.
      - sign-off ``goals``, ``make compact-check-floorplan``
    * - setup slack, ``func`` and ``shift`` at SS
      - no negative slack
-     - +62.1 ps and +1,221.5 ps
+     - +49.5 ps and +1,530.5 ps
      - sign-off ``slack``
    * - hold slack at FF and SS
      - no negative slack
-     - +15.7 ps at FF, +40.1 ps at SS
+     - +17.9 ps at FF, +38.0 ps at SS
      - sign-off ``slack``
    * - insertion and skew, ``core_clk``, macro pins counted
      - 380 ps and 60 ps
-     - 313.5 ps and 35.6 ps at SS, 245.2 and 28.8 at TT, 210.2 and 29.1 at
+     - 328.7 ps and 35.2 ps at SS, 257.1 and 25.5 at TT, 219.1 and 24.4 at
        FF, every macro clock pin inside the registers' spread
      - ``make compact-check-route``
-   * - clock tree levels
-     - 12
-     - 10 (path depth 8 to 10)
-     - sign-off ``clocks``
    * - clock slew at TT
      - 60 ps
-     - 41.3 ps
+     - 34.9 ps
      - sign-off ``clocks``
    * - power in the workload at SS
      - 180 mW (revision 3's goal)
-     - 159.1 mW
+     - 159.2 mW
      - sign-off ``power`` (estimate)
    * - static IR drop at SS
      - 3% per rail
-     - 1.70% on VDD, 1.85% on VSS
+     - 1.60% on VDD, 1.44% on VSS
      - sign-off ``ir`` (estimate)
    * - SLVT share of instances
      - 25%
-     - 8.70%
+     - 7.96%
      - ``scripts/slvt_share.tcl``
    * - spare reach, each of 16 kinds
      - 25 um from every placed cell

@@ -664,21 +664,20 @@ VSS offset by 15 um, as released over the smaller outline.
 ================================ =================== =================== ==========================
 figure                           revision 3          compact design      source
 ================================ =================== =================== ==========================
-setup slack at SS, ``func``      +81.3 ps            +62.1 ps            sign-off ``slack``
-hold slack at FF                 +18.0 ps            +15.7 ps            sign-off ``slack``
-``core_clk`` latest arrival, SS  348.0 ps            313.5 ps            ``scripts/clock_report.tcl``
-``core_clk`` skew, SS            32.3 ps             35.6 ps             ``scripts/clock_report.tcl``
-clock slew at TT                 35.0 ps             41.3 ps             sign-off ``clocks``
-IR drop at SS (estimate)         1.47%               1.85%               sign-off ``ir``
-power at SS (estimate)           158.9 mW            159.1 mW            sign-off ``power``
-placed cells                     82,965              85,052              sign-off ``placement``
+setup slack at SS, ``func``      +59.2 ps            +49.5 ps            sign-off ``slack``
+hold slack at FF                 +18.5 ps            +17.9 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  317.3 ps            328.7 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            46.3 ps             35.2 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 36.6 ps             34.9 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.45%               1.60%               sign-off ``ir``
+power at SS (estimate)           159.4 mW            159.2 mW            sign-off ``power``
+placed cells                     83,963              84,779              sign-off ``placement``
 ================================ =================== =================== ==========================
 
-The compact figures come from run ``c4`` of ``runs/compact_floorplan.rst``
-and equal those of the release runs of release 1.4, commit ``536806b``
-(``runs/release_1_4.rst``).
-The clock tree is its own and arrives about 34 ps earlier at SS, so balance
-the chip's tree to the compact views' arrival, not revision 3's. The scan
+The figures of both designs come from their runs with the register port's
+hold (``runs/port_reset.rst``). The clock tree is its own and arrives about
+11 ps later at SS, so balance the chip's tree to the compact views' arrival,
+not revision 3's. The scan
 chains keep their ports and count (eight chains, 128 spare flops, one
 lockup latch in chain 0), but their content and order follow the new
 placement, so build the test program from the compact design's

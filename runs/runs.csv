@@ -153,3 +153,5 @@ port_reset_1cac814_signoff_eco,port patch of 063dfcc by 78 ECO cells on the froz
 port_reset_1cac814_signoff_1188,port patch of 063dfcc at 1188 MHz at 1cac814,signoff,83694,,64.47,34.7,0.0,14.0,,0,port_reset.rst
 port_reset_1cac814_signoff_spare,spare base on the ECO of port_reset at 1cac814,signoff,87031,,64.90,38.2,0.0,10.4,,0,port_reset.rst
 port_reset_1cac814_signoff_rev2,rev2 metal-only change with the port patch at 1cac814,signoff,87031,,64.90,38.3,0.0,10.4,,0,port_reset.rst
+port_reset_1cac814_signoff_rev3,rev3 patch with the port patch at 1cac814,signoff,83963,,64.60,59.2,0.0,18.5,,0,port_reset.rst
+port_reset_1cac814_signoff_compact,rev3 patch with the port patch in the compact outline at 1cac814,signoff,84779,,76.00,49.5,0.0,17.9,,0,port_reset.rst

@@ -29,19 +29,20 @@ cce_slice-1188,synth_cells,70928
 cce_slice-1188,timed_endpoints,60372
 cce_slice-1188,wire_length_um,781087
 cce_slice-compact,bench_tile_latency_cycles,6008
-cce_slice-compact,cell_area_um2,11605.8
+cce_slice-compact,cell_area_um2,11588.6
 cce_slice-compact,core_area_um2,47057.2
 cce_slice-compact,die_area_um2,48988.8
-cce_slice-compact,excepted_endpoints,12
-cce_slice-compact,exceptions,6
-cce_slice-compact,hold_slack_ns,0.01569
+cce_slice-compact,excepted_endpoints,18
+cce_slice-compact,exceptions,8
+cce_slice-compact,hold_slack_ns,0.017891
 cce_slice-compact,max_delays_ns,1.8752
+cce_slice-compact,multicycles,3
 cce_slice-compact,period_ns,0.9376
-cce_slice-compact,power_mw,159.134
-cce_slice-compact,setup_slack_ns,0.062064
-cce_slice-compact,synth_cells,70165
+cce_slice-compact,power_mw,159.19
+cce_slice-compact,setup_slack_ns,0.049456
+cce_slice-compact,synth_cells,70173
 cce_slice-compact,timed_endpoints,60674
-cce_slice-compact,wire_length_um,825956
+cce_slice-compact,wire_length_um,822659
 cce_slice-eco,bench_tile_latency_cycles,6008
 cce_slice-eco,cell_area_um2,11585.5
 cce_slice-eco,core_area_um2,55283.9
