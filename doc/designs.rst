@@ -732,11 +732,10 @@ command                                   what it does
                                           checked
 ========================================= ==========================================
 
-The figures below come from the release 1.5 runs of commit ``81f6c99``
-(``runs/release_1_5.rst``): sign-off figures from ``signoff run
---release``, and the project's figures from the checks above. They equal
-those of the development run ``m5`` (``runs/mem256_floorplan.rst``) and of
-a fresh clone of commit ``5c65972`` (``runs/fresh_clone_mem256.rst``).
+The figures below come from the run with the register port's hold
+(``runs/port_reset.rst``): sign-off figures from ``signoff run --record``,
+which gives ``SIGNOFF OPEN`` on the listed ``macros`` miss, and the
+project's figures from the checks above.
 Power, IR drop and slack
 through a memory rest on the memories' typical-only view and are
 estimates.
@@ -754,16 +753,17 @@ estimates.
      - sign-off ``goals`` and ``frozen``
    * - setup slack, ``func`` and ``shift`` at SS
      - no negative slack
-     - +51.6 ps and +1,359.8 ps
+     - +40.7 ps and +1,564.9 ps
      - sign-off ``slack``
    * - hold slack at FF and SS
      - no negative slack
-     - +18.2 ps at FF, +41.1 ps at SS
+     - +18.3 ps at FF, +41.0 ps at SS
      - sign-off ``slack``
    * - insertion and skew, ``core_clk``, macro pins counted
      - 380 ps and 60 ps
-     - 312.6 ps and 34.6 ps at SS, 244.6 and 29.7 at TT, 208.6 and 26.7 at
-       FF, every macro clock pin inside the registers' spread
+     - 334.3 ps and 55.7 ps at SS, 261.2 and 44.7 at TT, 222.0 and 38.5 at
+       FF, every macro clock pin inside the registers' spread, tree levels
+       8 to 11
      - ``make mem256-check-route``
    * - clock slew at TT
      - 60 ps
@@ -771,16 +771,15 @@ estimates.
      - sign-off ``clocks``
    * - power in the workload at SS
      - 180 mW
-     - 158.1 mW (macros' own Liberty power 7.14 mW against 8.04 mW in the
-       compact design)
+     - 157.9 mW
      - sign-off ``power`` (estimate)
    * - static IR drop at SS
      - 3% per rail
-     - 1.63%
+     - 1.63% on VDD, 1.58% on VSS
      - sign-off ``ir`` (estimate)
    * - SLVT share of instances
      - 25%
-     - 5.52%
+     - 4.37%
      - ``scripts/slvt_share.tcl``
    * - spare reach, each of 16 kinds
      - 25 um from every placed cell
@@ -788,7 +787,7 @@ estimates.
      - ``make mem256-spare-check``
    * - function
      - revision 3's, cycle for cycle
-     - 13 bench runs equal to revision 3's at every beat, register response
+     - every bench run equal to revision 3's at every beat, register response
        and index access; routed netlist equivalent to the RTL; eight chains
        shift; both netlists known after reset
      - ``make mem256-compare-bench``, ``-equivalence``, ``-scan-shift``,

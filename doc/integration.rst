@@ -726,19 +726,17 @@ write mask, and each of its words holds one whole set of its index.
 ================================ =================== =================== ==========================
 figure                           compact design      derivative          source
 ================================ =================== =================== ==========================
-setup slack at SS, ``func``      +62.1 ps            +51.6 ps            sign-off ``slack``
-hold slack at FF                 +15.7 ps            +18.2 ps            sign-off ``slack``
-``core_clk`` latest arrival, SS  313.5 ps            312.6 ps            ``scripts/clock_report.tcl``
-``core_clk`` skew, SS            35.6 ps             34.6 ps             ``scripts/clock_report.tcl``
-clock slew at TT                 41.3 ps             37.4 ps             sign-off ``clocks``
-IR drop at SS (estimate)         1.85%               1.63%               sign-off ``ir``
-power at SS (estimate)           159.1 mW            158.1 mW            sign-off ``power``
-macros' own Liberty power        8.04 mW             7.14 mW             sign-off ``power``
+setup slack at SS, ``func``      +49.5 ps            +40.7 ps            sign-off ``slack``
+hold slack at FF                 +17.9 ps            +18.3 ps            sign-off ``slack``
+``core_clk`` latest arrival, SS  328.7 ps            334.3 ps            ``scripts/clock_report.tcl``
+``core_clk`` skew, SS            35.2 ps             55.7 ps             ``scripts/clock_report.tcl``
+clock slew at TT                 34.9 ps             37.4 ps             sign-off ``clocks``
+IR drop at SS (estimate)         1.60%               1.63%               sign-off ``ir``
+power at SS (estimate)           159.2 mW            157.9 mW            sign-off ``power``
 ================================ =================== =================== ==========================
 
-The derivative's figures come from the release 1.5 runs of commit
-``81f6c99`` (``runs/release_1_5.rst``) and equal those of its run ``m5``
-(``runs/mem256_floorplan.rst``). The power figure keeps the stated macro
+The figures of both designs come from their runs with the register port's
+hold (``runs/port_reset.rst``). The power figure keeps the stated macro
 power of 16 mW for each 256x256 macro, what the two 256x128 macros that it
 replaces carry, so the saving of about 1 mW shown is only what the macros'
 Liberty view and the logic give. Balance the chip's tree to the

@@ -105,7 +105,7 @@ spare base         ``SIGNOFF PASS``  +28.6, +38.2    +10.7, +10.4    207.8, 207.
 revision 2         ``SIGNOFF FAIL``  +28.6, +38.3    +10.7, +10.4    204.7, 204.7  ``electrical``
 revision 3         ``SIGNOFF OPEN``  +81.3, +59.2    +18.0, +18.5    158.9, 159.4  ``macros``
 compact design     ``SIGNOFF OPEN``  +62.1, +49.5    +15.7, +17.9    159.1, 159.2  ``macros``
-derivative         ``SIGNOFF FAIL``  +51.6, +40.7    +18.2, +18.3    158.1, 157.9  ``macros``
+derivative         ``SIGNOFF OPEN``  +51.6, +40.7    +18.2, +18.3    158.1, 157.9  ``macros``
 ================== ================= =============== =============== ============= ==================
 
 The ECO's flow figures name its 78 cells: after the ban's 28,550 resizes
