@@ -108,6 +108,11 @@ compact design     ``SIGNOFF OPEN``  +62.1, +49.5    +15.7, +17.9    159.1, 159.
 derivative         ``SIGNOFF OPEN``  +51.6, +40.7    +18.2, +18.3    158.1, 157.9  ``macros``
 ================== ================= =============== =============== ============= ==================
 
+Revision 2's whole run came before its row in ``signoff/pending``. A run of
+``slack`` and ``electrical`` on its rebuilt layout gave the same figures
+(+38.3 ps, +10.4 ps, the same four pins) with ``electrical`` open. The other
+three ``OPEN`` runs had their rows.
+
 The ECO's flow figures name its 78 cells: after the ban's 28,550 resizes
 and 3,675 rebuilds, the route ended at +21.3 ps of setup and +10.8 ps of
 hold on the updated wires with no router marker. The grade's clock tree
@@ -124,7 +129,7 @@ ps (four pins, in both modes). The one more spare that gates the performed
 write took the ``OR2`` of cluster 45, so the later gates took other spares.
 A trial that decoded those bits from their registers with one more spare
 left a worse route (a net at 604 ps, setup at -87 ps) and was dropped; the
-layout signed off is the first one, rebuilt. ``signoff/pending`` lists the
+layout judged is the first one, rebuilt. ``signoff/pending`` lists the
 miss.
 
 Revision 3, the compact design and the derivative fail ``macros``: the
@@ -142,17 +147,22 @@ sign-off's ``design`` check refused it::
 so the models keep their check and ``signoff/pending`` lists the three
 ``macros`` misses.
 
-The frozen layout is unchanged. ROW_FROZEN
+The frozen layout is unchanged. Its whole run gives ``SIGNOFF OPEN``: 25
+groups pass, ``record`` among them (+67.9 ps of setup, +10.0 ps of hold,
+207.1 mW, as released), and ``bench``, ``coverage``, ``mutants``,
+``gatesim`` and ``faults`` are open on the rows of ``signoff/pending``.
 
 Not run or not checked
 ----------------------
 
 The simulator (``make bench-simulator``) ran the scan_shift run but not
 ``reset_port`` or the changed monitor. ``make signoff`` was not run as one
-command: its sign-offs and checks ran one by one in the same tree, and the
-sign-off of revision 3 ran twice, since the first was stopped by the machine
-running out of memory beside two other runs. Hand-off views were built and
-checked for the ECO alone. The four-state netlist checks of the ECO, the
+command: its sign-offs and checks ran one by one in the same tree. Runs of
+revision 3 and the compact design that shared the machine with another
+whole sign-off were stopped when it ran out of memory, and were repeated
+alone; the derivative's was repeated after its report was lost and gave the
+same figures. Hand-off views were built and checked for the ECO and the
+grade alone. The four-state netlist checks of the ECO, the
 grade, the spare base, revision 2 and revision 3 were run and still find
 their scan outputs unknown, as before. CI ran on a fresh clone of commit
 ``1cac814`` with an empty home folder and passed 125 of 125 steps in 4,549
