@@ -133,13 +133,17 @@ proc ties_near {inst ties} {
 
 # Take the nearest free spare that can serve a function
 # A kind that stands in for another counts as 15 um farther, so that the
-# four-input gates stay free for the functions that need them.
+# four-input gates stay free for the functions that need them. An option's
+# fourth field, where given, is its own distance in um.
 set stand_in_distance [expr {15 * $dbu}]
 proc take_spare {function point} {
   set best ""
   set penalty 0
   foreach option [dict get $::function_options $function] {
     set kind [lindex $option 0]
+    if {[llength $option] > 3} {
+      set penalty [expr {[lindex $option 3] * $::dbu}]
+    }
     if {![dict exists $::spares $kind]} continue
     foreach inst [dict get $::spares $kind] {
       if {[dict exists $::used [$inst getName]] || ![ties_near $inst [lindex $option 2]]} continue
@@ -481,6 +485,11 @@ proc electrical_nets {} {
   return [dict values $nets]
 }
 
+# A split's buffer must stand beside the driver, since the wire from a weak
+# driver to the buffer is what the split is for. Where every buffer, AND2 and
+# OR2 within 30 um more of the driver is taken, a hold buffer beside it
+# serves, as the last stand-in; it is slower, so it counts as 45 um farther.
+dict set function_options split [concat [dict get $function_options buf] {{buf1 {A} {} 45}}]
 set splits 0
 set split_nets [dict create]
 proc split_loads {net} {
@@ -501,7 +510,7 @@ proc split_loads {net} {
   }
   incr ::splits
   dict set ::signals split_source_$::splits $net
-  make_gate split_$::splits buf [list split_source_$::splits] [driver_point $net]
+  make_gate split_$::splits split [list split_source_$::splits] [driver_point $net]
   foreach terminal $moved {
     connect [$terminal getInst] [[$terminal getMTerm] getName] [signal split_$::splits]
   }

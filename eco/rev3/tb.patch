@@ -3,7 +3,7 @@ Revision 3: testbench expects ID 0x4343_4503, models the memory clock gate and c
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -1,20 +1,91 @@
+@@ -1,20 +1,92 @@
  Testbench
  =========
  
@@ -76,11 +76,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +the macro's enable itself, and the staging gates take it ANDed with the
 +packer's clock enable. While ``scan_en`` is 1 the test pin holds every gate
 +open, so the macro sees every edge and ignores those without ``ce_in``. The
-+model reads ``scan_en`` at the port of ``cce_slice``, by an upward reference
-+to that module, rather than at the gate's test pin, so that a gate whose
-+test pin is wired wrong still fails in functional operation. Any build that
-+compiles these models must therefore have ``cce_slice`` above them or as its
-+top. A failure names the macro and ends the run::
++model reads ``scan_en`` from the package ``cce_macro_test``, which the bench
++drives from the ``scan_en`` it gives ``cce_slice``, rather than at the gate's
++test pin, so that a gate whose test pin is wired wrong still fails in
++functional operation. Each model file and the bench carry the package behind
++one guard, so a model also elaborates on its own, where ``scan_en`` reads 0
++and the check is on. A failure names the macro and ends the run::
 +
 +   BENCH FAIL: cce_slice_tb.dut.u_tile_buffer.g_buffer[1].g_bank[0].u_sram.u_macro: the macro clock
 +   rose at 1.4070 ns while ce_in was low
@@ -102,7 +103,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running
  -------
-@@ -26,15 +97,14 @@
+@@ -26,15 +98,14 @@
  
  .. code-block:: sh
  
@@ -122,7 +123,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The simulator's command line is kept with the other tool commands in
  ``tools/simulate.sh``, which is called as ``simulate.sh FILE_LIST TOP SEED
-@@ -53,12 +123,12 @@
+@@ -53,12 +124,12 @@
       - 4
       - Verilator build threads
     * - ``RTL_FILES``
@@ -138,7 +139,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``PLUSARGS``
       - none
       - plusargs added to every run
-@@ -326,9 +396,21 @@
+@@ -326,9 +397,21 @@
     * - Nothing moves for 40,000 core cycles: no pixel, beat, register
         handshake or bench step. This ends the run as a failure.
       - none
@@ -161,7 +162,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  bits 0), unmapped addresses answer SLVERR with data 0, and address bits
  [1:0] are ignored. A counter read in traffic must lie between the messages
  taken four cycles before the read address was taken and those taken by the
-@@ -345,16 +427,39 @@
+@@ -345,16 +428,39 @@
  tile boundaries, ``tlast`` on the expected beats, and descriptor beats that
  match the tile's ``tuser``.
  
@@ -203,7 +204,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Timing
  ------
-@@ -379,6 +484,23 @@
+@@ -379,6 +485,23 @@
  test derived from ``doc/interface.rst`` can catch it. The numbers are those of the latest draw, and the place is the line of
  the RTL that the mutant changes.
  
@@ -309,13 +310,26 @@ diff -ruN a/tb/cce_memory_gate_check.sv b/tb/cce_memory_gate_check.sv
 diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
 --- a/tb/cce_slice_tb.sv
 +++ b/tb/cce_slice_tb.sv
-@@ -1,4 +1,4 @@
+@@ -1,6 +1,17 @@
 -// Top-level testbench of cce_slice, revision 2
 +// Top-level testbench of cce_slice, revision 3
  `timescale 1ns/1ps
  
++// Scan enable for the macro models' clock check
++// The bench drives it from its own scan_en, which it also drives into the
++// scan_en port of cce_slice. The guard lets each model file, and the bench,
++// carry the package, so that a model also elaborates on its own.
++`ifndef CCE_MACRO_TEST
++`define CCE_MACRO_TEST
++package cce_macro_test;
++  bit scan_en;
++endpackage
++`endif
++
  module cce_slice_tb #(
-@@ -21,7 +21,7 @@
+   parameter int NUM_BAR_ENGINES = 6
+ );
+@@ -21,7 +32,7 @@
    localparam logic [11:0] REG_SCRATCH = 12'h018;
    localparam logic [11:0] REG_GLYPH_CONTROL = 12'h01C;
    localparam logic [11:0] REG_FIRST_UNMAPPED = 12'h020;
@@ -324,11 +338,33 @@ diff -ruN a/tb/cce_slice_tb.sv b/tb/cce_slice_tb.sv
    localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd32, 4'h0, 4'(NUM_BAR_ENGINES)};
    localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
    localparam logic [31:0] STATUS_FRAMING_ERROR = 32'h0000_0001;
+@@ -86,6 +97,9 @@
+   logic scan_mode = 1'b0;
+   logic scan_en = 1'b0;
+   logic [7:0] scan_in = '0;
++
++  // Give the macro models' clock check the scan enable
++  always @(scan_en) cce_macro_test::scan_en = scan_en;
+   wire [7:0] scan_out;
+ 
+   cce_slice dut (
 diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 --- a/tb/macros/fakeram_256x128.sv
 +++ b/tb/macros/fakeram_256x128.sv
-@@ -0,0 +1,37 @@
+@@ -0,0 +1,49 @@
 +// Memory macro model with clock check, 256 x 128
++
++// Scan enable for the macro models' clock check
++// The bench drives it from its own scan_en, which it also drives into the
++// scan_en port of cce_slice. The guard lets each model file, and the bench,
++// carry the package, so that a model also elaborates on its own.
++`ifndef CCE_MACRO_TEST
++`define CCE_MACRO_TEST
++package cce_macro_test;
++  bit scan_en;
++endpackage
++`endif
++
 +module fakeram_256x128 (
 +  output logic [127:0] rd_out,
 +  input  logic [7:0]   addr_in,
@@ -354,10 +390,10 @@ diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 +  // Every memory gate enable implies ce_in, so in functional operation such
 +  // an edge is one that the gate should have held back. While scan_en is
 +  // high the test pin holds every gate open, and the macro ignores the edge.
-+  // scan_en is read at the port of cce_slice by an upward reference, since
-+  // the gate's own test pin would hide a test connection wired wrong.
++  // scan_en is the bench's, as cce_macro_test holds it, since the gate's own
++  // test pin would hide a test connection wired wrong.
 +  always @(posedge clk) begin
-+    if (ce_in === 1'b0 && cce_slice.scan_en !== 1'b1) begin
++    if (ce_in === 1'b0 && cce_macro_test::scan_en !== 1'b1) begin
 +      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
 +      $error("%m: macro clocked in a cycle that does not enable it");
 +      $finish;
@@ -368,8 +404,20 @@ diff -ruN a/tb/macros/fakeram_256x128.sv b/tb/macros/fakeram_256x128.sv
 diff -ruN a/tb/macros/fakeram_256x64.sv b/tb/macros/fakeram_256x64.sv
 --- a/tb/macros/fakeram_256x64.sv
 +++ b/tb/macros/fakeram_256x64.sv
-@@ -0,0 +1,37 @@
+@@ -0,0 +1,49 @@
 +// Memory macro model with clock check, 256 x 64
++
++// Scan enable for the macro models' clock check
++// The bench drives it from its own scan_en, which it also drives into the
++// scan_en port of cce_slice. The guard lets each model file, and the bench,
++// carry the package, so that a model also elaborates on its own.
++`ifndef CCE_MACRO_TEST
++`define CCE_MACRO_TEST
++package cce_macro_test;
++  bit scan_en;
++endpackage
++`endif
++
 +module fakeram_256x64 (
 +  output logic [63:0]  rd_out,
 +  input  logic [7:0]   addr_in,
@@ -395,10 +443,10 @@ diff -ruN a/tb/macros/fakeram_256x64.sv b/tb/macros/fakeram_256x64.sv
 +  // Every memory gate enable implies ce_in, so in functional operation such
 +  // an edge is one that the gate should have held back. While scan_en is
 +  // high the test pin holds every gate open, and the macro ignores the edge.
-+  // scan_en is read at the port of cce_slice by an upward reference, since
-+  // the gate's own test pin would hide a test connection wired wrong.
++  // scan_en is the bench's, as cce_macro_test holds it, since the gate's own
++  // test pin would hide a test connection wired wrong.
 +  always @(posedge clk) begin
-+    if (ce_in === 1'b0 && cce_slice.scan_en !== 1'b1) begin
++    if (ce_in === 1'b0 && cce_macro_test::scan_en !== 1'b1) begin
 +      $display("BENCH FAIL: %m: the macro clock rose at %0.4f ns while ce_in was low", $realtime);
 +      $error("%m: macro clocked in a cycle that does not enable it");
 +      $finish;
