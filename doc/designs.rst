@@ -308,8 +308,8 @@ Revision 2
 
 Revision 2 ``cce_slice-rev2`` is a metal-only change on the spare base that
 adds ``GLYPH_CONTROL`` at 0x01C (``doc/plan.rst`` section Revision 2). It is
-wired from 63 spares, 3 of them flops, all within the clusters that the
-spare check passes (``runs/rev2_eco.rst``). One of them, an ``OR2``, gates
+wired from 68 spares, 3 of them flops, all within the clusters that the
+spare check passes (``runs/rev2_eco.rst``, ``runs/port_reset.rst``). One of them, an ``OR2``, gates
 the performed write that the new decodes read with the core reset, since
 its RTL takes the register port patch after its own (``runs/port_reset.rst``). Its function and bench are
 recorded in ``runs/rev2_function.rst``.
@@ -352,27 +352,27 @@ memories' typical-only view and are estimates.
    * - verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, 30 groups
-     - ``SIGNOFF FAIL``, 29 groups and ``electrical`` (slew, listed)
+     - ``SIGNOFF PASS``, 30 groups
      - ``signoff run``
    * - setup slack at SS, ``func`` and ``shift``
      - no negative slack
      - +38.2 ps, +1,385.9 ps
-     - +38.3 ps, +1,372.8 ps
+     - +38.2 ps, +1,372.8 ps
      - sign-off ``slack``
    * - hold slack at FF and SS
      - no negative slack
      - +10.4 ps, +26.9 ps
-     - +10.4 ps, +26.9 ps
+     - +10.3 ps, +26.9 ps
      - sign-off ``slack``
    * - ``core_clk`` insertion and skew at SS
      - 380 ps, 60 ps
      - 318.2 ps, 33.6 ps
-     - 319.8 ps, 34.3 ps
+     - 320.4 ps, 34.2 ps
      - ``make spare-check-route``, ``make rev2-check-route``
    * - clock slew at TT
      - 60 ps
      - 49.4 ps
-     - 49.8 ps
+     - 49.9 ps
      - sign-off ``clocks``
    * - SLVT share
      - 25%
@@ -405,7 +405,7 @@ memories' typical-only view and are estimates.
        kind
      - 64 clusters of 16; 13 kinds within 23.0 um, the flops within
        79.5 and 80.7 um and the TIELO within 79.6 um (listed miss, DR-38)
-     - 63 spares used, 3 of them flops, 12 nets split for load
+     - 68 spares used, 3 of them flops, 17 nets split for load
      - ``make spare-check``, ``runs/rev2_eco.rst``
    * - function
      - the specification of revision 2
@@ -415,9 +415,9 @@ memories' typical-only view and are estimates.
        patched RTL
      - sign-off, ``make rev2-equivalence``
 
-Revision 2's run fails ``electrical`` on one net of its metal change, whose
-slew reaches 401.6 ps at SS against 320 ps (``signoff/pending``,
-``runs/port_reset.rst``). The spare base's one miss is a project check's,
+Revision 2's metal change puts each split buffer beside the driver whose
+loads it takes, a hold buffer where no buffer, ``AND2`` or ``OR2`` lies
+within 30 um more (``runs/port_reset.rst``). The spare base's one miss is a project check's,
 DR-38, and ``runs/releases.rst`` (section
 Release 1.2) gives it in full. The spare flops and the TIELO of 35 east
 clusters stand beside an ungated clock leaf, so a cell of the southeast
@@ -478,8 +478,8 @@ command                           what it does
 
 The figures below come from the run with the register port's hold
 (``runs/port_reset.rst``): sign-off figures from ``signoff run --record`` of
-``cce_slice-rev3``, which gives ``SIGNOFF OPEN`` on the listed ``macros``
-miss, and the project's figures from its checks. Power and IR drop rest on
+``cce_slice-rev3``, which gives ``SIGNOFF PASS``, and the project's figures
+from its checks. Power and IR drop rest on
 the memories' typical-only view and are estimates.
 
 .. list-table::
@@ -593,8 +593,8 @@ command                                 what it does
 
 The figures below come from the run with the register port's hold
 (``runs/port_reset.rst``): sign-off figures from ``signoff run --record`` of
-``cce_slice-compact``, which gives ``SIGNOFF OPEN`` on the listed ``macros``
-miss, and the project's figures from its checks. Its clock stage gave the
+``cce_slice-compact``, which gives ``SIGNOFF PASS``, and the project's
+figures from its checks. Its clock stage gave the
 clock pin of ``u_glyph_index.g_bank[2]`` a tree buffer of its own, since
 the taps left it 31 ps early. Power, IR drop and slack through a memory
 rest on the memories' typical-only view and are estimates.
@@ -734,8 +734,8 @@ command                                   what it does
 
 The figures below come from the run with the register port's hold
 (``runs/port_reset.rst``): sign-off figures from ``signoff run --record``,
-which gives ``SIGNOFF OPEN`` on the listed ``macros`` miss, and the
-project's figures from the checks above.
+which gives ``SIGNOFF PASS``, and the project's figures from the checks
+above.
 Power, IR drop and slack
 through a memory rest on the memories' typical-only view and are
 estimates.

@@ -551,19 +551,18 @@ HANDOFF_DESIGN=rev2`` (``HANDOFF_DESIGN=spare`` for the spare base).
 ================================ ================= =================== ==========================
 figure                           spare base        revision 2          source
 ================================ ================= =================== ==========================
-setup slack at SS, ``func``      +38.2 ps          +38.3 ps            sign-off ``slack``
-hold slack at FF                 +10.4 ps          +10.4 ps            sign-off ``slack``
-``core_clk`` insertion, skew, SS 318.2 ps, 33.6 ps 319.8 ps, 34.3 ps   ``scripts/clock_report.tcl``
-clock slew at TT                 49.4 ps           49.8 ps             sign-off ``clocks``
+setup slack at SS, ``func``      +38.2 ps          +38.2 ps            sign-off ``slack``
+hold slack at FF                 +10.4 ps          +10.3 ps            sign-off ``slack``
+``core_clk`` insertion, skew, SS 318.2 ps, 33.6 ps 320.4 ps, 34.2 ps   ``scripts/clock_report.tcl``
+clock slew at TT                 49.4 ps           49.9 ps             sign-off ``clocks``
 IR drop at SS (estimate)         1.72%             1.67%               sign-off ``ir``
 power at SS (estimate)           207.8 mW          204.7 mW            sign-off ``power``
 placed cells                     87,031            87,031              sign-off ``placement``
 ================================ ================= =================== ==========================
 
 The figures come from the runs with the register port's hold, recorded in
-``runs/signoff.csv`` (``runs/port_reset.rst``). Revision 2's run fails
-sign-off's ``electrical`` on one net of its metal change, whose slew reaches
-401.6 ps at SS against 320 ps, and is not signed off. The spare flops and TIELO of
+``runs/signoff.csv`` (``runs/port_reset.rst``); both give ``SIGNOFF
+PASS``. The spare flops and TIELO of
 the east clusters miss the 25 um reach (up to 80.7 um, DR-38 of
 ``doc/design_review.rst``), an open item of release 1.2: a change there
 that needs a register takes a spare flop up to 81 um away. Revision 2's

@@ -86,7 +86,7 @@ them.
 Results
 -------
 
-The layouts were built in one tree whose flow, RTL, bench and constraints
+The first round's layouts were built in one tree whose flow, RTL, bench and constraints
 equal those of commit ``1cac814``; the later commits of this work change
 documents, pictures, the picture script and ``signoff/pending``. Each design
 had one whole ``signoff run --record``, which rewrote its rows of
@@ -151,6 +151,57 @@ The frozen layout is unchanged. Its whole run gives ``SIGNOFF OPEN``: 25
 groups pass, ``record`` among them (+67.9 ps of setup, +10.0 ps of hold,
 207.1 mW, as released), and ``bench``, ``coverage``, ``mutants``,
 ``gatesim`` and ``faults`` are open on the rows of ``signoff/pending``.
+
+Second round: revision 2's split and the macro models' package
+--------------------------------------------------------------
+
+Revision 2's net over the slew limit was the released ``write_clear_89_n``
+(``_021579_``), driven by a ``NAND2xp5`` at (48.8, 3.8) um. The split that
+took its two new loads (in clusters 44 and 16, to the west) had landed on
+the ``AND2`` of cluster 47 at (103.2, 6.5) um, 54 um east of the driver:
+every buffer, ``AND2`` and ``OR2`` of the nearer clusters was taken, the
+``OR2`` of cluster 46 stands 10.2 um from its TIELO (the tie reach is
+10 um), and cluster 44 has no TIELO beside its ``OR2``. ``eco/rev2.tcl`` now
+lets a split take a hold buffer (``HB1xp67``) as its last stand-in, and an
+option of the spare table may carry its own distance. Counted 15 um farther
+than a buffer, like the other stand-ins, hold buffers took six splits and
+the new path into the write error fell to +12.9 ps on the script's
+extracted route (+84.2 ps before), so the hold buffer now counts 45 um
+farther. That run (``make rev2``) used 68 spares, 4 hold buffers among the
+17 splits, with no router marker, no cell added or moved, and no net of the
+change over a limit on the script's extracted route; the script's worst
+setup was +21.3 ps, as in the first round. Sign-off's worst slew is now the
+released design's own, 304.9 ps at ``_076308_/B``, as in the ECO and the
+spare base.
+
+The macro models now read ``scan_en`` from the package ``cce_macro_test``,
+which each model file and the bench carry behind one guard and which the
+bench drives from its own ``scan_en`` (``runs/scan_shift_models.rst``).
+Sign-off's ``macros`` check builds each model alone and now reads it, and
+``design`` finds nothing of the bench inside the design. The four rows of
+``signoff/pending`` (revision 2's ``electrical`` and the three ``macros``)
+were removed.
+
+Each design had one whole ``signoff run --record`` at commit ``e035beb``,
+one at a time, after the project's revision 2 checks (``check-rev2-cases``,
+``rev2-four-state``, ``-check-routed``, ``-check-route``, ``-check-banned``,
+``-compare-macros``, ``rev2-compare``, ``rev2-equivalence``,
+``rev2-scan-shift``) and the four-state checks of revision 3, the compact
+design and the derivative passed.
+
+================== ================= ========== ========== ========== ===============================
+design             verdict           setup (ps) hold (ps)  power (mW) groups
+================== ================= ========== ========== ========== ===============================
+revision 2         ``SIGNOFF PASS``  +38.2      +10.3      204.7      30 passed, 4 not applicable
+revision 3         ``SIGNOFF PASS``  +59.2      +18.5      159.4      30 passed, 4 not applicable
+compact design     ``SIGNOFF PASS``  +49.5      +17.9      159.2      29 passed, 5 not applicable
+derivative         ``SIGNOFF PASS``  +40.7      +18.3      157.9      30 passed, 4 not applicable
+================== ================= ========== ========== ========== ===============================
+
+Revision 3's ``mutants`` caught 28 of 30 and 17 of 20, mutant 17 among
+them (in the palette run). Revision 2's ``core_clk`` tree reads 320.4 ps
+and 34.2 ps at SS (``make rev2-check-route``), against 319.8 ps and 34.3 ps
+in the first round; its clock slew at TT is 49.9 ps.
 
 Not run or not checked
 ----------------------

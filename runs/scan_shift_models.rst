@@ -128,3 +128,43 @@ Once the register port monitor's core reset rule was merged
 mem256-compare-bench`` passed every run, and the whole sign-offs of revision
 3, the compact design and the derivative that the same record gives ran
 gatesim, mutants and faults on their routed netlists.
+
+Package in place of the upward reference
+----------------------------------------
+
+Sign-off's ``macros`` check elaborates each macro model with the RTL and
+the model as top, so the upward reference to ``cce_slice`` failed it on
+revision 3, the compact design and the derivative::
+
+   model/fakeram_256x128: the model cannot be read: %Error: build/cce_slice_rev3/src/tb/macros/fakeram_256x128.sv:30:27: Can't find definition of scope/variable: 'cce_slice'
+
+A checker bound into the macros from the bench was refused by sign-off's
+``design`` check as reaching inside the design (``runs/port_reset.rst``).
+The models now read ``scan_en`` from the package ``cce_macro_test``, which
+each model file and the bench carry behind one guard (``CCE_MACRO_TEST``),
+and which the bench drives from its own ``scan_en`` (``always @(scan_en)``;
+Verilator 5.046 did not update a package variable from ``always_comb`` or
+``assign`` in a small test, and did from ``always @``). A model compiled
+alone reads 0 there and keeps its check on. The guard was tried in both
+file orders in Verilator and in the simulator.
+
+================================================================ ==================================
+run                                                              result
+================================================================ ==================================
+``make rev3-bench-macros REV3_MACRO_RUNS=scan_shift``            PASS
+the same copy without the bench's driver                         FAIL at 349.4050 ns (Verilator
+                                                                 and the simulator)
+``run.sh simulator scan_shift`` on the ``tb/macros`` copy        PASS
+``make rev3-bench-macros``                                       15 of 15
+``make mem256-bench``                                            15 of 15
+``make rev3-bench-planted-test-pin``                             PASS, workload failed at 0.4690 ns
+``make mem256-bench-planted-test-pin``                           PASS, both copies failed at
+                                                                 0.4690 ns
+``signoff run signoff/cce_slice_rev3.toml --only macros,design`` ``design`` 14 of 14, every
+                                                                 ``macros`` item but the stale
+                                                                 pending row
+================================================================ ==================================
+
+The whole sign-offs of revision 3, the compact design and the derivative
+that followed are in ``runs/port_reset.rst``.
+

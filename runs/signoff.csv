@@ -85,15 +85,15 @@ cce_slice-rev2,core_area_um2,55283.9
 cce_slice-rev2,die_area_um2,57376
 cce_slice-rev2,excepted_endpoints,18
 cce_slice-rev2,exceptions,8
-cce_slice-rev2,hold_slack_ns,0.010399
+cce_slice-rev2,hold_slack_ns,0.010347
 cce_slice-rev2,max_delays_ns,1.8752
 cce_slice-rev2,multicycles,3
 cce_slice-rev2,period_ns,0.9376
 cce_slice-rev2,power_mw,204.68
-cce_slice-rev2,setup_slack_ns,0.038251
+cce_slice-rev2,setup_slack_ns,0.038248
 cce_slice-rev2,synth_cells,71573
 cce_slice-rev2,timed_endpoints,60634
-cce_slice-rev2,wire_length_um,773769
+cce_slice-rev2,wire_length_um,773638
 cce_slice-rev3,bench_tile_latency_cycles,6008
 cce_slice-rev3,cell_area_um2,11534.7
 cce_slice-rev3,core_area_um2,55283.9
