@@ -867,8 +867,8 @@ and synthesizes it, since several chains read both.
 Last, each outline's floorplan check is run on the other's placement, and
 the derivative's on the compact placement, each of which must fail. It
 prints ``N passed, N failed`` over every chain. On a fresh clone of commit
-``1cac814`` it passed 125 steps in 4,549 s, beside whole sign-offs that
-shared the machine. At release 1.5 (commit ``81f6c99``) it passed 116 steps
+``e035beb`` with an empty home folder it passed 125 steps in 2,580 s, its
+first 20 minutes beside a whole sign-off that shared the machine. At release 1.5 (commit ``81f6c99``) it passed 116 steps
 in 1,860 s on a fresh clone with an empty home folder, beside the release's
 whole sign-off in another clone. At release 1.4 (commit ``536806b``) it passed 92 steps in
 1,333 s.

@@ -198,6 +198,15 @@ compact design     ``SIGNOFF PASS``  +49.5      +17.9      159.2      29 passed,
 derivative         ``SIGNOFF PASS``  +40.7      +18.3      157.9      30 passed, 4 not applicable
 ================== ================= ========== ========== ========== ===============================
 
+Excerpts of the four logs (``signoff run ... --record``)::
+
+   PASS  electrical   13 of 13 items passed, 230 s
+   SIGNOFF PASS cce_slice-rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS  macros       11 of 11 items passed, 159 s
+   SIGNOFF PASS cce_slice-rev3: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS cce_slice-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cce_slice-mem256: 30 passed; not applicable: antenna, rebuilt, levels, record
+
 Revision 3's ``mutants`` caught 28 of 30 and 17 of 20, mutant 17 among
 them (in the palette run). Revision 2's ``core_clk`` tree reads 320.4 ps
 and 34.2 ps at SS (``make rev2-check-route``), against 319.8 ps and 34.3 ps
@@ -219,3 +228,11 @@ their scan outputs unknown, as before. CI ran on a fresh clone of commit
 ``1cac814`` with an empty home folder and passed 125 of 125 steps in 4,549
 s, beside whole sign-offs in the working tree, so its time says nothing of
 CI alone.
+
+In the second round, ``make handoff HANDOFF_DESIGN=rev2`` wrote revision
+2's views from its new layout and read every one back (exit 0); the other
+designs' views were not rebuilt, since their layouts did not change. The
+simulator ran scan_shift with the models of ``tb/macros``, not the other
+runs. CI ran on a fresh clone of commit ``e035beb`` with an empty home
+folder and passed 125 of 125 steps in 2,580 s, its first 20 minutes beside
+the derivative's whole sign-off.
