@@ -585,11 +585,12 @@ client's bar cursors. Every tile whose first pixel is accepted at or before
 the clock edge where the write's ``bvalid`` rises is encoded with the old
 cache state, and every later tile after the reset. From that edge the pixel
 port accepts no first pixel of a new tile, but it completes a tile in
-progress. Once every accepted tile has been sent, the three indexes are
-cleared (256 cycles), the cursors and the replacement counters return to 0,
-``CONTROL.CACHE_RESET`` reads 0, the pixel port opens (at most 546 cycles
-after the last beat of the last accepted tile), and the next message carries
-``CACHE_RESET``. A lookup in flight when the write arrives completes
+progress. Once every accepted tile has been sent and its bar inserts have
+been kept or dropped, the three indexes are cleared (256 cycles), the cursors
+and the replacement counters return to 0, ``CONTROL.CACHE_RESET`` reads 0,
+the pixel port opens (at most 1,291 cycles after the last beat of the last
+accepted tile, or after the write if that is later), and the next message
+carries ``CACHE_RESET``. A lookup in flight when the write arrives completes
 normally, because the clear waits for the drain. A cache reset requested
 while the indexes are being cleared after a core reset ends with that clear.
 
