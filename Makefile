@@ -8,7 +8,7 @@ SHELL := /bin/bash
 help:
 	@echo "targets: cases check-cases lint bench bench-simulator model synth floorplan place picture"
 	@echo "         check-floorplan equivalence signoff-function signoff-early signoff ci"
-	@echo "         eco handoff grade grade-constraints (see README.rst for the checks)"
+	@echo "         eco handoff grade grade-constraints check-makefiles (see README.rst for the checks)"
 
 # Regenerate the test cases from the reference model
 cases:
@@ -88,12 +88,33 @@ signoff: gds eco grade port-sources spare rev2 rev2-sources rev3 rev3-sources co
 	done; \
 	echo "signoff: exit $$status"; exit $$status
 
+# Every variable that a rule's targets or prerequisites name is set before
+# make reads the rule
+# Make expands targets and prerequisites as it reads them, so a variable set
+# in a later file is empty there and the prerequisite is silently dropped.
+# The inner make reads every file and runs only help.
+.PHONY: check-makefiles
+check-makefiles:
+	@mkdir -p build
+	@$(MAKE) -s --no-print-directory --warn-undefined-variables -f $(firstword $(MAKEFILE_LIST)) help > /dev/null 2> build/check_makefiles.log \
+	  || { cat build/check_makefiles.log; echo "check-makefiles: FAIL, make could not read the makefiles"; exit 1; }; \
+	if grep 'warning: undefined variable' build/check_makefiles.log; then \
+	  echo "check-makefiles: FAIL, the variables above are used before they are set"; exit 1; \
+	fi; \
+	echo "check-makefiles: PASS, no variable is used before it is set while make reads the makefiles"
+
 # Protocol models, outside CI (Debian package rumur)
 model:
 	$(MAKE) -C model model
 
 # Synthesis, floorplan and placement
 include flow/flow.mk
+
+# The released RTL with the register port held in a core reset
+# The ECO, the spare base and revision 2 name its synthesis and constraints
+# in their prerequisites, which make expands as it reads them, so it comes
+# first.
+include eco/port.mk
 
 # Late kit update by ECO on the routed layout
 include eco/eco.mk
@@ -103,9 +124,6 @@ include eco/spare.mk
 
 # Revision 2 as a metal-only change on the spare base
 include eco/rev2.mk
-
-# The released RTL with the register port held in a core reset
-include eco/port.mk
 
 # The 1,188 MHz grade
 include flow/grade.mk
