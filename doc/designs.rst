@@ -63,6 +63,8 @@ command                         what it does
                                 open share in the workload run
 ``make signoff``                all eight designs, their whole sign-offs
                                 and the project's checks
+``make check-makefiles``        every makefile read with undefined
+                                variables warned; any warning fails
 ``make model``                  the protocol models (outside CI)
 =============================== ==========================================
 
@@ -802,8 +804,10 @@ Continuous integration
 
 ``bash .ci/run`` runs its steps in nine chains, side by side where they do
 not depend on each other, and prints each chain's log when it ends. Before
-the chains it makes the released RTL's copy with the register port patch
-and synthesizes it, since several chains read both.
+the chains it makes the kit copy, checks that no makefile names a variable
+in a rule's targets or prerequisites before setting it
+(``check-makefiles``), and makes the released RTL's copy with the register
+port patch and synthesizes it, since several chains read both.
 
 - Function, from the start: the model and the committed cases (the
   released cases must regenerate byte for byte), the revision's cases, the
@@ -867,8 +871,9 @@ and synthesizes it, since several chains read both.
 Last, each outline's floorplan check is run on the other's placement, and
 the derivative's on the compact placement, each of which must fail. It
 prints ``N passed, N failed`` over every chain. On a fresh clone of commit
-``e035beb`` with an empty home folder it passed 125 steps in 2,580 s, its
-first 20 minutes beside a whole sign-off that shared the machine. At release 1.5 (commit ``81f6c99``) it passed 116 steps
+``be19685`` with an empty home folder it passed 126 steps in 2,808 s,
+beside ``make signoff`` in another clone (``runs/clean_signoff.rst``). On a
+fresh clone of commit ``e035beb`` it passed 125 steps in 2,580 s. At release 1.5 (commit ``81f6c99``) it passed 116 steps
 in 1,860 s on a fresh clone with an empty home folder, beside the release's
 whole sign-off in another clone. At release 1.4 (commit ``536806b``) it passed 92 steps in
 1,333 s.

@@ -160,3 +160,4 @@ port_reset_e035beb_signoff_rev2,rev2 metal-only change with split buffers beside
 port_reset_e035beb_signoff_rev3,rev3 layout of 1cac814 with the macro models' package at e035beb,signoff,83963,,64.60,59.2,0.0,18.5,,0,port_reset.rst
 port_reset_e035beb_signoff_compact,compact layout of 1cac814 with the macro models' package at e035beb,signoff,84779,,76.00,49.5,0.0,17.9,,0,port_reset.rst
 port_reset_e035beb_signoff_mem256,mem256 layout of 1cac814 with the macro models' package at e035beb,signoff,84646,,75.80,40.7,0.0,18.3,,0,port_reset.rst
+clean_signoff_be19685,all eight designs by make signoff from a fresh clone at be19685,signoff,,,,,,,,,clean_signoff.rst
